@@ -1,0 +1,157 @@
+=============
+Design Review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Findings R1 to R10 come from that review.
+The changes that the specification then made to the architecture were reviewed
+the same way, which gave S1 to S3. Each row gives the failing case, the fix or
+the reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 20 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - An open of line L and an element for L are taken in the same cycle. The
+       ingress check in the next cycle sees L closed, because the open is still
+       in its pin register, and drops the element. L never completes and
+       release stops there.
+     - serious
+     - The line check also accepts the line of the open waiting in the open
+       pin register when that open is for the next slot.
+     - Testbench run with elements in the same cycle as their open and in the
+       cycle after.
+     - fixed in the plan
+   * - R2
+     - All 256 lines are in flight. L is released and opened again at once.
+       The open reaches a near bank before the read command, which has more
+       repeater stages to that bank, clears L there. L stays closed in that
+       bank and release stops for good.
+     - serious
+     - The read command reaches every bank through the same stages, and the
+       slot is freed only once the clear has been applied in every bank. The
+       stage counts are package constants.
+     - Release pipeline model with those counts. Testbench run with all 256
+       lines in flight, each opened again as soon as it is freed.
+     - fixed in the plan
+   * - R3
+     - Lane 0 feeds bank 3 in every cycle. A credit round trip of 6 cycles
+       becomes 7 with one repeater stage, so a depth of 6 gives 6/7 per lane
+       and 3.4 elements per cycle where 4 are required.
+     - minor
+     - The round trip R is at most 6 cycles with every stage, and
+       QUEUE_DEPTH is never below R.
+     - Fixed lane-to-bank phase of the workload run,
+       ``spread_elements_per_kcycle``.
+     - fixed in the plan
+   * - R4
+     - A duplicate for line 40, half 10 waits behind a full queue while line
+       40 completes, is released and is opened again with half 10 expected.
+       The duplicate is written as new data and the genuine element is dropped.
+     - serious
+     - None in hardware, because a generation bit would widen the lane past
+       its fixed 75 bits. The controllers must return each element once, and
+       the specification states the limit.
+     - Testbench error run with duplicates and unexpected halves while their
+       line is open, checking drops and counters.
+     - limit stated in the specification
+   * - R5
+     - A misaligned 8-byte element is dropped, so its line is never done and
+       every later line waits behind it. An open that skips a slot is dropped,
+       and so is every open after it.
+     - serious
+     - A head-line timeout set through the ring releases the head line with
+       its missing halves zeroed, and flags and counts it. The bank masks the
+       word by the halves written. A skipped slot is flagged and counted, and
+       a core reset puts issuer and packer back in step.
+     - Testbench error runs for a lost element with the timeout, and for a
+       skipped open followed by a core reset.
+     - fixed in the plan
+   * - R6
+     - The egress limit is written to 16, then ``rst_n`` alone is asserted in
+       mid-traffic. The core falls back to its default of 32 and sends 32
+       flits into 16 buffers. A ring reset alone leaves the core with the
+       defaults or the old values, depending on the number of earlier writes.
+     - serious
+     - After a core reset the core fetches the configuration by handshake
+       before it raises any ready. A ring reset acts on the core as a write of
+       the defaults, with credit limits taken at the next load point.
+     - Reset runs that write the configuration, reset each domain alone in
+       mid-traffic and check the credits used afterwards.
+     - fixed in the plan
+   * - R7
+     - A frame presented in the first ring cycle after ``ring_rst_n`` rises is
+       cleared behind the synchronizer and never returns. Egress credits
+       returned during a core reset are lost, and a receiver that was not
+       reset can later push the counter past its limit.
+     - serious
+     - ``ring_in_ready`` is a register, low until every node is out of reset.
+       The egress receiver is reset with ``rst_n`` and returns no credit
+       before the packer has left reset.
+     - Reset runs that present a ring frame and an ingress transfer in the
+       first cycle after each reset ends.
+     - fixed in the plan
+   * - R8
+     - At its east end the north strip carries 292 return nets and one or two
+       ring hops, 337 to 382 nets. At 18 usable tracks per um they need 19 to
+       21 um, not the 15 um planned, and widening the strips at 2:1 pushed the
+       gaps between banks past 12 um.
+     - minor
+     - Spine 22 um, outer strips 21 um, west and east strips 26 um, gaps
+       about 10 um, die about 432 x 216 um. The ring runs as a loop, so only
+       one hop reaches each busy east end.
+     - Congestion map and track counts of the first placed top level. CI
+       floorplan check of the gap widths.
+     - fixed in the plan
+   * - R9
+     - Ingress registers at 455 ps and egress registers at 548 ps are both
+       inside the 450 to 550 ps window, but the egress registers are 63 ps
+       from the mean of 485 ps, where sign-off allows 44 ps.
+     - minor
+     - At each level the registers on port paths share one arrival within
+       20 ps at every corner.
+     - Sign-off clock check at each level after the first clock tree.
+     - fixed in the plan
+   * - R10
+     - An RVT BUFx12 trunk to bank 3's clock pin takes about 340 ps and the
+       bank's own tree about 240 ps, 581 ps before derates.
+     - minor
+     - Flops and clock buffers are LVT, with a BUFx12 or BUFx16 trunk on M5
+       and M6. SLVT is kept for repair.
+     - Insertion and skew script on the first clock tree, at banks 3 and 7.
+     - fixed in the plan
+   * - S1
+     - Gathers outstanding at a core reset come back after it. Once the issuer
+       has opened line 0 again, a late element meant for the old line 0 is
+       written into the new one.
+     - serious
+     - After a core reset the issuer opens no line until every earlier gather
+       has been returned and dropped, or cancelled.
+     - Testbench run whose controllers keep pending returns through the reset.
+     - fixed in the specification
+   * - S2
+     - A timeout release reads a line in the cycle in which a late element for
+       the same line is written, so the macro returns an undefined word.
+     - serious
+     - From the registered read command until the clear, the bank drops and
+       counts any element for that line, and a W3 write that meets the read is
+       suppressed and counted.
+     - Testbench sweep of a late element's arrival around a timeout release,
+       and the line-memory assertion.
+     - fixed in the specification
+   * - S3
+     - Enable is toggled while the egress receiver still holds flits. The
+       reload at idle gives back credits for buffers that are still full, and
+       the receiver overflows.
+     - serious
+     - Idle requires every lane and egress credit to have been returned, so
+       outstanding credits are never issued twice.
+     - Testbench run that toggles enable while the receiver holds flits.
+     - fixed in the specification

@@ -1,0 +1,823 @@
+==============================
+Packer Interface Specification
+==============================
+
+The gather return packer takes gather returns from four pseudo-channel
+controllers, places each 4-byte or 8-byte element at its position in a 64-byte
+line, and sends finished lines, in the order in which they were opened, as
+512-bit flits. The top level ``packer`` holds eight instances of one hardened
+partition ``bank``. Bank *k* stores 8-byte word *k* of each of the 256 lines
+that can be in flight, in two 128x64 register-file macros. A register ring on
+its own clock carries configuration and counters through the top and every
+bank.
+
+Constants in capitals, such as QUEUE_DEPTH, come from the package
+``packer_pkg``, and the testbench takes them from there.
+
+Conventions
+===========
+
+``clk`` runs at 888.8 ps (1.125 GHz) and ``ring_clk`` at 5 ns. The two clocks
+are asynchronous. A transfer on a valid/ready pair takes place in each cycle in
+which both are high, and you can raise or drop valid in any cycle because no
+ready depends on its valid. Cycle numbers count ``clk`` cycles. A register that
+loads at the end of cycle *c* shows its new value in cycle *c*\ +1.
+
+Ports
+=====
+
+Top level
+---------
+
+Every output is driven straight from a register. The resets are asynchronous
+at the top pins and active low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``ring_clk``
+     - in
+     - 1
+     - core clock and register ring clock
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - 1
+     - core reset and ring reset
+   * - ``ingressN_valid``, ``ingressN_ready``
+     - in, out
+     - 1
+     - sector handshake of port N (N = 0 to 3)
+   * - ``ingressN_data``
+     - in
+     - 256
+     - sector, 4-byte word *i* in bits 32\ *i*\ +31 to 32\ *i*
+   * - ``ingressN_tag``
+     - in
+     - 16
+     - element tag (see `Elements`_)
+   * - ``open_valid``, ``open_ready``
+     - in, out
+     - 1
+     - line-open handshake from the gather issuer
+   * - ``open_line``, ``open_mask``
+     - in
+     - 8, 16
+     - line number, and bit *h* set for each expected half *h*
+   * - ``release_valid``, ``release_line``
+     - out
+     - 1, 8
+     - the line's slot is free and the line may be opened again
+   * - ``egress_valid``, ``egress_line``
+     - out
+     - 1, 8
+     - one flit per cycle in which ``egress_valid`` is high
+   * - ``egress_data``
+     - out
+     - 512
+     - the line, bank *k*'s word in bits 64\ *k*\ +63 to 64\ *k*
+   * - ``egress_credit``
+     - in
+     - 1
+     - one flit credit returned per cycle in which it is high
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 44
+     - ring frame in (``ring_clk``)
+   * - ``ring_in_ready``
+     - out
+     - 1
+     - ring input may take a frame (``ring_clk``)
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 44
+     - ring frame out (``ring_clk``), never held back
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable and clock gate test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 53
+     - scan chains (see `Scan`_)
+
+Bank
+----
+
+Every bank input is registered next to its pin and every output comes from a
+register, so each path across the boundary is one flop-to-flop hop. The bank
+has no parameters, and all eight instances are the same netlist. Both resets
+arrive already synchronized and are synchronous to their clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``ring_clk``
+     - in
+     - 1
+     - as at the top
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - 1
+     - resets from the top's distribution registers
+   * - ``laneN_valid``
+     - in
+     - 1
+     - an element of lane N for this bank (N = 0 to 3)
+   * - ``laneN_line``
+     - in
+     - 8
+     - line of the element
+   * - ``laneN_mask``
+     - in
+     - 2
+     - ``01`` lower half, ``10`` upper half, ``11`` both
+   * - ``laneN_data``
+     - in
+     - 64
+     - 8-byte element, or a 4-byte element in bits 31:0
+   * - ``laneN_credit``
+     - out
+     - 1
+     - one pulse per element that leaves lane N's queue
+   * - ``open_valid``, ``open_line``
+     - in
+     - 1, 8
+     - line open
+   * - ``open_mask``
+     - in
+     - 2
+     - expected halves of this bank's word
+   * - ``read_valid``, ``read_line``
+     - in
+     - 1, 8
+     - read and clear a line
+   * - ``done_window``
+     - out
+     - 8
+     - bit *k* set when line head + *k* is done in this bank
+   * - ``word_valid``, ``word_data``
+     - out
+     - 1, 64
+     - the word of the line read
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 44
+     - ring frame from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 44
+     - ring frame to the next node
+   * - ``scan_en``
+     - in
+     - 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6
+     - the bank's scan chains
+
+Elements
+========
+
+Each ingress transfer carries one element, described by its tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:8
+     - line
+     - line number
+   * - 7
+     - size
+     - 1 for an 8-byte element, 0 for a 4-byte element
+   * - 6:4
+     - *s*
+     - source offset in the sector, in 4-byte units
+   * - 3:0
+     - *h*
+     - destination half of the line, in 4-byte units
+
+The element goes to bank *h*\ [3:1]. An 8-byte element is taken from sector
+bits 32\ *s*\ +63 to 32\ *s* and travels with lane mask ``11``. A 4-byte
+element is taken from bits 32\ *s*\ +31 to 32\ *s* and travels in lane bits
+31:0 with the upper bits at 0, with lane mask ``10`` when *h*\ [0] is 1 and
+``01`` otherwise. The bank moves an element with mask ``10`` to bits 63:32
+before it writes it, so half *h* of a line always appears in ``egress_data``
+bits 32\ *h*\ +31 to 32\ *h*.
+
+Ingress checks
+--------------
+
+The checks are made on the ingress pin register. An element that passes both
+is counted in ELEMENTS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 15 20
+
+   * - Condition
+     - Action
+     - Counter
+     - Flag
+   * - Misaligned: size is 1 and *s*\ [0] or *h*\ [0] is 1
+     - dropped
+     - INGRESS_DROPS
+     - ERRORS[0]
+   * - Line not open (see below)
+     - dropped
+     - INGRESS_DROPS
+     - ERRORS[1]
+
+A line passes the line check when it is open at the top and has not yet been
+chosen for release, or when it equals the line of the open held in the open pin
+register in the same cycle and that open is for the next slot. An element can
+therefore arrive in the same cycle as its line's open handshake, or in any
+later cycle until the line is chosen for release. A misaligned element for a
+line that is not open is counted once and flags ERRORS[0] alone.
+
+Line slots
+==========
+
+The packer holds 256 line slots, and the issuer must open lines in slot order,
+modulo 256, starting at line 0 after a core reset. An open whose line equals
+the next slot is accepted. It is counted in OPENS and the next slot advances.
+Any other open is dropped, counted in OPEN_DROPS and flagged in ERRORS[2], and
+the next slot stays where it was, so only a core reset brings an issuer that has
+skipped a slot back in step. Bank *k* receives bits 2\ *k*\ +1 and 2\ *k* of
+``open_mask``. A bank in which no half of the line is expected finds the line
+done as soon as it is open.
+
+Lines are released in slot order, one per cycle at most. The head line is
+released when it is open at the top, every bank reports it done and an egress
+credit is available, or when its timeout expires (see `Head-line timeout`_).
+Each release reads the line from every bank, clears its scoreboard entries,
+and sends the flit. ``release_valid`` and ``release_line`` are raised in the
+same cycle as ``egress_valid`` for the same line, and the slot is free from that
+cycle on. Every half that was not written, expected or not, reads as 0 in the
+flit.
+
+Ready rules
+-----------
+
+The core is *running* once it has left reset, the reset has reached every
+bank, the configuration has been fetched through the ring bridge and the credit
+counters have been loaded. While a load of credit limits is pending (see
+`Load points and idle`_) the core is running but takes nothing in.
+
+``ingressN_ready`` is a register. It is high in the next cycle when the core is
+running, enable is 1, no load is pending, and the port's skid buffer entries in
+use plus its pin register, as they will stand in the next cycle, number at most
+one. A port thus takes one element per cycle for as long as lane credits for
+its elements' banks are available, and the two-entry skid buffer never
+overflows.
+
+``open_ready`` is a register. It is low in reset, until the configuration has
+been fetched, while enable is 0 and while a load is pending. Otherwise it is
+high in the next cycle when, at the end of the current cycle, fewer than 256
+slots are in use. Slots in use are the accepted opens less the
+``release_valid`` pulses, plus one while an open waits in the open pin
+register. This allows one open per cycle while slots are free, and when all
+256 are in use it lets you reopen each line in the cycle after its
+``release_valid``.
+
+``ring_in_ready`` is described in `Register ring`_.
+
+Pipelines
+=========
+
+The tables give the earliest cycles, with nothing else pending. Each row names
+the registers that hold the item in that cycle. Cycle *c* is the cycle of the
+ingress or open handshake.
+
+.. list-table:: Element from ingress to line memory
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Stage
+   * - *c*
+     - ingress handshake
+   * - *c*\ +1
+     - ingress pin register, extraction, bank decode and checks. At the end of
+       the cycle the element loads the lane register, or the skid buffer when
+       the buffer is not empty or the lane credit counter for its bank is 0.
+       The skid buffer's head always goes first, so the port keeps its order.
+   * - *c*\ +2
+     - lane register, ``laneN_valid`` at the bank inputs
+   * - *c*\ +3
+     - bank lane pin register, written into lane N's queue at the end of the
+       cycle
+   * - *c*\ +4
+     - queue head, picked by the round-robin arbiter
+   * - *c*\ +5
+     - W2, the scoreboard check. On acceptance the written halves are set at
+       the end of the cycle.
+   * - *c*\ +6
+     - W3, the byte-aligned write into macro ``line[7]`` at address
+       ``line[6:0]`` at the end of the cycle
+
+From the ingress handshake to W2 takes INGRESS_TO_WRITE = 5 cycles. In W2 the
+bank accepts an element when the line is open in the bank, every half in its
+mask is expected and none is written yet, and the read pin register does not
+hold the same line. Otherwise the element is dropped and counted in the bank's
+DROPS.
+
+.. list-table:: Line open
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Stage
+   * - *c*
+     - open handshake
+   * - *c*\ +1
+     - open pin register. An accepted open marks the line open at the top and
+       loads the open broadcast register.
+   * - *c*\ +2
+     - ``open_valid`` at the bank inputs
+   * - *c*\ +3
+     - bank open pin register. The scoreboard entry is set at the end of the
+       cycle (open, expected halves from the mask, no half written).
+
+.. list-table:: Release, from W2 of a line's last element (cycle 0)
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Stage
+   * - 0
+     - W2 holds the last element, written halves set at the end of the cycle
+   * - 1
+     - the scoreboard shows the line done in the bank
+   * - 2
+     - bank ``done_window`` register, at the top inputs
+   * - 3
+     - top window pin registers, release decision
+   * - 4
+     - top read register, ``read_valid`` at the bank inputs
+   * - 5
+     - R0, bank read pin register. The macro is read and the written halves
+       captured, and at the end of the cycle the scoreboard entry is cleared
+       and the bank head set to ``read_line`` + 1.
+   * - 6
+     - R1, read data masked by the written halves
+   * - 7
+     - bank word register, ``word_valid`` at the top inputs
+   * - 8
+     - top flit register, ``egress_valid`` and ``release_valid``
+
+From W2 to ``egress_valid`` takes WRITE_TO_FLIT = 8 cycles, so an element that
+completes its line in an idle packer gives ``egress_valid`` 13 cycles after its
+ingress handshake. From ``read_valid`` at a bank to ``word_valid`` takes
+READ_TO_WORD = 3 cycles. After a release decision in cycle *t*, the read is in
+flight in cycles *t*\ +1 to *t*\ +4 (READ_TO_WINDOW = 4), and the top's window
+pin registers reflect it from *t*\ +5. The top finds the head line in window
+bit *n*, where *n* is the number of reads in flight. All eight banks receive the read command through the same
+number of stages.
+
+Credits
+-------
+
+The top holds one lane credit counter for each bank and lane, 32 in all. A
+counter is decremented when the lane register loads an element for its bank
+and incremented when the bank's ``laneN_credit`` pulse has passed the top's
+pin register. Both can happen in one cycle. A bank pulses ``laneN_credit`` in
+the cycle after an element leaves lane N's queue.
+
+.. list-table:: Lane credit round trip
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Stage
+   * - *x*
+     - decision to load the lane register, counter decremented
+   * - *x*\ +1
+     - lane register
+   * - *x*\ +2
+     - bank lane pin register
+   * - *x*\ +3
+     - queue entry, taken out at the end of the cycle when picked
+   * - *x*\ +4
+     - ``laneN_credit`` high
+   * - *x*\ +5
+     - top credit pin register, counter incremented at the end of the cycle
+   * - *x*\ +6
+     - the credit can be used again
+
+The round trip R = CREDIT_ROUND_TRIP = 6, and QUEUE_DEPTH >= R is checked by a
+static assertion, so one lane can feed one bank in every cycle when the lane
+credit limit is at least R. The queues never overflow.
+
+The egress credit counter is decremented by each release decision and
+incremented by each cycle of ``egress_credit``, after its pin register. It never
+exceeds the loaded limit, and a credit returned while the counter is at the
+limit is ignored. A release decision in cycle *t* gives ``egress_valid`` in
+*t*\ +5, and a credit returned in the same cycle as that flit can be used in
+*t*\ +7. To send one flit per cycle, the egress limit must therefore be at
+least 7 plus the cycles that the receiver takes from ``egress_valid`` to
+``egress_credit``. ``egress_credit`` is ignored while the core is in reset and
+before the first load.
+
+Head-line timeout
+=================
+
+The top counts the cycles in which the head line is open at the top and not
+released, and restarts the count from 0 whenever the head moves on. When
+TIMEOUT is not 0 and the count reaches TIMEOUT while the top has not seen the
+line done in every bank, the line is released anyway at the first cycle with an
+egress credit. It is counted in TIMEOUTS and flagged in ERRORS[3]. Its missing
+halves read as 0. A lost element or a dropped open thus costs one line instead
+of stopping the packer.
+
+Meeting cases
+=============
+
+The table lists every case in which two requests meet on one line, half, slot
+or credit, with its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - An element's handshake in the same cycle as its line's open handshake
+     - The element is accepted. The open sets the bank's scoreboard entry at
+       the end of cycle *c*\ +3, and the element's W2 is in *c*\ +5 at the
+       earliest.
+   * - An element's handshake before its line's open handshake, or after the
+       line has been chosen for release
+     - Dropped at ingress (ERRORS[1]).
+   * - An element for a half that is not expected, or already written (an
+       8-byte element with either half written included)
+     - Dropped in the bank and counted in DROPS. The line is unchanged.
+   * - Two elements for the same half reach one bank
+     - The first one through the arbiter is written and the other dropped as
+       a duplicate. Which one comes first is free.
+   * - Elements for both halves of one word in consecutive W2 cycles
+     - Both are written.
+   * - A late element against a timeout release of its line (release decision
+       in cycle *t*)
+     - An element whose W2 cycle is *t* or earlier is in the flit. A later one,
+       up to the line's next open, is dropped and counted in DROPS, and its
+       half reads as 0 in the flit. From the registered read command until the
+       clear the bank drops it in W2, and a W3 write that meets the read is
+       suppressed. After the clear the line is closed.
+   * - A write and a read of one line
+     - Never in the same cycle. The line memory asserts this.
+   * - An open and a read clear of one line
+     - The clear always comes first. A slot is freed only at ``release_valid``,
+       after the clear has been applied in every bank.
+   * - A line becomes done at the top in the cycle its timeout expires
+     - Ordinary release, not counted as a timeout.
+   * - An egress credit returned in the same cycle as a release decision
+     - Both count, and the counter keeps its value.
+   * - A lane credit returned in the same cycle as a load for the same bank
+       and lane
+     - Both count.
+   * - A ring write of a credit limit reaches the core in the cycle of a load
+     - The order is free. The load takes the old or the new limit.
+   * - A counter clear, or a bank counter write, in the cycle of a counted
+       event or error
+     - The order is free. The event may or may not remain counted.
+   * - An open for a slot other than the next one
+     - Dropped (ERRORS[2]). The next open is compared with the same slot.
+   * - A ring frame in flight at a ring reset
+     - Lost.
+
+Elements accepted at ingress are either written or counted in one bank's
+DROPS, so once the packer has drained, ELEMENTS equals the elements written
+plus the sum of the banks' DROPS.
+
+Register ring
+=============
+
+The ring runs on ``ring_clk`` from the top's ``ring_in`` pin register through
+node 0 at the top, then banks 0 to 3 and 7 to 4, and back to the top's
+``ring_out`` register. Every node has a register stage, and a bank registers
+the ring at its input and at its output. A frame leaves ``ring_out`` 19
+``ring_clk`` cycles after its ``ring_in`` handshake, in the order in which it
+entered. ``ring_out`` is never held back.
+
+.. list-table:: Ring frame
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 43
+     - write
+     - 1 for a write, 0 for a read
+   * - 42
+     - taken
+     - set by the node that acted on the frame
+   * - 41:38
+     - hop
+     - node number of the target, counted down on the way
+   * - 37:32
+     - address
+     - register address in the node
+   * - 31:0
+     - data
+     - write data, or read data on return
+
+.. list-table:: Ring nodes
+   :header-rows: 1
+
+   * - Node
+     - 0
+     - 1 to 4
+     - 5 to 8
+   * - Holder
+     - top
+     - banks 0 to 3
+     - banks 7 to 4
+
+A node that receives a valid frame with taken at 0 acts on it when hop is 0 and
+otherwise passes it on with hop decremented. To act, it returns the register
+value in data for a read (0 for an unknown address), or stores data into a
+writable register for a write, leaving data unchanged. It sets taken in both
+cases. A frame with taken at 1 passes unchanged. A frame that leaves with taken
+at 0 addressed no node.
+
+``ring_in_ready`` is a register. It is low while the top's synchronized ring
+reset is asserted and for RESET_STAGES + 1 = 3 ``ring_clk`` cycles after it
+ends, until the reset has reached every bank, and high otherwise.
+
+Registers of node 0
+-------------------
+
+Bits not listed read 0. Counters are 32 bits wide and wrap. The configuration
+registers take their reset values at a ring reset. ERRORS and the counters
+belong to the core, are cleared by a core reset and by a counter clear, and are
+read as snapshots (see `Ring and core bridge`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 14 12 40
+
+   * - Addr
+     - Register
+     - Bits
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - MODE
+     - 0
+     - rw
+     - 1
+     - enable (while 0 the core takes no element or open)
+   * -
+     -
+     - 1
+     - write 1, reads 0
+     - 0
+     - clears every top counter and ERRORS once
+   * - 0x01
+     - LANE_CREDITS
+     - 3:0
+     - rw
+     - QUEUE_DEPTH
+     - lane credit limit. A write of 0 stores 1, and a write above
+       QUEUE_DEPTH stores QUEUE_DEPTH.
+   * - 0x02
+     - EGRESS_CREDITS
+     - 5:0
+     - rw
+     - 32
+     - egress credit limit. A write of 0 stores 1.
+   * - 0x03
+     - TIMEOUT
+     - 15:0
+     - rw
+     - 65535
+     - head-line timeout in cycles, 0 to disable
+   * - 0x04
+     - ERRORS
+     - 3:0
+     - ro, sticky
+     - 0
+     - [0] misaligned element, [1] element for a line not open, [2] open out
+       of order, [3] head-line timeout
+   * - 0x10
+     - ELEMENTS
+     - 31:0
+     - ro
+     - 0
+     - elements that passed the ingress checks
+   * - 0x11
+     - FLITS
+     - 31:0
+     - ro
+     - 0
+     - flits sent
+   * - 0x12
+     - OPENS
+     - 31:0
+     - ro
+     - 0
+     - opens accepted
+   * - 0x13
+     - INGRESS_DROPS
+     - 31:0
+     - ro
+     - 0
+     - elements dropped at ingress
+   * - 0x14
+     - OPEN_DROPS
+     - 31:0
+     - ro
+     - 0
+     - opens dropped
+   * - 0x15
+     - TIMEOUTS
+     - 31:0
+     - ro
+     - 0
+     - head-line timeouts
+   * - 0x16
+     - STALL_CYCLES
+     - 31:0
+     - ro
+     - 0
+     - cycles, with the core out of reset, in which some ``ingressN_valid`` is
+       high and its ready low
+
+A write to a read-only address changes nothing. A write of MODE also sets
+enable from bit 0, so give bit 0 the enable you want when you clear the
+counters.
+
+Registers of a bank node
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 14 12 40
+
+   * - Addr
+     - Register
+     - Bits
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - DROPS
+     - 31:0
+     - ro, a write clears
+     - 0
+     - elements dropped in the bank
+   * - 0x01
+     - FULL_CYCLES
+     - 31:0
+     - ro, a write clears
+     - 0
+     - cycles in which any of the four queues is full
+
+A write with any data clears that counter once in the core. Both counters
+are core state, read as snapshots and cleared by a core reset.
+
+Ring and core bridge
+--------------------
+
+The top and every bank pass values between ``ring_clk`` and ``clk`` by a
+four-phase handshake that the core starts. In each round the core publishes a
+snapshot of its counters and error flags to the ring, and takes a copy of the
+configuration and of any pending clear requests from the ring. Request and
+acknowledge cross through two-flop synchronizers, and each holding register
+stays stable while the other side reads it. A round takes about four
+synchronizer delays, about 40 ns. From this follow the bounds you can rely on:
+
+* A counter read returns a snapshot at most one round old.
+* A configuration write reaches the core within two rounds.
+* Each write of a clear causes exactly one clear in the core.
+* A ring read never waits for the core clock or for a core reset. During a core
+  reset it returns the last snapshot.
+
+Resets
+======
+
+Both reset pins are asynchronous. The top passes each through a two-flop
+synchronizer in its own clock domain and then through RESET_STAGES = 2
+registers to the bank pins, where the bank registers it once more. Every flop
+in the design has a synchronous reset, and only control flops are reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Core (``clk``)
+     - Ring (``ring_clk``)
+   * - ``rst_n`` alone
+     - Every queue is emptied and all 256 slots are freed. Scoreboards,
+       pointers (the next slot and the head return to line 0), counters, error
+       flags, timers and credit counters are cleared. ``ingressN_ready`` and
+       ``open_ready`` stay low until the core is running again.
+     - Registers keep their values and frames pass. Counter reads return the
+       last snapshot until the core publishes again.
+   * - ``ring_rst_n`` alone
+     - The core goes on with its loaded configuration. The register defaults
+       reach it through the bridge as a write. Enable and TIMEOUT take effect
+       on arrival, and the credit limits at the next load point.
+     - Registers return to their reset values and frames in flight are lost.
+       ``ring_in_ready`` is low until every node is out of reset. Counter
+       reads are valid again after the next round of the bridge.
+   * - both
+     - As ``rst_n`` alone. The configuration fetch waits until the ring has
+       left reset, so the core starts with the register defaults.
+     - As ``ring_rst_n`` alone.
+
+Note that a ring reset alone sets enable back to 1. If enable was 0, the core
+sees it rise and loads the default credit limits at the next idle.
+
+The core cannot start while the ring is held in reset, because it cannot fetch
+its configuration. Once both resets have ended, ``ingressN_ready`` and
+``open_ready`` rise within two rounds of the bridge.
+
+Minimum lengths
+---------------
+
+Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``ring_rst_n`` low for at
+least 4 ``ring_clk`` cycles, with the clock running, because every flop resets
+synchronously. The synchronizer asserts and releases the internal
+reset two or three edges after the pin, and so can shorten the pulse by one
+cycle. The two distribution registers and the bank pin register then make
+every bank enter and leave reset three cycles after the top. A reset must hold
+both levels at the same time long enough to catch whatever is in flight
+between them.
+
+* For ``ring_rst_n``, a frame that leaves the last bank before the banks' reset
+  arrives must meet node 0 while it is still in reset. That needs three cycles
+  of reset at the top, and four at the pin.
+* For ``rst_n``, 16 cycles at the pin keep both levels in reset together for at
+  least 12 cycles, twice the credit round trip R, so no element, credit,
+  window, read or word crossing between the levels survives the reset.
+
+Load points and idle
+--------------------
+
+The lane and egress credit counters are loaded from the configured limits at a
+load point only, so a write of a limit during traffic never changes credits in
+flight. There are two load points:
+
+* the end of a core reset, at the first configuration fetch,
+* the first cycle of idle after enable has risen from 0 to 1 in the core.
+
+The packer is idle when every lane credit counter equals the loaded lane limit,
+the egress credit counter equals the loaded egress limit, and every skid buffer
+and ingress pin register is empty. Idle thus means that every lane and egress
+credit has come back, so no outstanding credit is issued twice by the load.
+Between the rise of enable and the load, ``ingressN_ready`` and ``open_ready``
+stay low. To change a credit limit, write it while enable is 0 and then write
+enable to 1.
+
+Scan
+====
+
+Scan is mux-D with each chain in one clock domain. ``scan_in[i]`` and
+``scan_out[i]`` for *i* below TOP_SCAN_CHAINS = 5 are the top's own chains.
+Index TOP_SCAN_CHAINS + 6\ *k* + *j* (BANK_SCAN_CHAINS = 6) is bank *k*'s
+chain *j*, wired straight to that bank's ``scan_in[j]`` and ``scan_out[j]``.
+Before scan insertion the RTL ties every ``scan_out`` to 0.
+
+``scan_en`` selects the scan path in every flop and drives the test enable of
+every clock gate. It is static in both modes and is not timed as a path, so you
+must keep it at 0 in functional operation, change it only while both clocks
+are stopped, and shift with both clocks at 10 ns.
+
+Protocol limits
+===============
+
+The packer relies on its neighbours for the following.
+
+* The channel controllers return each element once. A duplicate or an
+  unexpected half is dropped and counted wherever it is detected while its line
+  is open.
+* A stale duplicate that reaches a bank after its line has been released and
+  opened again cannot be told from an element of the new line. It is written if
+  its half is expected and not yet written, and the genuine element is then
+  dropped as a duplicate. No generation bit guards against this, because the
+  lane is fixed at 75 bits.
+* After a core reset the issuer must open no line until every gather that was
+  outstanding at the reset has been returned, and so dropped, since every line
+  is closed, or has been cancelled in the channel controllers.
+* The egress receiver is reset with ``rst_n``, returns no credit before the
+  packer has left reset, returns one credit per flit, and can hold as many flits
+  as the egress credit limit.

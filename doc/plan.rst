@@ -1,0 +1,366 @@
+==================
+Packer Design Plan
+==================
+
+The packer is built in ASAP7 at 1.125 GHz as one top level, ``packer``, holding
+eight instances of one hardened bank partition, ``bank``, and 16
+``fakeregfile_128x64`` register-file macros, two in each bank. Bank *k* owns
+8-byte word *k* of every line, so the banks work in parallel on one line and a
+finished line is read from all eight in one cycle. You will find the ports,
+registers and cycle numbers in the Packer Interface Specification.
+
+The packer must take four elements per cycle when they spread across the banks
+and at least three per cycle under random bank mapping, and send one flit per
+cycle. A line's flit must be valid at egress at most 10 cycles after its last
+element is written.
+
+Data flow
+=========
+
+Each of the four ingress ports registers its sector at the pin, selects the
+element, decodes its bank and checks its tag. The element then waits in a
+two-entry skid buffer until the top holds a credit for its bank and lane, and
+leaves on lane N. A lane is broadcast to all eight banks as 74 common bits
+(line, mask and data) with one valid per bank, so each bank sees a 75-bit lane.
+
+In the bank, each lane fills its own queue. A round-robin arbiter picks one
+queue head per cycle, checks it against the scoreboard (open, expected and
+written halves for each of the 256 lines), aligns it and writes it into the
+macro chosen by ``line[7]``. Each queue pop returns a credit to the top.
+
+Each bank reports the done bits of its head line and the seven lines after it.
+The top ANDs the eight windows, allows for the reads still in flight, and
+releases the head line once it is done everywhere and an egress credit is
+available. The same read command reaches every bank through the same number of
+stages. Each bank reads its word, zeroes the halves not written and clears the
+line. The top assembles the flit and frees the slot in the same cycle.
+
+A register ring on ``ring_clk`` passes through the top and every bank, and a
+four-phase bridge in each node moves configuration down to ``clk`` and counter
+snapshots up to the ring.
+
+Blocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Block
+     - Place
+     - Contents
+   * - Ingress port (4)
+     - top, west strip
+     - pin register, element extraction, bank decode and checks, skid buffer,
+       lane register
+   * - Lane credits
+     - top, west strip
+     - 32 counters (8 banks x 4 lanes) and the credit pin registers
+   * - Open path
+     - top, west end of the spine
+     - open pin register, slot pointer, open broadcast register
+   * - Release
+     - top, east strip
+     - window pin registers and AND, head pointer, timeout, read register,
+       egress credit counter
+   * - Flit
+     - top, east strip
+     - line delay, flit register behind a clock gate, release register
+   * - Ring node 0 and bridge
+     - top, west strip
+     - ring pin and output registers, configuration registers, counter shadows
+   * - Reset
+     - top, south edge
+     - two-flop synchronizers and two distribution registers per reset
+   * - Lane input
+     - bank, spine half
+     - four lane pin registers and four queues
+   * - Write path
+     - bank, spine half
+     - arbiter, W2 check, byte aligner, W3 register
+   * - Scoreboard
+     - bank, spine half
+     - 256 entries of open, expected and written bits, head pointer, window
+   * - Line memory
+     - bank, outer half
+     - two macros, read masking, word register
+   * - Bank ring node
+     - bank, outer edge
+     - ring registers, DROPS and FULL_CYCLES, bridge
+
+Floorplan
+=========
+
+::
+
+   open, ring                                                         release
+   +-------+--------------------- north strip ----------------------+-------+
+   |       | bank0 R0  |  | bank1 R0  |  | bank2 R0  |  | bank3 R0  |       |
+   | west  |------------------------ spine -------------------------| east  |
+   | strip | bank4 MX  |  | bank5 MX  |  | bank6 MX  |  | bank7 MX  | strip |
+   +-------+--------------------- south strip ----------------------+-------+
+   clk at the southwest corner, resets and scan on the south edge
+
+Banks 0 to 3 form the north row, west to east, in orientation R0, and banks 4
+to 7 the south row in MX, so that every bank's spine edge faces the middle of
+the die. Ingress enters on the west edge and egress leaves on the east edge.
+The top routes no horizontal signal over a bank, because the banks use M1 to M6
+and the top's M7 is vertical. All east-west top wiring therefore runs in the
+spine and the strips, and the gaps between the banks in a row are plain
+channels that hold only power and the macro halo.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Dimension
+     - Derivation
+   * - height 216 um
+     - 21 (north strip) + 76 (bank) + 22 (spine) + 76 (bank) + 21 (south
+       strip)
+   * - width 432 um
+     - twice the height, for the 2:1 outline
+   * - gaps 9.3 um
+     - (432 - 26 (west strip) - 4 x 88 (banks) - 26 (east strip)) / 3, under
+       the 12 um limit for plain channels
+   * - die area 93,312 um2
+     - of which the banks take 8 x 6,688 = 53,504 um2
+
+These are first estimates. The die and bank outlines and the channel widths are
+set from the first placed design.
+
+Channel widths
+--------------
+
+The widths follow from the nets that cross the busiest cut of each channel, at
+18 usable tracks per um of M4 and M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Channel
+     - Nets at the busiest cut
+     - Width
+   * - spine
+     - at its west end: 4 x 74 common lane bits, 32 lane valids, 25 open
+       broadcast, 9 read command, 32 credit returns, 1 reset, 395 in all
+     - 395 / 18 = 21.9, so 22 um
+   * - north and south strips
+     - at the east end: 4 x 65 word bits, 4 x 8 window bits and one ring hop
+       of 45, 337 in all
+     - 337 / 18 = 18.7, so 19 um, plus 2 um for ``ring_clk``, scan and
+       straps, 21 um
+   * - west strip
+     - about 2,200 flops of ingress logic take 12 um at half density, and at
+       most 225 nets (two lanes with their valids, their credits and the ring)
+       run north or south past any cut, 12.5 um
+     - 24.5 um, so 26 um
+   * - east strip
+     - the 292 return nets of each outer strip turn toward the flit register
+       along the east edge, 16 um, plus about 4 um of release and flit logic
+     - 20 um, kept at 26 um for the repeaters of the read fan-out
+
+The west end of the spine uses its tracks in full. If the first placement
+shows overflow there, the spine can grow by 2 um, which makes the die 436 x 218
+um with gaps of 10.7 um, still within the 12 um limit.
+
+The ring runs east through banks 0 to 3, down the east strip, west through
+banks 7 to 4 and up the west strip. A bank's ``ring_in`` and ``ring_out`` pins
+sit together at the middle of its outer edge, so one netlist serves both row
+directions, and one ring hop crosses any cut of an outer strip. This is what
+keeps each busy east end at a single hop.
+
+Bank
+----
+
+A bank is about 88 x 76 um at 53% starting utilization. With about 4,700 scan
+flops (SDFHx1, 0.3645 um2), 15,300 other cells at an average of 0.10 um2 and
+two macros of 8.36 x 33.6 um (281 um2 each), the area is
+
+   (4,700 x 0.3645 + 15,300 x 0.10) / 0.53 + 2 x 281 = 6,681 um2,
+
+which the 88 x 76 um outline (6,688 um2) covers.
+
+The spine edge, the bank's south edge in its own coordinates, carries the lane,
+open, read, lane credit and ``rst_n`` pins, with ``clk`` at its middle. The
+outer edge carries the word, window, ring, ``ring_clk``, ``ring_rst_n`` and scan
+pins. The two macros sit in the outer half, stood upright, with their M4 pin
+edges facing each other across a logic channel that holds the read masking and
+the W3 register. The queues and the scoreboard sit in the spine half, next to
+the lane pins.
+
+Clocking
+========
+
+``clk`` enters at one pin at the southwest corner, where the die's clock spine
+leaves the PHY. Its trunk runs north along the west strip on M5 and east along
+the spine on M6, built from LVT BUFx12 and BUFx16, with late branches to the
+bank clock pins and to the strips. Banks 3 and 7, about 470 um of trunk from
+the pin, set the insertion delay, and the branches to nearer banks are padded
+to match.
+
+Every flop and macro clock pin is balanced to an insertion delay of 450 to 550
+ps, below the 595 ps limit, with skew under 100 ps across both levels. At each
+level the registers on port paths share one arrival within 20 ps at every
+corner. Flops and clock buffers are LVT, because an RVT tree at this span would
+take about 580 ps to bank 3. SLVT is kept for timing repair, within 28% of the
+cells. The long common trunk also keeps the OCV hold penalty small between top
+and bank flops.
+
+``ring_clk`` has its own pin on the north edge and its own tree along the outer
+strips to the banks' outer edges, balanced to the same limits.
+
+Resets and scan
+===============
+
+The reset pins are on the south edge. Each reset is synchronized in its own
+clock domain and reaches the banks through two registers, ``rst_n`` along the
+spine and ``ring_rst_n`` along the outer strips. Every flop has a synchronous
+reset, because no ASAP7 scan flop has an asynchronous one.
+
+Scan is mux-D (SDFH), inserted by the project's own scripts, with each chain
+in one clock domain and at most 1,200 flops. A bank has six chains, five on
+``clk`` and one on ``ring_clk``. From the flop estimate below, its five ``clk``
+chains hold about 890 flops each at QUEUE_DEPTH 8 and about 1,130 at 12. The
+top has five chains, four on ``clk`` and one on ``ring_clk``, for its roughly
+3,900 flops. That makes 5 + 8 x 6 = 53 scan ports. Clock gates are ICG cells
+behind the ``clock_gate`` wrapper, with ``scan_en`` on their test enable.
+
+Power
+=====
+
+The banks use M1 and M2 rails with M5 and M6 straps and have their supply pins
+on M6. The M5 straps cross the macros' M4 supply rails. The top adds M1, M2, M5
+and M6 in its strips and an M8 and M9 mesh over the whole die, joined to the
+bank pins through M7.
+
+VDD and VSS micro-bumps alternate on a 40 um grid, 11 columns by 5 rows over
+the die. Each bump is modelled as a source where the M9 straps cross its 20 um
+pad. The 3% static IR limit per rail is split as 2.2% at the top and 0.8% in
+the bank, because the drops of the two levels add. Each macro is taken at 2.5
+mW.
+
+Port budgets
+============
+
+Every bank port is one flop-to-flop hop, with the bank's register next to its
+pin. The budgets below are set at the top and apply to all eight banks, so
+they must hold for the farthest placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Bank ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``lane*``, ``open_*``, ``read_*``, ``rst_n``
+     - ``clk``
+     - 0.60 T = 533 ps
+     -
+   * - ``lane*_credit``, ``done_window``, ``word_*``
+     - ``clk``
+     -
+     - 0.60 T = 533 ps
+   * - ``ring_in_*``, ``ring_rst_n``, ``ring_out_*``
+     - ``ring_clk``
+     - 2.5 ns
+     - 2.5 ns
+   * - ``scan_in``, ``scan_out`` (shift mode)
+     - both at 10 ns
+     - 5 ns
+     - 5 ns
+
+T is the 888.8 ps period, and delays count from the clock edge at the port
+registers. The minimum delays are 0, so each level meets hold on its own.
+``scan_en`` is constant in each mode and set by case analysis.
+
+The top takes the larger share because it carries the wire. The longest top
+wire runs from bank 0 or 4's window pins along the outer strip and down the
+east strip to the release logic, about 470 um. A buffered M4 or M6 wire costs
+about 70 ps per 100 um at the slow corner (BUFx4 driving 100 um of wire), so
+the top's part of that path is about 80 ps of clock-to-output, 330 ps of wire,
+27 ps of uncertainty and 20 ps of arrival spread, 457 ps against 533 ps. The
+lane, credit and read paths are about 380 um long and have more slack. Inside
+the bank, a pin buffer and the register's setup or clock-to-output take about
+110 ps of the 355 ps share.
+
+Latency
+=======
+
+Of the 10 cycles allowed from the last element's write to the flit, the
+pipeline uses 8, one register per step: the scoreboard write, the bank window,
+the top's window pin register, the release decision, the bank's read pin
+register, the macro read, the word register and the flit register. The two
+spare cycles are kept for repeater stages on the longest wires, should the
+first placement need them. Each such stage changes a package constant and the
+release model.
+
+Sizing
+======
+
+QUEUE_DEPTH is planned at 8, and you can set it from 6 to 12. The credit round trip R
+is 6 cycles, so a depth of 6 is the least at which one lane can feed one bank
+in every cycle. At 6, random-mapping throughput may drop to 2.8 elements per
+cycle, below the 3 required, so the plan takes 8. At 12 the bank's scan chains
+still stay under 1,200 flops.
+
+.. list-table:: Flops per bank at QUEUE_DEPTH 8
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - Flops
+   * - scoreboard, 256 x 5
+     - 1,280
+   * - queues, 4 x 8 x 74, and pointers
+     - 2,408
+   * - lane, open and read pin registers
+     - 320
+   * - W2, W3, word and read registers
+     - 285
+   * - head, window, credit and arbiter registers
+     - 22
+   * - counters, bridge holding registers and ring shadows
+     - 198
+   * - ring input and output registers
+     - 90
+   * - reset pin registers
+     - 2
+   * - total
+     - 4,605
+
+The plan carries 4,700 scan flops per bank, leaving room for control flops
+that the list misses.
+
+.. list-table:: Cell estimates
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Flops
+     - Other cells
+     - Cells
+   * - bank
+     - 4,700
+     - 15,300
+     - 20,000
+   * - top
+     - 3,900
+     - 12,100
+     - 16,000
+   * - die (8 banks and top)
+     -
+     -
+     - 176,000
+
+The top's flops are mostly the four ingress pin registers (1,092), the skid
+buffers and lane registers (944) and the flit register (521).
+
+Figures that rest on the abstract ``fakeregfile_128x64`` model (macro timing,
+clock arrival at the macro pins, macro power and IR drop) are estimates.
