@@ -1,0 +1,60 @@
+// Lane credit counters
+
+module lane_credits import packer_pkg::*; (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [BANKS-1:0]       bank_credit,
+  input  logic [BANKS-1:0]       lane_load,
+  input  logic                   load,
+  input  logic [CREDIT_BITS-1:0] load_limit,
+  input  logic [CREDIT_BITS-1:0] limit,
+  output logic [BANKS-1:0]       credit_available,
+  output logic                   full
+);
+
+  logic [BANKS-1:0] credit_pin;
+  logic [CREDIT_BITS-1:0] count [BANKS];
+  logic [BANKS-1:0] at_limit;
+
+  // Register the credit pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_pin <= '0;
+    end else begin
+      credit_pin <= bank_credit;
+    end
+  end
+
+  // Count credits per bank
+  for (genvar b = 0; b < BANKS; b++) begin : bank
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count[b] <= '0;
+      end else if (load) begin
+        count[b] <= load_limit;
+      end else begin
+        count[b] <= count[b] - CREDIT_BITS'(lane_load[b]) + CREDIT_BITS'(credit_pin[b]);
+      end
+    end
+
+    assign credit_available[b] = count[b] != '0;
+    assign at_limit[b] = count[b] == limit;
+
+    // Check the counter range
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(lane_load[b] && count[b] == '0));
+        assert (count[b] <= limit);
+        assert (!(credit_pin[b] && !lane_load[b] && count[b] == limit));
+      end
+    end
+  end
+
+  assign full = &at_limit;
+
+  // Check the queue depth
+  always_ff @(posedge clk) begin
+    assert (QUEUE_DEPTH >= CREDIT_ROUND_TRIP);
+  end
+
+endmodule
