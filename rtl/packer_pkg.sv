@@ -3,7 +3,7 @@
 package packer_pkg;
 
   // Sizing
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 7;
   localparam int QUEUE_PTR_BITS = $clog2(QUEUE_DEPTH);
   localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
 

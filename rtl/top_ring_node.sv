@@ -32,6 +32,7 @@ module top_ring_node import packer_pkg::*; (
   logic [31:0] read_value;
   logic [RING_BITS-1:0] frame;
   logic clear_request;
+  logic [3:0] lane_field;
   logic [CREDIT_BITS-1:0] lane_value;
   logic [EGRESS_CREDIT_BITS-1:0] egress_value;
 
@@ -103,12 +104,13 @@ module top_ring_node import packer_pkg::*; (
 
   // Limit the credit values
   always_comb begin
-    lane_value = data[CREDIT_BITS-1:0];
-    if (lane_value == '0) begin
-      lane_value = CREDIT_BITS'(1);
-    end else if (lane_value > CREDIT_BITS'(QUEUE_DEPTH)) begin
-      lane_value = CREDIT_BITS'(QUEUE_DEPTH);
+    lane_field = data[3:0];
+    if (lane_field == 4'd0) begin
+      lane_field = 4'd1;
+    end else if (lane_field > 4'(QUEUE_DEPTH)) begin
+      lane_field = 4'(QUEUE_DEPTH);
     end
+    lane_value = lane_field[CREDIT_BITS-1:0];
     egress_value = data[EGRESS_CREDIT_BITS-1:0];
     if (egress_value == '0) begin
       egress_value = EGRESS_CREDIT_BITS'(1);
