@@ -11,6 +11,8 @@ module ingress_port import packer_pkg::*; (
   input  logic                   accept_enable,
   input  logic [LINE_BITS-1:0]   head_line,
   input  logic [LINE_BITS:0]     open_span,
+  input  logic                   chosen_valid,
+  input  logic [LINE_BITS-1:0]   chosen_line,
   input  logic                   open_pending,
   input  logic [LINE_BITS-1:0]   open_pending_line,
   input  logic [BANKS-1:0]       credit_available,
@@ -35,6 +37,8 @@ module ingress_port import packer_pkg::*; (
   logic [TAG_BITS-1:0] pin_tag;
 
   logic [LINE_BITS-1:0] line;
+  logic line_in_span;
+  logic line_chosen;
   logic wide;
   logic [2:0] offset;
   logic [3:0] half;
@@ -104,7 +108,9 @@ module ingress_port import packer_pkg::*; (
   // Check alignment and line
   assign misaligned = wide && (offset[0] || half[0]);
   assign line_offset = line - head_line;
-  assign line_open = ({1'b0, line_offset} < open_span) || (open_pending && line == open_pending_line);
+  assign line_in_span = {1'b0, line_offset} < open_span;
+  assign line_chosen = chosen_valid && line == chosen_line;
+  assign line_open = (line_in_span && !line_chosen) || (open_pending && line == open_pending_line);
   assign passed = pin_valid && !misaligned && line_open;
 
   assign element_passed = passed;

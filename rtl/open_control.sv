@@ -88,8 +88,8 @@ module open_control import packer_pkg::*; (
     broadcast_mask <= pin_mask;
   end
 
-  // Track the open range for the ingress check. The head copy is one cycle late, so an element for a
-  // line chosen in the previous cycle still passes here and is dropped in the bank.
+  // Track the open range for the ingress check. The head copy is one cycle late, so the ingress
+  // check also compares the line with the read register, which holds the line chosen last cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_line <= '0;

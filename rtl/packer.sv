@@ -164,6 +164,8 @@ module packer import packer_pkg::*; (
       .accept_enable(accept_enable),
       .head_line(head_line),
       .open_span(open_span),
+      .chosen_valid(read_valid),
+      .chosen_line(read_line),
       .open_pending(open_pending),
       .open_pending_line(open_pending_line),
       .credit_available(credit_available[n]),
