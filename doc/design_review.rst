@@ -5,8 +5,9 @@ Design Review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Findings R1 to R10 come from that review.
 The changes that the specification then made to the architecture were reviewed
-the same way, which gave S1 to S3. Each row gives the failing case, the fix or
-the reason for none, and the test or run that covers it.
+the same way, which gave S1 to S3. The protocol models of the line slots and of
+the release pipeline found M1 and M2. Each row gives the failing case, the fix
+or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -134,8 +135,10 @@ the reason for none, and the test or run that covers it.
      - serious
      - After a core reset the issuer opens no line until every earlier gather
        has been returned and dropped, or cancelled.
-     - Testbench run whose controllers keep pending returns through the reset.
-     - fixed in the specification
+     - Testbench run ``core_reset``, whose controllers keep pending returns
+       through the reset while the issuer waits until they are returned and
+       dropped.
+     - fixed
    * - S2
      - A timeout release reads a line in the cycle in which a late element for
        the same line is written, so the macro returns an undefined word.
@@ -143,9 +146,10 @@ the reason for none, and the test or run that covers it.
      - From the registered read command until the clear, the bank drops and
        counts any element for that line, and a W3 write that meets the read is
        suppressed and counted.
-     - Testbench sweep of a late element's arrival around a timeout release,
-       and the line-memory assertion.
-     - fixed in the specification
+     - Testbench run ``timeout``, which sweeps a late element over 12
+       consecutive cycles around the release and repeats the cycles around
+       the read in every bank, and the line-memory assertion.
+     - fixed
    * - S3
      - Enable is toggled while the egress receiver still holds flits. The
        reload at idle gives back credits for buffers that are still full, and
@@ -153,5 +157,31 @@ the reason for none, and the test or run that covers it.
      - serious
      - Idle requires every lane and egress credit to have been returned, so
        outstanding credits are never issued twice.
-     - Testbench run that toggles enable while the receiver holds flits.
-     - fixed in the specification
+     - Testbench run ``credits``, which toggles enable while the receiver
+       holds every flit.
+     - fixed
+   * - M1
+     - All 256 lines are open and none has been chosen. With 8-bit open and
+       head pointers the two are equal, so the packer is seen as empty.
+       Nothing is released or timed out, the ingress check drops every
+       element, and release stops for good.
+     - serious
+     - The open and head pointers are 9 bits, one bit wider than a line
+       number. The head line is open while they differ, and the ingress check
+       uses the span between them at the same width.
+     - Line slot and release pipeline models, which fail with 8-bit pointers.
+       Testbench run ``full``, which opens all 256 lines before the first one
+       completes and reopens each line as it is freed.
+     - fixed
+   * - M2
+     - A timeout read of a line meets the W3 write of a late element for it.
+       W2 has set the written bit, the write is suppressed, and R0 still
+       captures the bit, so the flit carries that half's data from the line's
+       earlier use.
+     - serious
+     - R0 leaves out the halves of a W3 write that it suppresses, so they
+       read as 0 and are counted in DROPS.
+     - Release pipeline model, which fails without the fix. Testbench run
+       ``timeout``, whose late element sweep checks the flit half and DROPS in
+       every bank.
+     - fixed

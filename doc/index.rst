@@ -13,6 +13,7 @@ a top level with eight hardened bank partitions and 16 register-file macros.
 * `Packer Design Plan <plan.rst>`_ gives the structure, floorplan, clocking,
   power, port budgets and sizing.
 * `Design Review <design_review.rst>`_ lists the failing cases found in the
-  plan and the specification, with their fixes and the runs that cover them.
+  plan, the specification and the protocol models, with their fixes and the
+  runs that cover them.
 * `Integration Notes <integration.rst>`_ are for the chip integrator: views,
   pins, clocks, power and the duties of neighbouring blocks.

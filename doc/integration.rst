@@ -81,8 +81,11 @@ the ``clk`` pin only.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and may be driven
 from any source. Hold each low, with its clock running, at least as long as
-the interface specification requires (section Resets). The core cannot start while ``ring_rst_n`` is held
-low, because it fetches its configuration through the ring.
+the interface specification requires (section Resets). After each reset the
+readies stay low for the minimum time given in that section, so neighbours
+must wait for them rather than count cycles. The core cannot start while
+``ring_rst_n`` is held low, because it fetches its configuration through the
+ring.
 
 Power
 =====
@@ -135,8 +138,8 @@ Neighbours
 ==========
 
 The packer depends on its neighbours for the rules below. The interface
-specification gives each in full (sections Line slots, Credits, Register ring,
-Scan and Protocol limits).
+specification gives each in full (sections Line slots, Credits, Head-line
+timeout, Register ring, Scan and Protocol limits).
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +165,8 @@ Scan and Protocol limits).
    * - ring master
      - Presents a frame only while ``ring_in_ready`` is high and takes every
        frame from ``ring_out``. Reissues frames lost at a ring reset. Writes a
-       credit limit while enable is 0 and then sets enable.
+       credit limit while enable is 0 and then sets enable. Sets TIMEOUT
+       longer than the longest gather return latency.
    * - test controller
      - Keeps ``scan_en`` at 0 in functional operation and changes it only
        while both clocks are stopped.

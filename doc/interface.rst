@@ -111,7 +111,10 @@ Bank
 Every bank input is registered next to its pin and every output comes from a
 register, so each path across the boundary is one flop-to-flop hop. The bank
 has no parameters, and all eight instances are the same netlist. Both resets
-arrive already synchronized and are synchronous to their clocks.
+arrive already synchronized and are synchronous to their clocks. In the module
+header the lane ports are grouped by lane: ``lane0_valid``, ``lane0_line``,
+``lane0_mask``, ``lane0_data`` and ``lane0_credit``, then the same five for
+lanes 1, 2 and 3.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +252,15 @@ therefore arrive in the same cycle as its line's open handshake, or in any
 later cycle until the line is chosen for release. A misaligned element for a
 line that is not open is counted once and flags ERRORS[0] alone.
 
+The open lines are those from the head pointer up to the open pointer. Both
+pointers are 9 bits wide, one bit more than a line number, so that 256 open
+lines with none chosen are told apart from no open line, and the check compares
+the line's distance from the head with the span between the pointers at the
+same width. The copy of the head pointer at the ingress ports is one cycle
+late, so the check also compares the line with the read register, which holds
+the line chosen in the previous cycle. An element checked in any cycle after
+its line's release decision is therefore dropped at ingress.
+
 Line slots
 ==========
 
@@ -263,7 +275,8 @@ done as soon as it is open.
 
 Lines are released in slot order, one per cycle at most. The head line is
 released when it is open at the top, every bank reports it done and an egress
-credit is available, or when its timeout expires (see `Head-line timeout`_).
+credit is available, or when its timeout expires (see `Head-line timeout`_),
+but never while a load is pending (see `Load points and idle`_).
 Each release reads the line from every bank, clears its scoreboard entries,
 and sends the flit. ``release_valid`` and ``release_line`` are raised in the
 same cycle as ``egress_valid`` for the same line, and the slot is free from that
@@ -287,12 +300,13 @@ overflows.
 
 ``open_ready`` is a register. It is low in reset, until the configuration has
 been fetched, while enable is 0 and while a load is pending. Otherwise it is
-high in the next cycle when, at the end of the current cycle, fewer than 256
-slots are in use. Slots in use are the accepted opens less the
-``release_valid`` pulses, plus one while an open waits in the open pin
-register. This allows one open per cycle while slots are free, and when all
-256 are in use it lets you reopen each line in the cycle after its
-``release_valid``.
+high in the next cycle when the slots claimed at the end of the current cycle,
+less a slot known to be freed in the next cycle, number at most 255. Slots
+claimed are the accepted opens less the ``release_valid`` pulses, plus one
+while an open waits in the open pin register. This allows one open per cycle
+while slots are free. When all 256 are in use, ``open_ready`` is high in the
+cycle of each ``release_valid``, so you can reopen the freed line in that same
+cycle.
 
 ``ring_in_ready`` is described in `Register ring`_.
 
@@ -351,7 +365,9 @@ DROPS.
      - ``open_valid`` at the bank inputs
    * - *c*\ +3
      - bank open pin register. The scoreboard entry is set at the end of the
-       cycle (open, expected halves from the mask, no half written).
+       cycle (open, expected halves from the mask, no half written). At the
+       top the line can be chosen for release from this cycle on, and its
+       timeout count starts here when it is the head.
 
 .. list-table:: Release, from W2 of a line's last element (cycle 0)
    :header-rows: 1
@@ -371,12 +387,14 @@ DROPS.
      - top read register, ``read_valid`` at the bank inputs
    * - 5
      - R0, bank read pin register. The macro is read and the written halves
-       captured, and at the end of the cycle the scoreboard entry is cleared
-       and the bank head set to ``read_line`` + 1.
+       captured, leaving out the halves of a W3 write to the same line that is
+       suppressed in this cycle. At the end of the cycle the scoreboard entry
+       is cleared and the bank head set to ``read_line`` + 1.
    * - 6
-     - R1, read data masked by the written halves
+     - R1, read data masked by the captured halves
    * - 7
-     - bank word register, ``word_valid`` at the top inputs
+     - bank word register, ``word_valid`` at the top inputs. The flit register
+       loads at the end of the cycle when all eight ``word_valid`` are high.
    * - 8
      - top flit register, ``egress_valid`` and ``release_valid``
 
@@ -384,18 +402,23 @@ From W2 to ``egress_valid`` takes WRITE_TO_FLIT = 8 cycles, so an element that
 completes its line in an idle packer gives ``egress_valid`` 13 cycles after its
 ingress handshake. From ``read_valid`` at a bank to ``word_valid`` takes
 READ_TO_WORD = 3 cycles. After a release decision in cycle *t*, the read is in
-flight in cycles *t*\ +1 to *t*\ +4 (READ_TO_WINDOW = 4), and the top's window
-pin registers reflect it from *t*\ +5. The top finds the head line in window
-bit *n*, where *n* is the number of reads in flight. All eight banks receive the read command through the same
-number of stages.
+flight in cycles *t*\ +1 to *t*\ +4 (READ_TO_WINDOW = 4), the bank's
+``done_window`` shows the new head in *t*\ +4, and the top's window pin
+registers reflect it from *t*\ +5. The top finds the head line in window bit
+*n*, where *n* is the number of reads in flight. Since *n* is at most 4, the
+top uses window bits 4 to 0 only. All eight banks receive the read command
+through the same number of stages. ``egress_valid`` is the AND of the eight
+``word_valid`` inputs, and an assertion checks each of them against the top's
+delay line of the read. ``release_valid`` and ``release_line`` are the same
+registers as ``egress_valid`` and ``egress_line``.
 
 Credits
 -------
 
-The top holds one lane credit counter for each bank and lane, 32 in all. A
-counter is decremented when the lane register loads an element for its bank
-and incremented when the bank's ``laneN_credit`` pulse has passed the top's
-pin register. Both can happen in one cycle. A bank pulses ``laneN_credit`` in
+The top holds one lane credit counter of CREDIT_BITS = 3 bits for each bank
+and lane, 32 in all. A counter is decremented when the lane register loads an
+element for its bank and incremented when the bank's ``laneN_credit`` pulse has
+passed the top's pin register. Both can happen in one cycle. A bank pulses ``laneN_credit`` in
 the cycle after an element leaves lane N's queue.
 
 .. list-table:: Lane credit round trip
@@ -419,9 +442,10 @@ the cycle after an element leaves lane N's queue.
    * - *x*\ +6
      - the credit can be used again
 
-The round trip R = CREDIT_ROUND_TRIP = 6, and QUEUE_DEPTH >= R is checked by a
-static assertion, so one lane can feed one bank in every cycle when the lane
-credit limit is at least R. The queues never overflow.
+The round trip R = CREDIT_ROUND_TRIP = 6, and QUEUE_DEPTH = 7 >= R is checked
+by a static assertion, so one lane can feed one bank in every cycle when the
+lane credit limit is at least R. The lane credit limit is QUEUE_DEPTH at most,
+so the queues never overflow.
 
 The egress credit counter is decremented by each release decision and
 incremented by each cycle of ``egress_credit``, after its pin register. It never
@@ -437,12 +461,20 @@ Head-line timeout
 =================
 
 The top counts the cycles in which the head line is open at the top and not
-released, and restarts the count from 0 whenever the head moves on. When
-TIMEOUT is not 0 and the count reaches TIMEOUT while the top has not seen the
-line done in every bank, the line is released anyway at the first cycle with an
-egress credit. It is counted in TIMEOUTS and flagged in ERRORS[3]. Its missing
-halves read as 0. A lost element or a dropped open thus costs one line instead
-of stopping the packer.
+released, and restarts the count from 0 whenever the head moves on. The count
+saturates at 65535. When TIMEOUT is not 0 and the count is at least TIMEOUT,
+the line is released at the first cycle with an egress credit, done or not, so
+a TIMEOUT lowered at run time below the current count takes effect at once.
+The earliest release decision comes TIMEOUT cycles after the first cycle in
+which the line is the head and open at the top. A timeout release is counted
+in TIMEOUTS and flagged in ERRORS[3] only when the top has not seen the line
+done in every bank. Its missing halves read as 0. A lost element or a dropped
+open thus costs one line instead of stopping the packer.
+
+The timeout must be longer than the longest gather return latency. Otherwise a
+genuine element that is still on its way when its line times out can land in
+the reopened line, in the same way as a stale duplicate (see `Protocol
+limits`_).
 
 Meeting cases
 =============
@@ -473,11 +505,14 @@ or credit, with its outcome.
      - Both are written.
    * - A late element against a timeout release of its line (release decision
        in cycle *t*)
-     - An element whose W2 cycle is *t* or earlier is in the flit. A later one,
-       up to the line's next open, is dropped and counted in DROPS, and its
-       half reads as 0 in the flit. From the registered read command until the
-       clear the bank drops it in W2, and a W3 write that meets the read is
-       suppressed. After the clear the line is closed.
+     - An element whose W2 cycle is *t* or earlier is in the flit. An element
+       checked at ingress after *t* is dropped there (INGRESS_DROPS,
+       ERRORS[1]). Any other element with its W2 cycle after *t* is dropped in
+       the bank and counted in DROPS, and its half reads as 0 in the flit. A W2 in *t*\ +1 sets the
+       written bit, but its W3 write meets R0 and is suppressed, and R0 leaves
+       that half out of the captured halves. A W2 in *t*\ +2 meets R0 and is
+       dropped, and after the clear the line is closed. Both drops can fall in
+       one cycle, so DROPS can rise by 2.
    * - A write and a read of one line
      - Never in the same cycle. The line memory asserts this.
    * - An open and a read clear of one line
@@ -494,7 +529,7 @@ or credit, with its outcome.
      - The order is free. The load takes the old or the new limit.
    * - A counter clear, or a bank counter write, in the cycle of a counted
        event or error
-     - The order is free. The event may or may not remain counted.
+     - The clear wins, and the event is not counted.
    * - An open for a slot other than the next one
      - Dropped (ERRORS[2]). The next open is compared with the same slot.
    * - A ring frame in flight at a ring reset
@@ -594,9 +629,9 @@ read as snapshots (see `Ring and core bridge`_).
      - LANE_CREDITS
      - 3:0
      - rw
-     - QUEUE_DEPTH
-     - lane credit limit. A write of 0 stores 1, and a write above
-       QUEUE_DEPTH stores QUEUE_DEPTH.
+     - 7
+     - lane credit limit. The whole field is compared: a write of 0 stores 1,
+       and a write of 8 to 15 stores QUEUE_DEPTH = 7.
    * - 0x02
      - EGRESS_CREDITS
      - 5:0
@@ -693,6 +728,10 @@ Registers of a bank node
 A write with any data clears that counter once in the core. Both counters
 are core state, read as snapshots and cleared by a core reset.
 
+FULL_CYCLES reads 0 in normal operation and is kept as a safety counter. With
+the lane credit limit at most QUEUE_DEPTH a queue can never fill, because the
+round-robin arbiter pops every non-empty queue at least once in four cycles.
+
 Ring and core bridge
 --------------------
 
@@ -702,7 +741,12 @@ snapshot of its counters and error flags to the ring, and takes a copy of the
 configuration and of any pending clear requests from the ring. Request and
 acknowledge cross through two-flop synchronizers, and each holding register
 stays stable while the other side reads it. A round takes about four
-synchronizer delays, about 40 ns. From this follow the bounds you can rely on:
+synchronizer delays, about 40 ns. The core's acknowledge synchronizer resets
+to 1, so an acknowledge left over from before a core reset is not taken as
+new, and the core starts its first round only once it has seen the
+acknowledge low. On the ring side the strobe that takes the core's values is
+decoded from two flops (the synchronized request and the acknowledge). From
+this follow the bounds you can rely on:
 
 * A counter read returns a snapshot at most one round old.
 * A configuration write reaches the core within two rounds.
@@ -727,9 +771,9 @@ in the design has a synchronous reset, and only control flops are reset.
      - Ring (``ring_clk``)
    * - ``rst_n`` alone
      - Every queue is emptied and all 256 slots are freed. Scoreboards,
-       pointers (the next slot and the head return to line 0), counters, error
-       flags, timers and credit counters are cleared. ``ingressN_ready`` and
-       ``open_ready`` stay low until the core is running again.
+       pointers (the next slot and the head return to line 0), the top and
+       bank counters, error flags, timers and credit counters are cleared. ``ingressN_ready`` and ``open_ready`` stay low until the
+       core is running again.
      - Registers keep their values and frames pass. Counter reads return the
        last snapshot until the core publishes again.
    * - ``ring_rst_n`` alone
@@ -738,7 +782,7 @@ in the design has a synchronous reset, and only control flops are reset.
        on arrival, and the credit limits at the next load point.
      - Registers return to their reset values and frames in flight are lost.
        ``ring_in_ready`` is low until every node is out of reset. Counter
-       reads are valid again after the next round of the bridge.
+       reads return 0 until the next round of the bridge.
    * - both
      - As ``rst_n`` alone. The configuration fetch waits until the ring has
        left reset, so the core starts with the register defaults.
@@ -750,6 +794,20 @@ sees it rise and loads the default credit limits at the next idle.
 The core cannot start while the ring is held in reset, because it cannot fetch
 its configuration. Once both resets have ended, ``ingressN_ready`` and
 ``open_ready`` rise within two rounds of the bridge.
+
+.. list-table:: Minimum time the readies stay low after a reset
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Reset pin rises
+     - Ready
+     - Low for at least
+   * - ``rst_n``
+     - ``ingressN_ready``, ``open_ready``
+     - 10 ``clk`` cycles (reset distribution and configuration fetch)
+   * - ``ring_rst_n``
+     - ``ring_in_ready``
+     - 3 ``ring_clk`` cycles
 
 Minimum lengths
 ---------------
@@ -775,17 +833,25 @@ Load points and idle
 
 The lane and egress credit counters are loaded from the configured limits at a
 load point only, so a write of a limit during traffic never changes credits in
-flight. There are two load points:
+flight. A load becomes pending at two load points:
 
 * the end of a core reset, at the first configuration fetch,
-* the first cycle of idle after enable has risen from 0 to 1 in the core.
+* a rise of enable from 0 to 1 in the core.
 
-The packer is idle when every lane credit counter equals the loaded lane limit,
-the egress credit counter equals the loaded egress limit, and every skid buffer
-and ingress pin register is empty. Idle thus means that every lane and egress
-credit has come back, so no outstanding credit is issued twice by the load.
-Between the rise of enable and the load, ``ingressN_ready`` and ``open_ready``
-stay low. To change a credit limit, write it while enable is 0 and then write
+The load then takes place at the first idle. The packer is idle when every lane
+credit counter equals the loaded lane limit, the egress credit counter equals
+the loaded egress limit, and every skid buffer and ingress pin register is
+empty. Idle thus means that every lane and egress credit has come back, so no
+outstanding credit is issued twice by the load. A core reset sets the loaded
+limits and the counters to 0, so the first load after it finds the packer idle
+at once.
+
+While a load is pending, ``ingressN_ready`` and ``open_ready`` stay low and no
+release is decided, so the egress credit counter cannot move between its idle
+check and the load. The idle flags lag by a cycle, and a transfer taken as the
+readies fall lags by one more, so the load takes place in the third
+consecutive pending cycle at the earliest, and only in a cycle in which idle is
+seen. To change a credit limit, write it while enable is 0 and then write
 enable to 1.
 
 Scan

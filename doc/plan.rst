@@ -225,7 +225,7 @@ reset, because no ASAP7 scan flop has an asynchronous one.
 Scan is mux-D (SDFH), inserted by the project's own scripts, with each chain
 in one clock domain and at most 1,200 flops. A bank has six chains, five on
 ``clk`` and one on ``ring_clk``. From the flop estimate below, its five ``clk``
-chains hold about 890 flops each at QUEUE_DEPTH 8 and about 1,130 at 12. The
+chains hold about 830 flops each at QUEUE_DEPTH 7 and about 1,130 at 12. The
 top has five chains, four on ``clk`` and one on ``ring_clk``, for its roughly
 3,900 flops. That makes 5 + 8 x 6 = 53 scan ports. Clock gates are ICG cells
 behind the ``clock_gate`` wrapper, with ``scan_en`` on their test enable.
@@ -304,13 +304,19 @@ release model.
 Sizing
 ======
 
-QUEUE_DEPTH is planned at 8, and you can set it from 6 to 12. The credit round trip R
-is 6 cycles, so a depth of 6 is the least at which one lane can feed one bank
-in every cycle. At 6, random-mapping throughput may drop to 2.8 elements per
-cycle, below the 3 required, so the plan takes 8. At 12 the bank's scan chains
-still stay under 1,200 flops.
+QUEUE_DEPTH is 7, and you can set it from 6 to 12. The credit round trip R is
+6 cycles, so a depth of 6 is the least at which one lane can feed one bank in
+every cycle. The plan first took a depth of 8. The first synthesis of the bank
+gave 20,932 cells at depth 8 and 19,222 at depth 7, so the depth was set to 7,
+which is nearer the estimate of 20,000 cells and still at least R. At 12 the
+bank's scan chains still stay under 1,200 flops.
 
-.. list-table:: Flops per bank at QUEUE_DEPTH 8
+The throughput model of the ingress credit loop gives, at depth 7, 4,000
+elements per 1,000 cycles for spread traffic and 3,999.8 for random bank
+mapping, against the 4,000 and 3,000 required. The model has no egress
+backpressure, so these figures are an upper bound.
+
+.. list-table:: Flops per bank at QUEUE_DEPTH 7
    :header-rows: 1
    :widths: 60 20
 
@@ -318,8 +324,8 @@ still stay under 1,200 flops.
      - Flops
    * - scoreboard, 256 x 5
      - 1,280
-   * - queues, 4 x 8 x 74, and pointers
-     - 2,408
+   * - queues, 4 x 7 x 74, and pointers
+     - 2,108
    * - lane, open and read pin registers
      - 320
    * - W2, W3, word and read registers
@@ -333,31 +339,36 @@ still stay under 1,200 flops.
    * - reset pin registers
      - 2
    * - total
-     - 4,605
+     - 4,305
 
-The plan carries 4,700 scan flops per bank, leaving room for control flops
-that the list misses.
+At depth 8 the same list gives 4,605 flops, and the first synthesis of the
+bank gave 4,549. The outline carries 4,700 scan flops per bank, which leaves
+room for control flops that the list misses.
 
-.. list-table:: Cell estimates
+.. list-table:: Cell estimates and first synthesis
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 14 16 14 28
 
    * - Level
      - Flops
      - Other cells
      - Cells
+     - First synthesis, cells
    * - bank
      - 4,700
      - 15,300
      - 20,000
+     - 19,222
    * - top
      - 3,900
      - 12,100
      - 16,000
+     - 16,101 with the banks as black boxes, of which 3,903 flops
    * - die (8 banks and top)
      -
      -
      - 176,000
+     - 169,877
 
 The top's flops are mostly the four ingress pin registers (1,092), the skid
 buffers and lane registers (944) and the flit register (521).
