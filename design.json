@@ -94,9 +94,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/bank/config.mk",
+    "config": "flow/packer/config.mk",
     "sdc": [
-      "flow/constraints/packer_func.sdc"
+      "flow/constraints/packer_func.sdc",
+      "flow/constraints/packer_shift.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,122 @@
+# Packer constraints
+
+# The sign-off mode files set packer_mode to func or shift before they source
+# this file. The flow leaves it unset, so scan_en stays free and shift paths
+# get hold repair.
+if {![info exists packer_mode]} {
+  set packer_mode flow
+}
+
+# Clocks
+set clk_period 888.8
+set ring_clk_period 5000.0
+if {$packer_mode eq "shift"} {
+  set clk_period 10000.0
+  set ring_clk_period 10000.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_clk_period [get_ports ring_clk]
+set_clock_uncertainty -setup 27.0 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8.0 [get_clocks {clk ring_clk}]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+
+# Scan enable
+if {$packer_mode eq "func"} {
+  # Hold scan_en low, so every scan flop and clock gate takes its functional input.
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$packer_mode eq "shift"} {
+  # Hold scan_en high, so every scan flop shifts and every clock gate is open.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drivers and loads
+set inputs [get_ports -quiet {ingress*_valid ingress*_data* ingress*_tag* open_valid open_line* open_mask* egress_credit ring_in_valid ring_in_data* rst_n ring_rst_n scan_en scan_in*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_load 4.0 [all_outputs]
+
+# Port budgets from the mean register clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Ingress ports
+set ingress_inputs [get_ports {ingress*_valid ingress*_data* ingress*_tag*}]
+set_input_delay {*}$core -max 355.0 $ingress_inputs
+set_input_delay {*}$core -min 0.0 $ingress_inputs
+set_output_delay {*}$core -max 355.0 [get_ports ingress*_ready]
+set_output_delay {*}$core -min 0.0 [get_ports ingress*_ready]
+
+# Line open
+set open_inputs [get_ports {open_valid open_line* open_mask*}]
+set_input_delay {*}$core -max 445.0 $open_inputs
+set_input_delay {*}$core -min 0.0 $open_inputs
+set_output_delay {*}$core -max 445.0 [get_ports open_ready]
+set_output_delay {*}$core -min 0.0 [get_ports open_ready]
+
+# Line release
+set_output_delay {*}$core -max 445.0 [get_ports release_*]
+set_output_delay {*}$core -min 0.0 [get_ports release_*]
+
+# Flit egress
+set_input_delay {*}$core -max 400.0 [get_ports egress_credit]
+set_input_delay {*}$core -min 0.0 [get_ports egress_credit]
+set egress_outputs [get_ports {egress_valid egress_line* egress_data*}]
+set_output_delay {*}$core -max 400.0 $egress_outputs
+set_output_delay {*}$core -min 0.0 $egress_outputs
+
+# Register ring
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay {*}$ring -max 2500.0 $ring_inputs
+set_input_delay {*}$ring -min 0.0 $ring_inputs
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
+set_output_delay {*}$ring -max 2500.0 $ring_outputs
+set_output_delay {*}$ring -min 0.0 $ring_outputs
+
+# Scan chains
+# Chains run on the clock of their flops. The ring_clk chains are the top's
+# last chain and the last chain of each bank. The tester gets a fifth of the
+# shift period at each end.
+set scan_budget [expr {$packer_mode eq "shift" ? 2000.0 : 400.0}]
+set ring_chains [list 4]
+for {set bank 0} {$bank < 8} {incr bank} {
+  lappend ring_chains [expr {5 + 6 * $bank + 5}]
+}
+set scan_ports {core_in {} core_out {} ring_in {} ring_out {}}
+foreach port [get_ports -quiet {scan_in* scan_out*}] {
+  regexp {\[([0-9]+)\]} [get_name $port] -> chain
+  set domain [expr {$chain in $ring_chains ? "ring" : "core"}]
+  set side [expr {[get_property $port direction] eq "input" ? "in" : "out"}]
+  dict lappend scan_ports ${domain}_$side $port
+}
+foreach domain {core ring} {
+  set_input_delay {*}[set $domain] -max $scan_budget [dict get $scan_ports ${domain}_in]
+  set_input_delay {*}[set $domain] -min 0.0 [dict get $scan_ports ${domain}_in]
+  set_output_delay {*}[set $domain] -max $scan_budget [dict get $scan_ports ${domain}_out]
+  set_output_delay {*}[set $domain] -min 0.0 [dict get $scan_ports ${domain}_out]
+}
+
+# Resets
+# The raw resets are asynchronous and reach only their two-flop
+# synchronizers. Bound the wire to one core cycle and drop the hold check.
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Asynchronous resets have no hold relation to either clock.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Ring and core crossings
+# Only the bridge handshake (through sync_2ff) and its held data cross
+# between the clocks. Bound them to one core cycle, which keeps the held
+# data settled well before the synchronized handshake selects it.
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Same bound for the way back from the ring.
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The two clocks have no phase relation, so a hold check between them means nothing.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Same for the way back from the ring.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

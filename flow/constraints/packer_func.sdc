@@ -1,0 +1,4 @@
+# Packer functional mode
+
+set packer_mode func
+source flow/constraints/packer.sdc

@@ -1,0 +1,4 @@
+# Packer scan shift mode
+
+set packer_mode shift
+source flow/constraints/packer.sdc

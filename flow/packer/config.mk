@@ -1,0 +1,84 @@
+# Packer top level
+
+export PACKER_HOME := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export PACKER_SCRIPTS = $(PACKER_HOME)/flow/scripts
+
+export DESIGN_NAME = packer
+export DESIGN_NICKNAME = packer
+export PLATFORM = asap7
+
+# Threads
+export NUM_CORES ?= 6
+
+# Sources
+export SYNTH_HDL_FRONTEND = slang
+# The bank is a black box here. Its sources are read for their ports only,
+# with the register-file model that line_memory instantiates.
+export VERILOG_FILES = $(PACKER_HOME)/rtl/packer_pkg.sv \
+                       $(filter-out %/packer_pkg.sv,$(sort $(wildcard $(PACKER_HOME)/rtl/lib/*.sv $(PACKER_HOME)/rtl/*.sv))) \
+                       $(PACKER_HOME)/sim/fakeregfile_128x64.sv
+export SDC_FILE = $(PACKER_HOME)/flow/constraints/packer.sdc
+export PACKER_SDC = $(SDC_FILE)
+
+# Bank views
+# The bank is a hardened block, read as the abstract and timing views of its
+# own run. Point BANK_VIEWS elsewhere for an interim abstract.
+export BANK_VIEWS ?= $(PACKER_HOME)/build/bank/results/asap7/bank/base
+export BANK_LEF = $(BANK_VIEWS)/bank.lef
+export ADDITIONAL_LEFS += $(BANK_LEF)
+# Yosys reads the bank's Liberty badly next to its RTL (a blackbox cell with
+# the generate scope as a parameter), so Liberty views reach only OpenROAD,
+# through the corner lists below.
+export SYNTH_BLACKBOXES = bank fakeregfile_128x64
+export SYNTH_CANONICALIZE_TCL = $(PACKER_SCRIPTS)/packer_synth_canonicalize.tcl
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/bank_fast.lib
+
+# Synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+# Strip and gap widths follow the channel track counts. The die height is the
+# two bank rows plus the spine and the outer strips, rounded up to 4.32 um so
+# that both the rows (0.27 um) and the bank grid (1.728 um in x) fit it, and
+# the die is twice as wide as it is high.
+export PACKER_NORTH_STRIP = 21
+export PACKER_SOUTH_STRIP = 21
+export PACKER_SPINE = 22
+export PACKER_BANK_GAP = 10
+export PACKER_BANK_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(BANK_LEF) 2>/dev/null)
+PACKER_DIE_HEIGHT := $(shell echo $(PACKER_BANK_SIZE) | awk '{ h = $(PACKER_NORTH_STRIP) + $(PACKER_SPINE) + $(PACKER_SOUTH_STRIP) + 2 * $$2; printf "%.3f", 4.32 * int((h + 4.3199) / 4.32) }')
+PACKER_DIE_WIDTH := $(shell echo $(PACKER_DIE_HEIGHT) | awk '{ printf "%.3f", 2 * $$1 }')
+export DIE_AREA = 0 0 $(PACKER_DIE_WIDTH) $(PACKER_DIE_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(shell echo $(PACKER_DIE_WIDTH) | awk '{ printf "%.3f", $$1 - 1.08 }') $(shell echo $(PACKER_DIE_HEIGHT) | awk '{ printf "%.3f", $$1 - 1.08 }')
+
+export POST_FLOORPLAN_TCL = $(PACKER_SCRIPTS)/packer_floorplan.tcl
+export SCAN_ENABLE_PORT = scan_en
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 6
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_CONSTRAINTS = $(PACKER_SCRIPTS)/packer_pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PDN_TCL = $(PACKER_SCRIPTS)/packer_pdn.tcl
+export POST_PDN_TCL = $(PACKER_SCRIPTS)/packer_channels.tcl
+
+# Placement
+# Chains are stitched after the full global placement, so that the
+# serpentine order follows where the flops end up.
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(PACKER_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = clk:0,1,2,3 ring_clk:4
+export SCAN_CHAIN_LIMIT = 1200
+export TNS_END_PERCENT = 100
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
