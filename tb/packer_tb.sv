@@ -162,11 +162,13 @@ module packer_tb;
   int unsigned line_flits [LINES] = '{default: 0};
   int unsigned line_flit_cycle [LINES] = '{default: 0};
   int unsigned line_open_cycle [LINES] = '{default: 0};
+  int unsigned line_last_element [LINES] = '{default: 0};
   int unsigned reopen_due [LINES] = '{default: 0};
   logic [LINE_BITS-1:0] expect_lines [$];
   logic [LINE_BITS-1:0] next_slot = '0;
   int in_use = 0;
   bit check_reopen = 1'b0;
+  bit check_release_wait = 1'b0;
 
   // Counter model
   int unsigned count_elements = 0;
@@ -277,6 +279,7 @@ module packer_tb;
     line_written[line] = '0;
     line_data[line] = '0;
     line_open_cycle[line] = cycle;
+    line_last_element[line] = 0;
     expect_lines.push_back(line);
     in_use = in_use + 1;
     count_opens = count_opens + 1;
@@ -321,6 +324,7 @@ module packer_tb;
       return;
     end
     line_written[line][2*bank+:2] = written | lane_mask;
+    line_last_element[line] = cycle;
     if (wide) begin
       line_data[line][64*bank+:64] = element.value;
     end else begin
@@ -352,6 +356,18 @@ module packer_tb;
         bench_fail($sformatf("flit of line %0d, cycle %0d: half %0d is %h, expected %h (written %h of %h)", line,
                              cycle, half, seen[32*half+:32], expected[32*half+:32], line_written[line],
                              line_expected[line]));
+      end
+    end
+
+    // Check that a line waits for its last element
+    if (check_release_wait) begin
+      if (line_written[line] != line_expected[line]) begin
+        bench_fail($sformatf("flit of line %0d at cycle %0d with halves %h written of %h expected", line, cycle,
+                             line_written[line], line_expected[line]));
+      end
+      if (cycle < line_last_element[line] + INGRESS_TO_WRITE + WRITE_TO_FLIT) begin
+        bench_fail($sformatf("flit of line %0d at cycle %0d, only %0d cycles after its last element at %0d", line,
+                             cycle, cycle - line_last_element[line], line_last_element[line]));
       end
     end
     if (line_written[line] != line_expected[line]) begin

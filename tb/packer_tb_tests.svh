@@ -516,6 +516,111 @@
 
     // Sweep a late element
     test_late_sweep();
+
+    // Write next to the read of a line one bit away
+    test_neighbour_reads();
+  endtask
+
+  // Writes against the read of a neighbouring line
+  task automatic test_neighbour_reads();
+    logic [LINE_BITS-1:0] head;
+    logic [LINE_BITS-1:0] read_line;
+    logic [LINE_BITS-1:0] line;
+    logic [LINE_BITS-1:0] gap;
+    int distance;
+    bit found;
+    int span;
+    int held_bank;
+    int bank;
+    int offsets [4];
+    int delta;
+    int unsigned start;
+    int unsigned planned [LANES][$];
+    $display("[%0d] writes against the read of a line one bit away", cycle);
+
+    // Keep the timeout short, so that a lost element shows in the flit
+    set_register(REG_TIMEOUT, 1000);
+    check_release_wait = 1'b1;
+    offsets = '{-2, -1, 1, 2};
+    for (int bit_index = 0; bit_index < LINE_BITS; bit_index++) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          wait_quiet("neighbouring read", 2000);
+
+          // Pick the read line and the written line after it
+          // No such pair fits in the 256 slots from an aligned next slot, so start one line later there.
+          found = 1'b0;
+          for (int skip = 0; skip < 2 && !found; skip++) begin
+            head = issuer_line + LINE_BITS'(skip);
+            for (distance = 0; distance < LINES && !found; distance++) begin
+              read_line = head + LINE_BITS'(distance);
+              line = read_line ^ (LINE_BITS'(1) << bit_index);
+              gap = line - head;
+              span = int'(gap);
+              found = int'(read_line[bit_index]) == direction && span > distance;
+            end
+          end
+          distance = distance - 1;
+          if (!found) begin
+            bench_fail($sformatf("neighbouring read: no line pair for bit %0d from line %0d", bit_index, issuer_line));
+          end
+          if (head != issuer_line) begin
+            void'(queue_open(16'h0000, 0));
+          end
+          if (phase == 0) begin
+            $display("[%0d] read of line %0d against writes to line %0d, %0d lines in flight", cycle, read_line, line,
+                     span - distance + 1);
+          end
+
+          // Open the lines in between with no half expected
+          held_bank = (bit_index + direction) % BANKS;
+          for (int i = 0; i <= span; i++) begin
+            void'(queue_open(i == distance ? 16'h0003 << (2 * held_bank) : (i == span ? 16'hFFFF : 16'h0000), 0));
+          end
+          wait_opens("neighbouring read");
+          step(12);
+          if (expect_lines.size() != span - distance + 1) begin
+            bench_fail($sformatf("neighbouring read: %0d lines in flight, expected %0d", expect_lines.size(),
+                                 span - distance + 1));
+          end
+
+          // Complete the read line, then write each bank of the other line around the read
+          start = cycle + 4;
+          for (int port = 0; port < LANES; port++) begin
+            planned[port].delete();
+            handshake_log[port].delete();
+          end
+          queue_element(0, read_line, 1'b1, 0, 2 * held_bank, {$urandom, $urandom}, UNGATED, start);
+          planned[0].push_back(start);
+          for (int port = 0; port < LANES; port++) begin
+            delta = offsets[(port + bit_index + direction) % 4];
+            for (int j = 0; j < 2; j++) begin
+              bank = (j == 0) == (delta < 0) ? port + LANES * (1 - phase) : port + LANES * phase;
+              queue_element(port, line, 1'b1, 2 * ((port + j) % 4), 2 * bank, {$urandom, $urandom}, UNGATED,
+                            start + INGRESS_TO_WRITE + (bank / LANES == phase ? 0 : delta));
+              planned[port].push_back(start + INGRESS_TO_WRITE + (bank / LANES == phase ? 0 : delta));
+            end
+          end
+          log_handshakes = 1'b1;
+          wait_flit(line, line_flits[line] + 1, 2000);
+          log_handshakes = 1'b0;
+
+          // Check the plan
+          if (line_flit_cycle[read_line] != start + INGRESS_TO_WRITE + WRITE_TO_FLIT) begin
+            bench_fail($sformatf("neighbouring read: flit of line %0d at %0d, planned %0d", read_line,
+                                 line_flit_cycle[read_line], start + INGRESS_TO_WRITE + WRITE_TO_FLIT));
+          end
+          for (int port = 0; port < LANES; port++) begin
+            if (handshake_log[port] != planned[port]) begin
+              bench_fail($sformatf("neighbouring read: port %0d took elements at %p, planned %p", port,
+                                   handshake_log[port], planned[port]));
+            end
+          end
+        end
+      end
+    end
+    check_counters("writes against the read of a neighbouring line");
+    check_release_wait = 1'b0;
   endtask
 
   // Late element sweep
@@ -667,6 +772,7 @@
     logic [LINE_BITS-1:0] first;
     logic [LINE_BITS-1:0] line;
     int unsigned open_start;
+    int unsigned hold;
     element_t held;
     logic [HALVES-1:0] mask;
     power_up();
@@ -716,6 +822,7 @@
 
     // Hold back one bank of every line, each bank in turn
     $display("[%0d] late bank of every line", cycle);
+    check_release_wait = 1'b1;
     for (int round = 0; round < BANKS; round++) begin
       wait_quiet("late bank", 5000);
       first = issuer_line;
@@ -730,12 +837,18 @@
         bench_fail($sformatf("late bank: %0d lines released with a bank missing", LINES - expect_lines.size()));
       end
       open_start = cycle + 4;
+      hold = 0;
       for (int i = 0; i < LINES; i++) begin
+        // Hold every 32nd line well past the release of the line before it
+        if (i % 32 == 4 * round) begin
+          hold = hold + 24;
+        end
         queue_element(i % LANES, first + LINE_BITS'(i), 1'b1, 2 * (i % 4), 2 * ((i + round) % BANKS),
-                      {$urandom, $urandom}, UNGATED, open_start + 2 * i);
+                      {$urandom, $urandom}, UNGATED, open_start + 2 * i + hold);
       end
     end
     check_counters("late bank of every line");
+    check_release_wait = 1'b0;
 
     // Run sustained traffic
     run_traffic("sustained full packer", 300, MAP_RANDOM, '1);
