@@ -96,8 +96,7 @@
   "flow": {
     "config": "flow/packer/config.mk",
     "sdc": [
-      "flow/constraints/packer_func.sdc",
-      "flow/constraints/packer_shift.sdc"
+      "flow/constraints/packer_func.sdc"
     ]
   },
   "goal": {

@@ -13,7 +13,12 @@ PACKER_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PACKER_CONFIG) WORK_HOME=$(PACKER_WORK) \
   NUM_CORES=$(PACKER_CORES) DONT_USE_CELLS="$(PACKER_DONT_USE)"
 
-.PHONY: packer-synth packer-floorplan packer-place packer-check packer-bumps packer-early packer-clean
+.PHONY: packer-netlist packer-synth packer-floorplan packer-place packer-check packer-bumps packer-early packer-clean
+
+# Synthesize to a netlist alone, which needs no bank views
+packer-netlist:
+	$(PACKER_MAKE) $(PACKER_RESULTS)/1_2_yosys.v
+	cp $(PACKER_RESULTS)/1_2_yosys.v $(PACKER_WORK)/synth.v
 
 # Synthesize with the banks as black boxes
 packer-synth:

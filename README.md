@@ -1,0 +1,93 @@
+# Litija-GRP gather return packer
+
+The packer sits on the base die of an HBM stack. It takes gather returns from
+four pseudo-channel controllers as 32-byte sectors, places each 4- or 8-byte
+element by its index into a 64-byte line, and ships finished lines in open
+order as 512-bit flits. It is built in ASAP7 at 1.125 GHz as a top level
+(`packer`) that holds eight copies of one hardened partition (`bank`, one per
+8-byte word of the line), each with two 128x64 register-file macros, and a
+register ring on its own 200 MHz clock.
+
+![Placed top level](doc/images/packer_placed.png)
+
+The design is **not signed off**. Both levels are placed at the
+specification's clock. Clock trees, routing, GDS and the full sign-off runs
+are the next work, and every open item is listed under Status.
+
+## Targets and results
+
+Figures come from the runs named in the last column. Run records are in
+`runs/`. Placed timing is at the slow corner (SS, 0.63 V, 100 C) with ideal
+clocks, scan flops, clock gates, 5% derates and the uncertainty.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock | 888.8 ps | bank placed worst slack +84.7 ps, top +72.4 ps | `runs/02_bank_place.rst`, `runs/03_packer_place.rst` |
+| spread throughput | at least 4,000 elements per kcycle | 4,000 | bench `test=workload` |
+| random throughput | at least 3,000 elements per kcycle | 4,000 | bench `test=workload` |
+| drain | at least 1,000 flits per kcycle | 1,000 | bench `test=workload` |
+| write to flit | at most 10 cycles | 8 | bench `test=workload` |
+| bank size | about 20,000 cells | 19,222 at first synthesis (QUEUE_DEPTH 7) | `runs/01_bank_synth.rst` |
+| top size | about 16,000 cells | 16,101 at first synthesis | `runs/03_packer_place.rst` |
+| bank starting utilization | 53% | 53.1% of the 87.264 x 75.6 um core | `runs/02_bank_place.rst` |
+| plain channels | at most 12 um | 9.504 um | `runs/03_packer_place.rst` |
+| SLVT share | at most 28% | bank 14.0% (synthesis), top 12.7% (placed) | `runs/01_bank_synth.rst`, `runs/03_packer_place.rst` |
+| coverage | 90% lines and branches | 99.7% lines, 99.6% branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
+| insertion delay, skew | at most 595 ps, 100 ps | not measured yet (no clock tree) | |
+| setup and hold, both levels, flat | clean | not measured yet (not routed) | |
+| static IR drop | 2.2% top, 0.8% bank | not measured yet | |
+
+## Status
+
+Closed: specification (`doc/`), protocol models (`make model`), RTL of both
+levels, the self-checking testbench with its twelve runs, coverage and mutants,
+constraints for both modes, both levels synthesized and placed on the designed
+floorplan, and the landing checks.
+
+Open, in `signoff/pending` and `tb/pending`: clock trees, routing, GDS, the
+full sign-off runs of both levels, flat timing across the hierarchy,
+insertion delay and skew, IR drop, scan shift simulation and the four-state
+simulation. The top has so far been placed on an interim bank abstract taken
+from the bank's clock-tree database.
+
+Known weaknesses of the bench, found by the mutant check and by reasoning:
+- The bank's FULL_CYCLES counter cannot count in normal operation (a lane's
+  credit limit never exceeds its queue depth), so its clear cannot be seen at
+  the ports and its mutants survive.
+- The `port_empty` terms of the idle test for a load point never decide idle,
+  because every port has drained long before a new configuration can arrive
+  through the bridge. Their mutants survive.
+- A stale duplicate that arrives after its line was released and opened again
+  is written as the new line's data. This is a protocol limit of the
+  specification (Interface specification, Protocol limits), not tested as an
+  error.
+
+## Using the repository
+
+| command | what it does |
+|---|---|
+| `make ci` | the landing checks, run by `.ci/run`: sign-off's lock, design, bench and mutant checks, the model tests, the bank through global placement, early constraint checks of both levels, and the floorplan and scan check |
+| `make bench` | the testbench on the RTL |
+| `make model` | both Murphi models and the throughput table (needs the Debian package `rumur`) |
+| `make bank-place`, `make packer-place` | each level through placement |
+| `make signoff` | every level to GDS, then the sign-off runs |
+
+The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME`,
+Yosys with its SystemVerilog reader, OpenROAD, Verilator, KLayout and the
+ASAP7 kit. The installed `signoff` command is the project's sign-off: only
+`SIGNOFF PASS` at both levels counts as signed off, and its limits are the
+files `signoff/*.limits.toml`, kept equal to the locked copies.
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/lib/` holds the clock gate, synchronizer, bridge and memory wrappers |
+| `sim/` | behavioural model of the register-file macro |
+| `tb/` | the self-checking testbench |
+| `model/` | Murphi models and the Python reference model |
+| `flow/` | ORFS configuration, Tcl hooks and constraints of both levels |
+| `signoff/` | sign-off configurations, limits and pending items |
+| `scripts/` | landing checks, floorplan check, bump feed points |
+| `doc/` | specification, plan, design review, integration notes |
+| `runs/` | run table and run records |
+| `tests/` | model tests and their cases |
