@@ -1,0 +1,40 @@
+# Packer build
+
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR ?= /tmp
+
+.PHONY: ci test bench signoff signoff-bank signoff-packer model help
+
+help:
+	@echo "make ci          landing checks (function, early constraints, bank through placement)"
+	@echo "make bench       the testbench on the RTL"
+	@echo "make model       the Murphi models and the throughput table"
+	@echo "make signoff     every level to GDS, then the sign-off runs and own scripts"
+
+include flow/bank.mk
+include flow/packer.mk
+include model/model.mk
+
+# Landing checks
+ci test:
+	scripts/ci.sh
+
+# Testbench on the RTL
+bench:
+	signoff run signoff/packer.toml --only lock,design,bench --out build/signoff/bench
+
+# Full sign-off of both levels
+signoff: signoff-bank signoff-packer
+
+signoff-bank: bank-final
+	signoff run signoff/bank.toml --out build/signoff/bank
+
+signoff-packer: packer-final
+	signoff run signoff/packer.toml --out build/signoff/packer
+
+# Hold the placed bank and both levels' settings to the floorplan and scan targets
+bank-check:
+	CHECK_ODB=$(BANK_RESULTS)/3_place.odb CHECK_SYNTH=$(BANK_RESULTS)/1_synth.odb \
+	  CHECK_BANK_CONFIG=flow/bank/config.mk CHECK_CONFIG=flow/packer/config.mk \
+	  openroad -no_splash -no_init -exit scripts/check_bank.tcl

@@ -1,0 +1,62 @@
+# Bank partition flow
+
+FLOW_HOME ?= /opt/orfs/flow
+BANK_CONFIG = flow/bank/config.mk
+BANK_WORK = build/bank
+BANK_RESULTS = $(BANK_WORK)/results/asap7/bank/base
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin and must never be mapped. SDFH stays free, so
+# that repair can size the scan flops that the swap brings in, in LVT only.
+BANK_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK) \
+  NUM_CORES=8 FLOW_HOME=$(FLOW_HOME) 'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL ICG* DFFHQx4*'
+
+BANK_RTL = rtl/packer_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/bank*.sv)
+
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-clean
+
+bank-synth: $(BANK_RESULTS)/1_synth.odb
+bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
+bank-place: $(BANK_RESULTS)/3_place.odb
+bank-cts: $(BANK_RESULTS)/4_cts.odb
+bank-route: $(BANK_RESULTS)/5_route.odb
+bank-final: $(BANK_RESULTS)/6_final.gds
+bank-abstract: $(BANK_WORK)/views/bank.lef
+
+# Each stage starts again when its inputs or its hook scripts change
+$(BANK_RESULTS)/1_synth.odb: $(BANK_RTL) flow/constraints/bank.sdc $(BANK_CONFIG)
+	$(BANK_FLOW) clean_synth
+	$(BANK_FLOW) synth
+
+$(BANK_RESULTS)/2_floorplan.odb: $(BANK_RESULTS)/1_synth.odb flow/scripts/scan_swap.tcl \
+    flow/scripts/bank_macros.tcl flow/scripts/bank_pdn.tcl
+	$(BANK_FLOW) do-floorplan
+
+$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl \
+    flow/scripts/bank_pins.tcl
+	$(BANK_FLOW) do-place
+
+$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb flow/scripts/bank_post_cts.tcl
+	$(BANK_FLOW) do-cts
+
+$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/4_cts.odb
+	$(BANK_FLOW) do-route
+
+$(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/5_route.odb
+	$(BANK_FLOW) do-finish
+	$(BANK_FLOW) do-gds
+
+# Write each corner's timing view in a session of its own, from a copy of the
+# final constraints without the clock drivers, which the views would otherwise
+# count into every arc. The top reads the views from build/bank/views.
+$(BANK_WORK)/views/bank.lef: $(BANK_RESULTS)/6_final.gds
+	cp $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_views.odb
+	if [ -f $(BANK_RESULTS)/6_final.spef ]; then cp $(BANK_RESULTS)/6_final.spef $(BANK_RESULTS)/6_views.spef; fi
+	grep -v 'set_driving_cell .*get_ports {\(ring_\)\?clk}' $(BANK_RESULTS)/6_final.sdc > $(BANK_RESULTS)/6_views.sdc
+	$(BANK_FLOW) ABSTRACT_SOURCE=6_views CORNERS=slow do-generate_abstract
+	$(BANK_FLOW) ABSTRACT_SOURCE=6_views CORNERS=fast do-generate_abstract
+	mkdir -p $(BANK_WORK)/views
+	cp $(BANK_RESULTS)/bank.lef $(BANK_RESULTS)/bank_slow.lib $(BANK_RESULTS)/bank_fast.lib $(BANK_WORK)/views/
+
+bank-clean:
+	rm -rf $(BANK_WORK)/results $(BANK_WORK)/logs $(BANK_WORK)/reports $(BANK_WORK)/objects
