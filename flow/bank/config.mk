@@ -31,10 +31,11 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 888.8
 
 # Floorplan
-# The outline holds the first synthesis (3,310 um2 with the macros) at 53% in
-# a core of the planned aspect ratio, with a 1.08 um margin for the edge pins
-export DIE_AREA = 0 0 87.264 75.6
-export CORE_AREA = 1.08 1.08 86.184 74.52
+# The outline holds the synthesis at QUEUE_DEPTH 7 (3,133 um2 with the macros)
+# at 53% in a core of the planned aspect ratio, with a 1.08 um margin for the
+# edge pins. The width is a multiple of 1.728 um, the top's bank grid.
+export DIE_AREA = 0 0 84.672 73.44
+export CORE_AREA = 1.08 1.08 83.592 72.36
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export SCAN_ENABLE_PORT = scan_en
 
