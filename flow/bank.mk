@@ -13,7 +13,7 @@ BANK_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) WORK_H
 
 BANK_RTL = rtl/packer_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/bank*.sv)
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-clean
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-interim-views bank-clean
 
 bank-synth: $(BANK_RESULTS)/1_synth.odb
 bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
@@ -57,6 +57,11 @@ $(BANK_WORK)/views/bank.lef: $(BANK_RESULTS)/6_final.gds
 	$(BANK_FLOW) ABSTRACT_SOURCE=6_views CORNERS=fast do-generate_abstract
 	mkdir -p $(BANK_WORK)/views
 	cp $(BANK_RESULTS)/bank.lef $(BANK_RESULTS)/bank_slow.lib $(BANK_RESULTS)/bank_fast.lib $(BANK_WORK)/views/
+
+# Write interim views from the placed bank, so the top can be placed before the bank is routed
+bank-interim-views: $(BANK_RESULTS)/3_place.odb
+	$(BANK_FLOW) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
+	$(BANK_FLOW) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
 
 bank-clean:
 	rm -rf $(BANK_WORK)/results $(BANK_WORK)/logs $(BANK_WORK)/reports $(BANK_WORK)/objects
