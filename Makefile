@@ -15,6 +15,7 @@ help:
 include flow/bank.mk
 include flow/packer.mk
 include model/model.mk
+include scripts/checks.mk
 
 # Landing checks
 ci test:
