@@ -13,7 +13,7 @@ BANK_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) WORK_H
 
 BANK_RTL = rtl/packer_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/bank*.sv)
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-interim-views bank-clean
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-interim-views bank-image bank-clean
 
 bank-synth: $(BANK_RESULTS)/1_synth.odb
 bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
@@ -62,6 +62,11 @@ $(BANK_WORK)/views/bank.lef: $(BANK_RESULTS)/6_final.gds
 bank-interim-views: $(BANK_RESULTS)/3_place.odb
 	$(BANK_FLOW) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
 	$(BANK_FLOW) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+
+# Draw the placed bank
+bank-image: $(BANK_RESULTS)/3_place.odb
+	IMAGE_ODB=$(BANK_RESULTS)/3_place.odb IMAGE_PNG=$(BANK_WORK)/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -no_init -exit flow/scripts/layout_image.tcl
 
 bank-clean:
 	rm -rf $(BANK_WORK)/results $(BANK_WORK)/logs $(BANK_WORK)/reports $(BANK_WORK)/objects

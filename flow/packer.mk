@@ -36,7 +36,7 @@ packer-place: packer-floorplan
 	cp $(PACKER_RESULTS)/3_place.odb $(PACKER_WORK)/placed.odb
 	cp $(PACKER_RESULTS)/3_place.sdc $(PACKER_WORK)/placed.sdc
 	IMAGE_ODB=$(PACKER_WORK)/placed.odb IMAGE_PNG=$(PACKER_WORK)/placed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -no_init -exit flow/scripts/packer_image.tcl
+	  openroad -no_splash -no_init -exit flow/scripts/layout_image.tcl
 
 # Hold the placed top to the floorplan and scan targets
 packer-check:

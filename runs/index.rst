@@ -12,6 +12,7 @@ run    design and change                stage reached   WNS (ps)  TNS (ps)   hol
 01b    bank, synthesis at depth 7       synthesis       \-        \-         \-        \-         \-     19,222 cells, 3,133 um2
 02     bank, depth 8, first placement   placement       0 (+84.7) 0          \-        \-         \-     3,684 um2, 59% of the core
 03     packer, interim bank abstract    placement       0 (+72.4) 0          -24.7     0          \-     55,650 um2 with banks, 61%
+04     bank, depth 7, new outline       placement       0 (+91.8) 0          \-        \-         \-     3,474 um2, 59% of the core
 =====  ===============================  ==============  ========  =========  ========  =========  =====  =============================
 
 Records:
@@ -19,3 +20,4 @@ Records:
 - `01_bank_synth.rst`: cell count and the choice of QUEUE_DEPTH
 - `02_bank_place.rst`: the first placed bank
 - `03_packer_place.rst`: the first placed top level
+- `04_bank_place_depth7.rst`: the bank at QUEUE_DEPTH 7 on its new outline

@@ -1,4 +1,4 @@
-# Placed top picture
+# Layout picture
 
 # The session reads the database, then runs this file again inside a
 # headless view (openroad -exit, QT_QPA_PLATFORM=offscreen).
