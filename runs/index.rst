@@ -5,15 +5,15 @@ One row for each flow run that decided something. Timing is at the slow
 corner (SS, 0.63 V, 100 C), setup after placement with ideal clocks, hold at
 the fast corner. A dash means the stage did not produce the figure.
 
-=====  ===============================  ==============  ========  =========  ========  =========  =====  =============================
-run    design and change                stage reached   WNS (ps)  TNS (ps)   hold (ps) overflow   DRC    area
-=====  ===============================  ==============  ========  =========  ========  =========  =====  =============================
-01     bank, first synthesis, depth 8   synthesis       \-        \-         \-        \-         \-     20,932 cells, 3,310 um2
-01b    bank, synthesis at depth 7       synthesis       \-        \-         \-        \-         \-     19,222 cells, 3,133 um2
-02     bank, depth 8, first placement   placement       0 (+84.7) 0          \-        \-         \-     3,684 um2, 59% of the core
-03     packer, interim bank abstract    placement       0 (+72.4) 0          -24.7     0          \-     55,650 um2 with banks, 61%
-04     bank, depth 7, new outline       placement       0 (+91.8) 0          \-        \-         \-     3,474 um2, 59% of the core
-=====  ===============================  ==============  ========  =========  ========  =========  =====  =============================
+=====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
+run    design and change                 stage reached    WNS (ps)     TNS (ps)    hold (ps)    overflow    DRC    area
+=====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
+01     bank, first synthesis, depth 8    synthesis        \-           \-          \-           \-          \-     20,932 cells, 3,310 um2
+01b    bank, synthesis at depth 7        synthesis        \-           \-          \-           \-          \-     19,222 cells, 3,133 um2
+02     bank, depth 8, first placement    placement        0 (+84.7)    0           \-           \-          \-     3,684 um2, 59% of the core
+03     packer, interim bank abstract     placement        0 (+72.4)    0           -24.7        0           \-     55,650 um2 with banks, 61%
+04     bank, depth 7, new outline        placement        0 (+91.8)    0           \-           \-          \-     3,474 um2, 59% of the core
+=====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
 
