@@ -58,10 +58,12 @@ $(BANK_WORK)/views/bank.lef: $(BANK_RESULTS)/6_final.gds
 	mkdir -p $(BANK_WORK)/views
 	cp $(BANK_RESULTS)/bank.lef $(BANK_RESULTS)/bank_slow.lib $(BANK_RESULTS)/bank_fast.lib $(BANK_WORK)/views/
 
-# Write interim views from the placed bank, so the top can be placed before the bank is routed
-bank-interim-views: $(BANK_RESULTS)/3_place.odb
-	$(BANK_FLOW) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$(BANK_FLOW) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+# Write interim views from the bank's clock tree, so the top can be placed before the bank is
+# routed. Views of the placed bank are no use, because the unbuffered clock net puts about
+# 680 ps of clock delay into every arc.
+bank-interim-views: $(BANK_RESULTS)/4_cts.odb
+	$(BANK_FLOW) ABSTRACT_SOURCE=4_cts CORNERS=slow do-generate_abstract
+	$(BANK_FLOW) ABSTRACT_SOURCE=4_cts CORNERS=fast do-generate_abstract
 
 # Draw the placed bank
 bank-image: $(BANK_RESULTS)/3_place.odb
