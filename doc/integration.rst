@@ -34,8 +34,8 @@ Views
    * - SDC
      - one set per mode, ``func`` and ``shift``
 
-The die and bank outlines are the first estimates of the plan (section
-Floorplan). They are set from the first placed design, and the LEF of each
+The first placed design gives a bank outline of 84.672 x 73.44 um and a die
+of 423.36 x 211.68 um (Packer Design Plan, section Floorplan). The LEF of each
 release carries the outline in force.
 
 Pins

@@ -129,8 +129,12 @@ Outline
    * - die area 93,312 um2
      - of which the banks take 8 x 6,688 = 53,504 um2
 
-These are first estimates. The die and bank outlines and the channel widths are
-set from the first placed design.
+These are first estimates. The first placed design set the bank outline to
+84.672 x 73.44 um, which holds the bank's synthesized area at QUEUE_DEPTH 7
+(3,133 um2 with its macros) at 53% of its core. The die follows from that
+outline and the strip widths as 423.36 x 211.68 um, still 2:1, with the
+height rounded up to a multiple of 4.32 um so that both the rows and the
+bank grid fit it.
 
 Channel widths
 --------------
