@@ -13,6 +13,8 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 02     bank, depth 8, first placement    placement        0 (+84.7)    0           \-           \-          \-     3,684 um2, 59% of the core
 03     packer, interim bank abstract     placement        0 (+72.4)    0           -24.7        0           \-     55,650 um2 with banks, 61%
 04     bank, depth 7, new outline        placement        0 (+91.8)    0           \-           \-          \-     3,474 um2, 59% of the core
+05a    packer, views of placed bank      placement        -400.7       -313,544    \-           \-          \-     52,769 um2 with banks, 60%
+05     packer, views of bank CTS         placement        0 (+27.1)    0           \-           \-          \-     52,625 um2 with banks, 60%
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -21,3 +23,4 @@ Records:
 - `02_bank_place.rst`: the first placed bank
 - `03_packer_place.rst`: the first placed top level
 - `04_bank_place_depth7.rst`: the bank at QUEUE_DEPTH 7 on its new outline
+- `05_packer_place_depth7.rst`: the top on views of the depth-7 bank (runs 05a and 05)
