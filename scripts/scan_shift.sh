@@ -9,36 +9,10 @@ input=${2:-}
 work=${SCAN_SHIFT_WORK:-build/scratch/checks/scan_$level}
 threads=${SCAN_SHIFT_THREADS:-3}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-passed=0
-failed=0
+check_name="scan shift"
 
-summary() {
-  echo "$passed passed, $failed failed"
-  [ "$failed" -eq 0 ] && exit 0
-  exit 1
-}
-
-stop() {
-  echo "FAIL $*"
-  failed=$((failed + 1))
-  summary
-}
-
-# Run a step under a time limit and stop on any error
-run() {
-  local name=$1 limit=$2
-  shift 2
-  echo "scan shift: $name"
-  timeout "$limit" "$@" > "$work/$name.log" 2>&1
-  local status=$?
-  if [ "$status" -eq 124 ]; then
-    tail -n 20 "$work/$name.log"
-    stop "$name timed out after $limit s"
-  elif [ "$status" -ne 0 ]; then
-    tail -n 20 "$work/$name.log"
-    stop "$name exited with status $status (log $work/$name.log)"
-  fi
-}
+# Read the shared reporting and step functions
+source scripts/check_common.sh || { echo "FAIL scripts/check_common.sh is missing"; exit 1; }
 
 # Check the arguments and tools
 case "$level" in
