@@ -24,3 +24,4 @@ Records:
 - `03_packer_place.rst`: the first placed top level
 - `04_bank_place_depth7.rst`: the bank at QUEUE_DEPTH 7 on its new outline
 - `05_packer_place_depth7.rst`: the top on views of the depth-7 bank (runs 05a and 05)
+- `06_bank_route_depth7.rst`: the depth-7 bank routed to GDS
