@@ -86,12 +86,20 @@ module bank_lane_queue
     end
   end
 
-  // Check the credit protocol
+  // Check the credit protocol once a reset has been seen, because a netlist
+  // simulation starts its flops at random values
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(pin_valid && full));
       assert (!(pop && !head_valid));
     end
   end
+`endif
 
 endmodule

@@ -91,14 +91,22 @@ module bank_scoreboard
     assign done[line] = line_open[line] && (expected[line] & ~written[line]) == 2'b00;
   end
 
-  // Check the line protocol
+  // Check the line protocol once a reset has been seen, because a netlist
+  // simulation starts its flops at random values
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(pin_valid && clear_valid && pin_line == clear_line));
       assert (!(pin_valid && line_open[pin_line]));
       assert ((write_hit & ~line_open) == '0);
       assert ((write_hit & clear_hit) == '0);
     end
   end
+`endif
 
 endmodule

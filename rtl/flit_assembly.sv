@@ -66,13 +66,21 @@ module flit_assembly import packer_pkg::*; (
     flit_line <= stage_line[READ_TO_WORD-1];
   end
 
-  // Check the words against the read delay line
+  // Check the words against the read delay line once a reset has been seen,
+  // because a netlist simulation starts its flops at random values
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (word_valid[b] == stage_valid[READ_TO_WORD-1]);
       end
     end
   end
+`endif
 
 endmodule

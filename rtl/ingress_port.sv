@@ -201,12 +201,20 @@ module ingress_port import packer_pkg::*; (
 
   assign empty = !skid_busy && !pin_valid;
 
-  // Check the skid buffer
+  // Check the skid buffer once a reset has been seen, because a netlist
+  // simulation starts its flops at random values
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (skid_count <= 2'(SKID_DEPTH));
       assert (!(skid_push && skid_count == 2'(SKID_DEPTH) && !skid_pop));
     end
   end
+`endif
 
 endmodule

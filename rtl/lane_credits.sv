@@ -40,14 +40,22 @@ module lane_credits import packer_pkg::*; (
     assign credit_available[b] = count[b] != '0;
     assign at_limit[b] = count[b] == limit;
 
-    // Check the counter range
+    // Check the counter range once a reset has been seen, because a netlist
+    // simulation starts its flops at random values
+`ifndef SYNTHESIS
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+      if (rst_n && reset_seen) begin
         assert (!(lane_load[b] && count[b] == '0));
         assert (count[b] <= limit);
         assert (!(credit_pin[b] && !lane_load[b] && count[b] == limit));
       end
     end
+`endif
   end
 
   assign full = &at_limit;

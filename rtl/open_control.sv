@@ -134,13 +134,21 @@ module open_control import packer_pkg::*; (
     end
   end
 
-  // Check the slot count
+  // Check the slot count once a reset has been seen, because a netlist
+  // simulation starts its flops at random values
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (claimed <= SLOT_BITS'(LINES));
       assert (claimed >= SLOT_BITS'(pin_valid) + SLOT_BITS'(free_now));
       assert (open_pointer - head <= (LINE_BITS+1)'(LINES));
     end
   end
+`endif
 
 endmodule

@@ -139,9 +139,16 @@ module release_control import packer_pkg::*; (
     end
   end
 
-  // Check the window and credits
+  // Check the window and credits once a reset has been seen, because a
+  // netlist simulation starts its flops at random values
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (READ_TO_WINDOW < WINDOW);
       assert (select != '0);
       assert ((select & (select - 1'b1)) == '0);
@@ -150,5 +157,6 @@ module release_control import packer_pkg::*; (
       assert (!(load_copy && decide));
     end
   end
+`endif
 
 endmodule
