@@ -55,8 +55,10 @@ $(BANK_WORK)/views/bank.lef: $(BANK_RESULTS)/6_final.gds
 	grep -v 'set_driving_cell .*get_ports {\(ring_\)\?clk}' $(BANK_RESULTS)/6_final.sdc > $(BANK_RESULTS)/6_views.sdc
 	$(BANK_FLOW) ABSTRACT_SOURCE=6_views CORNERS=slow do-generate_abstract
 	$(BANK_FLOW) ABSTRACT_SOURCE=6_views CORNERS=fast do-generate_abstract
+	$(BANK_FLOW) ABSTRACT_SOURCE=6_views CORNERS=typ do-generate_abstract
 	mkdir -p $(BANK_WORK)/views
-	cp $(BANK_RESULTS)/bank.lef $(BANK_RESULTS)/bank_slow.lib $(BANK_RESULTS)/bank_fast.lib $(BANK_WORK)/views/
+	cp $(BANK_RESULTS)/bank.lef $(BANK_RESULTS)/bank_slow.lib $(BANK_RESULTS)/bank_fast.lib \
+	  $(BANK_RESULTS)/bank_typ.lib $(BANK_WORK)/views/
 
 # Write interim views from the bank's clock tree, so the top can be placed before the bank is
 # routed. Views of the placed bank are no use, because the unbuffered clock net puts about

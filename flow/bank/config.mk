@@ -19,6 +19,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Typical, for the top's power figure alone
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Flops and clock buffers come from the first threshold flavour
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -54,8 +56,13 @@ export SCAN_CHAIN_LIMIT = 1200
 export PRE_IO_PLACEMENT_TCL = flow/scripts/bank_pins.tcl
 
 # Repair margins
+# The slew margin keeps the fast corner's 320 ps limit met after routing,
+# which a 10-fold buffer on a fan-out of 88 missed by 15 ps. Hold inside the
+# bank reads a few picoseconds worse in flat timing than here, so the hold
+# margin is 12 ps, with room for more hold buffers in bank_post_cts.tcl.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 12
+export SLEW_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Clock tree, in LVT buffers

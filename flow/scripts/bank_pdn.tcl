@@ -17,7 +17,12 @@ add_pdn_connect -grid bank -layers {M1 M2}
 add_pdn_connect -grid bank -layers {M2 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
 
-# Drop the M5 straps onto the register files' M4 rails wherever they cross
+# Strap the register files on M5 at a quarter of the cell grid's pitch
+# Each macro is 8.36 um wide, so the cell grid crosses its M4 rails with one
+# or two straps of a net, and the 2.5 mW that it draws then drops about 1%
+# on the way to the M6 pins, over the bank's share of the drop.
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.555 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}

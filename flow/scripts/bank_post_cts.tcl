@@ -8,6 +8,8 @@ estimate_parasitics -placement
 report_clock_skew
 
 # Repair setup and hold against the propagated clocks, then legalize
-repair_timing_helper
+# Every input pin register needs hold buffers, because the port budgets start
+# at 0 ps, so the buffer limit is twice the default.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
