@@ -12,6 +12,7 @@ help:
 	@echo "make model       the Murphi models and the throughput table"
 	@echo "make signoff     every level to GDS, then the sign-off runs and own scripts"
 
+include flow/stamps.mk
 include flow/bank.mk
 include flow/packer.mk
 include model/model.mk

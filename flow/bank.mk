@@ -23,20 +23,27 @@ bank-route: $(BANK_RESULTS)/5_route.odb
 bank-final: $(BANK_RESULTS)/6_final.gds
 bank-abstract: $(BANK_WORK)/views/bank.lef
 
-# Each stage starts again when its inputs or its hook scripts change
-$(BANK_RESULTS)/1_synth.odb: $(BANK_RTL) flow/constraints/bank.sdc $(BANK_CONFIG)
+# Each stage starts again when the content of its inputs or hook scripts
+# changes, or when the stage before it has been rebuilt
+BANK_STAMPS = $(BANK_WORK)/stamps
+BANK_SYNTH_STAMP := $(call content_stamp,$(BANK_STAMPS)/synth,$(BANK_RTL) flow/constraints/bank.sdc $(BANK_CONFIG))
+BANK_FLOORPLAN_STAMP := $(call content_stamp,$(BANK_STAMPS)/floorplan,flow/scripts/scan_swap.tcl \
+  flow/scripts/bank_macros.tcl flow/scripts/bank_pdn.tcl)
+BANK_PLACE_STAMP := $(call content_stamp,$(BANK_STAMPS)/place,flow/scripts/scan_stitch.tcl \
+  flow/scripts/bank_pins.tcl flow/scripts/connect_supplies.tcl)
+BANK_CTS_STAMP := $(call content_stamp,$(BANK_STAMPS)/cts,flow/scripts/bank_post_cts.tcl)
+
+$(BANK_RESULTS)/1_synth.odb: $(BANK_SYNTH_STAMP)
 	$(BANK_FLOW) clean_synth
 	$(BANK_FLOW) synth
 
-$(BANK_RESULTS)/2_floorplan.odb: $(BANK_RESULTS)/1_synth.odb flow/scripts/scan_swap.tcl \
-    flow/scripts/bank_macros.tcl flow/scripts/bank_pdn.tcl
+$(BANK_RESULTS)/2_floorplan.odb: $(BANK_RESULTS)/1_synth.odb $(BANK_FLOORPLAN_STAMP)
 	$(BANK_FLOW) do-floorplan
 
-$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl \
-    flow/scripts/bank_pins.tcl
+$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_floorplan.odb $(BANK_PLACE_STAMP)
 	$(BANK_FLOW) do-place
 
-$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb flow/scripts/bank_post_cts.tcl
+$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb $(BANK_CTS_STAMP)
 	$(BANK_FLOW) do-cts
 
 $(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/4_cts.odb

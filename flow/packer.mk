@@ -13,29 +13,74 @@ PACKER_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PACKER_CONFIG) WORK_HOME=$(PACKER_WORK) \
   NUM_CORES=$(PACKER_CORES) DONT_USE_CELLS="$(PACKER_DONT_USE)"
 
-.PHONY: packer-netlist packer-synth packer-floorplan packer-place packer-check packer-bumps packer-early packer-clean
+.PHONY: packer-netlist packer-synth packer-floorplan packer-place packer-cts packer-route packer-final packer-image packer-check packer-bumps packer-early packer-clean
 
 # Synthesize to a netlist alone, which needs no bank views
 packer-netlist:
 	$(PACKER_MAKE) $(PACKER_RESULTS)/1_2_yosys.v
 	cp $(PACKER_RESULTS)/1_2_yosys.v $(PACKER_WORK)/synth.v
 
-# Synthesize with the banks as black boxes
-packer-synth:
+# Each stage starts again when the content of its inputs or hook scripts
+# changes, or when the stage before it has been rebuilt. The bank views count
+# from the floorplan on, where the banks are placed.
+PACKER_STAMPS = $(PACKER_WORK)/stamps
+PACKER_RTL = $(sort $(wildcard rtl/*.sv rtl/lib/*.sv)) sim/fakeregfile_128x64.sv
+PACKER_BANK_VIEWS = $(addprefix $(BANK_RESULTS)/,bank.lef bank_slow.lib bank_fast.lib)
+PACKER_SYNTH_STAMP := $(call content_stamp,$(PACKER_STAMPS)/synth,$(PACKER_RTL) flow/constraints/packer.sdc \
+  flow/packer/config.mk flow/scripts/packer_synth_canonicalize.tcl)
+PACKER_FLOORPLAN_STAMP := $(call content_stamp,$(PACKER_STAMPS)/floorplan,$(PACKER_BANK_VIEWS) \
+  $(addprefix flow/scripts/,packer_floorplan.tcl packer_banks.tcl scan_swap.tcl packer_pins.tcl packer_pdn.tcl packer_channels.tcl))
+PACKER_PLACE_STAMP := $(call content_stamp,$(PACKER_STAMPS)/place,flow/scripts/scan_stitch.tcl flow/scripts/connect_supplies.tcl)
+PACKER_CTS_STAMP := $(call content_stamp,$(PACKER_STAMPS)/cts,flow/scripts/packer_pre_cts.tcl flow/scripts/packer_post_cts.tcl)
+PACKER_FINAL_STAMP := $(call content_stamp,$(PACKER_STAMPS)/final,flow/scripts/packer_final_rc.tcl $(BANK_RESULTS)/6_final.gds)
+
+$(PACKER_RESULTS)/1_synth.odb: $(PACKER_SYNTH_STAMP)
+	$(PACKER_MAKE) clean_synth
 	$(PACKER_MAKE) synth
 	cp $(PACKER_RESULTS)/1_2_yosys.v $(PACKER_WORK)/synth.v
 
-# Floorplan, banks, pins, taps and power grid
-packer-floorplan: packer-synth
-	$(PACKER_MAKE) floorplan
+$(PACKER_RESULTS)/2_floorplan.odb: $(PACKER_RESULTS)/1_synth.odb $(BANK_WORK)/views/bank.lef $(PACKER_FLOORPLAN_STAMP)
+	$(PACKER_MAKE) do-floorplan
 	cp $(PACKER_RESULTS)/2_floorplan.odb $(PACKER_WORK)/floorplan.odb
 
-# Global and detailed placement
-packer-place: packer-floorplan
-	$(PACKER_MAKE) place
+$(PACKER_RESULTS)/3_place.odb: $(PACKER_RESULTS)/2_floorplan.odb $(PACKER_PLACE_STAMP)
+	$(PACKER_MAKE) do-place
 	cp $(PACKER_RESULTS)/3_place.odb $(PACKER_WORK)/placed.odb
 	cp $(PACKER_RESULTS)/3_place.sdc $(PACKER_WORK)/placed.sdc
+
+$(PACKER_RESULTS)/4_cts.odb: $(PACKER_RESULTS)/3_place.odb $(PACKER_CTS_STAMP)
+	$(PACKER_MAKE) do-cts
+
+$(PACKER_RESULTS)/5_route.odb: $(PACKER_RESULTS)/4_cts.odb
+	$(PACKER_MAKE) do-route
+
+$(PACKER_RESULTS)/6_final.gds: $(PACKER_RESULTS)/5_route.odb $(PACKER_FINAL_STAMP)
+	$(PACKER_MAKE) do-finish
+	$(PACKER_MAKE) do-gds
+
+# Synthesize with the banks as black boxes
+packer-synth: $(PACKER_RESULTS)/1_synth.odb
+
+# Floorplan, banks, pins, taps and power grid
+packer-floorplan: $(PACKER_RESULTS)/2_floorplan.odb
+
+# Global and detailed placement
+packer-place: $(PACKER_RESULTS)/3_place.odb
 	IMAGE_ODB=$(PACKER_WORK)/placed.odb IMAGE_PNG=$(PACKER_WORK)/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -no_init -exit flow/scripts/layout_image.tcl
+
+# Clock tree and the repair after it
+packer-cts: $(PACKER_RESULTS)/4_cts.odb
+
+# Global and detailed routing
+packer-route: $(PACKER_RESULTS)/5_route.odb
+
+# Fill, final report, merged GDS
+packer-final: $(PACKER_RESULTS)/6_final.gds
+
+# Draw the routed top
+packer-image: $(PACKER_RESULTS)/6_final.gds
+	IMAGE_ODB=$(PACKER_RESULTS)/6_final.odb IMAGE_PNG=$(PACKER_WORK)/routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -no_init -exit flow/scripts/layout_image.tcl
 
 # Hold the placed top to the floorplan and scan targets

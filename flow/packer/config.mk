@@ -83,3 +83,32 @@ export TNS_END_PERCENT = 100
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# Clock buffers are LVT, as in the bank. The tree builder counts each bank's
+# own tree, the clock tree path of its Liberty view, into the arrival at the
+# bank's clock pin.
+# The registers sit in thin strips around the banks, mostly in the west strip,
+# and the builder's default split, which weighs sink counts over distance,
+# hung east-strip leaves on west branches across 300 um of wire (624 ps). A
+# linear clustering exponent and a buffer every 60 um brought every sink of
+# the placed top within 464 to 556 ps at the slow corner.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" \
+  -clustering_exponent 1 -distance_between_buffers 60
+export PRE_CTS_TCL = $(PACKER_SCRIPTS)/packer_pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PACKER_SCRIPTS)/packer_post_cts.tcl
+
+# Repair margins
+# Hold inside a bank reads a few picoseconds worse in flat timing than in the
+# bank's own run, so the top keeps a wider hold margin at its boundary.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Final views
+# The bank's GDS is merged in, and the register-file macros inside it are
+# empty abstracts.
+export ADDITIONAL_GDS = $(BANK_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(PACKER_SCRIPTS)/packer_final_rc.tcl

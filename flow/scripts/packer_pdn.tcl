@@ -40,10 +40,10 @@ add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 \
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Land the mesh on the bank supply pins
 define_pdn_grid -name bank_grid -macro -cells bank -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid bank_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid bank_grid -layers {M6 M7} -cut_pitch {0.34 0.08}

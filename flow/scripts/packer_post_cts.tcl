@@ -1,0 +1,18 @@
+# Packer timing repair after the clock tree
+
+# Read the constraints again with the tree built, so that port budgets count
+# from the mean arrival at the top's registers
+set ::clock_tree_built 1
+read_sdc $::env(PACKER_SDC)
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency -include_internal_latency
+
+# Repair setup and hold against the propagated clocks, then legalize
+# Inputs with a minimum delay of 0 ps, timed from the register nearest the
+# mean arrival, miss hold by the 5% OCV on both clock paths and by the skew to
+# their pin register, so each of the 1,200 input bits takes two or three hold
+# buffers. The buffer limit is raised to allow for them.
+repair_timing_helper -max_buffer_percent 50
+detailed_placement
+check_placement -verbose
