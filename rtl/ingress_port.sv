@@ -201,13 +201,20 @@ module ingress_port import packer_pkg::*; (
 
   assign empty = !skid_busy && !pin_valid;
 
-  // Check the skid buffer once a reset has been seen, because a netlist
-  // simulation starts its flops at random values
+  // Check the skid buffer once the reset has been low for eight cycles. A
+  // netlist simulation starts every flop at a random value, the reset
+  // synchronizers' too, so the reset can pulse before the real one arrives.
 `ifndef SYNTHESIS
   logic reset_seen = 1'b0;
+  int unsigned reset_cycles = 0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= 0;
+    end else begin
+      reset_cycles <= reset_cycles + 1;
+    end
+    if (!rst_n && reset_cycles >= 7) begin
       reset_seen <= 1'b1;
     end
     if (rst_n && reset_seen) begin
