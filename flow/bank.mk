@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BANK_CONFIG = flow/bank/config.mk
 BANK_WORK = build/bank
 BANK_RESULTS = $(BANK_WORK)/results/asap7/bank/base
+BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/bank/eco
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 has no scan twin and must never be mapped. SDFH stays free, so
@@ -20,7 +21,7 @@ bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
 bank-place: $(BANK_RESULTS)/3_place.odb
 bank-cts: $(BANK_RESULTS)/4_cts.odb
 bank-route: $(BANK_RESULTS)/5_route.odb
-bank-final: $(BANK_RESULTS)/6_final.gds
+bank-final: $(BANK_ECO_RESULTS)/6_final.gds
 bank-abstract: $(BANK_WORK)/views/bank.lef
 
 # Each stage starts again when the content of its inputs or hook scripts
@@ -53,19 +54,30 @@ $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/5_route.odb
 	$(BANK_FLOW) do-finish
 	$(BANK_FLOW) do-gds
 
+# Repair the setup paths that detailed routing lengthened, on the routed
+# database, as the eco variant of the flow
+BANK_ECO_STAMP := $(call content_stamp,$(BANK_STAMPS)/eco,flow/scripts/bank_eco.tcl)
+
+$(BANK_ECO_RESULTS)/6_final.gds: $(BANK_RESULTS)/6_final.gds $(BANK_ECO_STAMP)
+	mkdir -p $(BANK_ECO_RESULTS)
+	$(BANK_FLOW) FLOW_VARIANT=eco BANK_ECO_SOURCE=$(CURDIR)/$(BANK_RESULTS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/bank_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(BANK_FLOW) FLOW_VARIANT=eco do-finish
+	$(BANK_FLOW) FLOW_VARIANT=eco do-gds
+
 # Write each corner's timing view in a session of its own, from a copy of the
 # final constraints without the clock drivers, which the views would otherwise
 # count into every arc. The top reads the views from build/bank/views.
-$(BANK_WORK)/views/bank.lef: $(BANK_RESULTS)/6_final.gds
-	cp $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_views.odb
-	if [ -f $(BANK_RESULTS)/6_final.spef ]; then cp $(BANK_RESULTS)/6_final.spef $(BANK_RESULTS)/6_views.spef; fi
-	grep -v 'set_driving_cell .*get_ports {\(ring_\)\?clk}' $(BANK_RESULTS)/6_final.sdc > $(BANK_RESULTS)/6_views.sdc
-	$(BANK_FLOW) ABSTRACT_SOURCE=6_views CORNERS=slow do-generate_abstract
-	$(BANK_FLOW) ABSTRACT_SOURCE=6_views CORNERS=fast do-generate_abstract
-	$(BANK_FLOW) ABSTRACT_SOURCE=6_views CORNERS=typ do-generate_abstract
+$(BANK_WORK)/views/bank.lef: $(BANK_ECO_RESULTS)/6_final.gds
+	cp $(BANK_ECO_RESULTS)/6_final.odb $(BANK_ECO_RESULTS)/6_views.odb
+	if [ -f $(BANK_ECO_RESULTS)/6_final.spef ]; then cp $(BANK_ECO_RESULTS)/6_final.spef $(BANK_ECO_RESULTS)/6_views.spef; fi
+	grep -v 'set_driving_cell .*get_ports {\(ring_\)\?clk}' $(BANK_ECO_RESULTS)/6_final.sdc > $(BANK_ECO_RESULTS)/6_views.sdc
+	$(BANK_FLOW) FLOW_VARIANT=eco ABSTRACT_SOURCE=6_views CORNERS=slow do-generate_abstract
+	$(BANK_FLOW) FLOW_VARIANT=eco ABSTRACT_SOURCE=6_views CORNERS=fast do-generate_abstract
+	$(BANK_FLOW) FLOW_VARIANT=eco ABSTRACT_SOURCE=6_views CORNERS=typ do-generate_abstract
 	mkdir -p $(BANK_WORK)/views
-	cp $(BANK_RESULTS)/bank.lef $(BANK_RESULTS)/bank_slow.lib $(BANK_RESULTS)/bank_fast.lib \
-	  $(BANK_RESULTS)/bank_typ.lib $(BANK_WORK)/views/
+	cp $(BANK_ECO_RESULTS)/bank.lef $(BANK_ECO_RESULTS)/bank_slow.lib $(BANK_ECO_RESULTS)/bank_fast.lib \
+	  $(BANK_ECO_RESULTS)/bank_typ.lib $(BANK_WORK)/views/
 
 # Write interim views from the bank's clock tree, so the top can be placed before the bank is
 # routed. Views of the placed bank are no use, because the unbuffered clock net puts about

@@ -25,14 +25,14 @@ packer-netlist:
 # from the floorplan on, where the banks are placed.
 PACKER_STAMPS = $(PACKER_WORK)/stamps
 PACKER_RTL = $(sort $(wildcard rtl/*.sv rtl/lib/*.sv)) sim/fakeregfile_128x64.sv
-PACKER_BANK_VIEWS = $(addprefix $(BANK_RESULTS)/,bank.lef bank_slow.lib bank_fast.lib)
+PACKER_BANK_VIEWS = $(addprefix $(BANK_ECO_RESULTS)/,bank.lef bank_slow.lib bank_fast.lib)
 PACKER_SYNTH_STAMP := $(call content_stamp,$(PACKER_STAMPS)/synth,$(PACKER_RTL) flow/constraints/packer.sdc \
   flow/packer/config.mk flow/scripts/packer_synth_canonicalize.tcl)
 PACKER_FLOORPLAN_STAMP := $(call content_stamp,$(PACKER_STAMPS)/floorplan,$(PACKER_BANK_VIEWS) \
   $(addprefix flow/scripts/,packer_floorplan.tcl packer_banks.tcl scan_swap.tcl packer_pins.tcl packer_pdn.tcl packer_channels.tcl))
 PACKER_PLACE_STAMP := $(call content_stamp,$(PACKER_STAMPS)/place,flow/scripts/scan_stitch.tcl flow/scripts/connect_supplies.tcl)
 PACKER_CTS_STAMP := $(call content_stamp,$(PACKER_STAMPS)/cts,flow/scripts/packer_pre_cts.tcl flow/scripts/packer_post_cts.tcl)
-PACKER_FINAL_STAMP := $(call content_stamp,$(PACKER_STAMPS)/final,flow/scripts/packer_final_rc.tcl $(BANK_RESULTS)/6_final.gds)
+PACKER_FINAL_STAMP := $(call content_stamp,$(PACKER_STAMPS)/final,flow/scripts/packer_final_rc.tcl $(BANK_ECO_RESULTS)/6_final.gds)
 
 $(PACKER_RESULTS)/1_synth.odb: $(PACKER_SYNTH_STAMP)
 	$(PACKER_MAKE) clean_synth

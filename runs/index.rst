@@ -1,9 +1,11 @@
 Runs
 ====
 
-One row for each flow run that decided something. Timing is at the slow
-corner (SS, 0.63 V, 100 C), setup after placement with ideal clocks, hold at
-the fast corner. A dash means the stage did not produce the figure.
+One row for each flow run that decided something. Setup is at the slow corner
+(SS, 0.63 V, 100 C) and hold at the fast corner, both at the last stage
+reached: with ideal clocks after placement, with the flow's own extraction
+after routing, and with sign-off's extraction for a sign-off run. A dash means
+the stage did not produce the figure.
 
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 run    design and change                 stage reached    WNS (ps)     TNS (ps)    hold (ps)    overflow    DRC    area
@@ -15,6 +17,9 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 04     bank, depth 7, new outline        placement        0 (+91.8)    0           \-           \-          \-     3,474 um2, 59% of the core
 05a    packer, views of placed bank      placement        -400.7       -313,544    \-           \-          \-     52,769 um2 with banks, 60%
 05     packer, views of bank CTS         placement        0 (+27.1)    0           \-           \-          \-     52,625 um2 with banks, 60%
+06     bank, depth 7, routed             GDS              0 (+3.8)     0           +1.1         0           0      22,397 cells
+07     bank, first sign-off run          sign-off         0 (+3.8)     0           +2.2         \-          0      IR 1.00%, 36 slew pins over
+08     bank, straps and margins, ECO     GDS, sign-off    0 (+13.8)    0           +6.8         0           0      25,262 cells, IR within 0.8%
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -25,3 +30,5 @@ Records:
 - `04_bank_place_depth7.rst`: the bank at QUEUE_DEPTH 7 on its new outline
 - `05_packer_place_depth7.rst`: the top on views of the depth-7 bank (runs 05a and 05)
 - `06_bank_route_depth7.rst`: the depth-7 bank routed to GDS
+- `07_bank_signoff.rst`: the bank's first whole sign-off run
+- `08_bank_route_eco.rst`: the bank rebuilt with register-file straps and wider margins, then a threshold ECO

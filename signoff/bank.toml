@@ -4,8 +4,8 @@ design = "designs/bank.json"
 
 [files]
 synth = "build/bank/results/asap7/bank/base/1_2_yosys.v"
-odb = "build/bank/results/asap7/bank/base/6_final.odb"
-gds = "build/bank/results/asap7/bank/base/6_final.gds"
+odb = "build/bank/results/asap7/bank/eco/6_final.odb"
+gds = "build/bank/results/asap7/bank/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-bank_views = "build/bank/results/asap7/bank/base"
+bank_views = "build/bank/results/asap7/bank/eco"
 
 [files]
 synth = "build/packer/results/asap7/packer/base/1_2_yosys.v"

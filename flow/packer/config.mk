@@ -23,7 +23,7 @@ export PACKER_SDC = $(SDC_FILE)
 # Bank views
 # The bank is a hardened block, read as the abstract and timing views of its
 # own run. Point BANK_VIEWS elsewhere for an interim abstract.
-export BANK_VIEWS ?= $(PACKER_HOME)/build/bank/results/asap7/bank/base
+export BANK_VIEWS ?= $(PACKER_HOME)/build/bank/results/asap7/bank/eco
 export BANK_LEF = $(BANK_VIEWS)/bank.lef
 export ADDITIONAL_LEFS += $(BANK_LEF)
 # Yosys reads the bank's Liberty badly next to its RTL (a blackbox cell with
