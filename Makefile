@@ -28,6 +28,7 @@ bench:
 
 # Full sign-off of both levels
 signoff: signoff-bank signoff-packer
+	$(MAKE) -k checks
 
 signoff-bank: bank-final
 	signoff run signoff/bank.toml --out build/signoff/bank

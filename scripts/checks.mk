@@ -1,15 +1,15 @@
 # Scan, reset and threshold checks
 
-CHECK_BANK_RESULTS ?= build/bank/results/asap7/bank/base
+CHECK_BANK_RESULTS ?= build/bank/results/asap7/bank/eco
 CHECK_PACKER_RESULTS ?= build/packer/results/asap7/packer/base
-SCAN_BANK_DB ?= $(CHECK_BANK_RESULTS)/3_place.odb
-SCAN_PACKER_DB ?= $(CHECK_PACKER_RESULTS)/3_place.odb
-FOUR_STATE_BANK_NETLIST ?= $(CHECK_BANK_RESULTS)/1_2_yosys.v
-SLVT_DATABASES ?= $(CHECK_BANK_RESULTS)/3_place.odb $(CHECK_PACKER_RESULTS)/3_place.odb
+SCAN_BANK_DB ?= $(CHECK_BANK_RESULTS)/6_final.odb
+SCAN_PACKER_DB ?= $(CHECK_PACKER_RESULTS)/6_final.odb
+FOUR_STATE_BANK_NETLIST ?= build/bank/results/asap7/bank/base/1_2_yosys.v
+SLVT_DATABASES ?= $(CHECK_BANK_RESULTS)/6_final.odb $(CHECK_PACKER_RESULTS)/6_final.odb
 
-.PHONY: checks scan-shift-bank scan-shift-packer four-state slvt-share
+.PHONY: checks scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion
 
-checks: scan-shift-bank scan-shift-packer four-state slvt-share
+checks: scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion
 
 # Shift every chain of a placed or routed level
 scan-shift-bank:
@@ -28,3 +28,30 @@ four-state:
 
 slvt-share:
 	SLVT_DATABASES="$(SLVT_DATABASES)" openroad -no_splash -no_init -threads 1 -exit scripts/slvt_share.tcl
+
+# Flat timing and clock figures across both levels
+# Both read the final netlists and parasitics that the sign-off runs of the
+# two levels wrote, so they run after make signoff-bank and signoff-packer.
+FLAT_BANK ?= build/signoff/bank
+FLAT_PACKER ?= build/signoff/packer
+FLAT_TIMING_RUNS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)-$(corner)))
+FLAT_CLOCK_RUNS = func-SS func-TT func-FF
+flat_setting = FLAT_MODE=$(word 1,$(subst -, ,$(1))) FLAT_CORNER=$(word 2,$(subst -, ,$(1))) \
+  FLAT_WORK=build/flat/$(1) FLAT_PACKER_NETLIST=$(FLAT_PACKER)/layout/final.v \
+  FLAT_BANK_NETLIST=$(FLAT_BANK)/layout/final.v \
+  FLAT_PACKER_SPEF=$(FLAT_PACKER)/parasitics/$(word 2,$(subst -, ,$(1))).spef \
+  FLAT_BANK_SPEF=$(FLAT_BANK)/parasitics/$(word 2,$(subst -, ,$(1))).spef
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_TIMING_RUNS))
+
+clock-insertion: $(addprefix clock-insertion-,$(FLAT_CLOCK_RUNS))
+
+flat-timing-%:
+	mkdir -p build/flat
+	$(call flat_setting,$*) sta -no_splash -exit scripts/flat_timing.tcl > build/flat/timing-$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|passed, ' build/flat/timing-$*.log; exit $$status
+
+clock-insertion-%:
+	mkdir -p build/flat
+	$(call flat_setting,$*) sta -no_splash -exit scripts/clock_insertion.tcl > build/flat/clock-$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|clock: )|passed, ' build/flat/clock-$*.log; exit $$status

@@ -1,0 +1,77 @@
+# Flat design loader
+
+# Read the routed netlists of both levels and every level's parasitics into
+# one sta session, with one corner and one mode. The bank is linked from its
+# own netlist, never from its timing view.
+source [file join [file dirname [info script]] check_common.tcl]
+
+foreach variable {FLAT_CORNER FLAT_MODE FLAT_WORK FLOW_HOME} {
+  if {![info exists ::env($variable)]} {
+    report inputs 0 "$variable is not set"
+    finish
+  }
+}
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set work [file normalize $::env(FLAT_WORK)]
+file mkdir $work
+if {$corner ni {SS TT FF}} {
+  report inputs 0 "FLAT_CORNER is $corner, not SS, TT or FF"
+  finish
+}
+if {$mode ni {func shift}} {
+  report inputs 0 "FLAT_MODE is $mode, not func or shift"
+  finish
+}
+puts "flat: $mode mode at $corner"
+
+# Copy the sequential libraries without the clock gates' when condition
+# OpenSTA passes no clock edge through an ICG whose enable or test enable is
+# held at 1, which would leave the gated registers untimed in shift mode.
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+foreach vt {LVT RVT SLVT} {
+  foreach family {AO INVBUF OA SIMPLE} {
+    lappend libraries {*}[glob $library_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib.gz]
+  }
+  set source [glob $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+  set copy $work/[file tail $source]
+  set text [read [set channel [open $source]]]
+  close $channel
+  set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+  if {$count == 0} {
+    report inputs 0 "no clock gate condition found in $source"
+    finish
+  }
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  lappend libraries $copy
+}
+lappend libraries $library_dir/fakeregfile_128x64.lib
+foreach library $libraries {
+  read_liberty $library
+}
+
+# Link the top with the bank's own netlist
+read_verilog [required_file FLAT_BANK_NETLIST]
+read_verilog [required_file FLAT_PACKER_NETLIST]
+link_design packer
+set banks [lsort [get_full_name [get_cells -filter "ref_name == bank" *]]]
+if {[llength $banks] != 8} {
+  report inputs 0 "found [llength $banks] bank instances, not 8"
+  finish
+}
+
+# Read each level's parasitics, the bank's once for each instance
+read_spef [required_file FLAT_PACKER_SPEF]
+set bank_spef [required_file FLAT_BANK_SPEF]
+foreach bank $banks {
+  read_spef -path $bank $bank_spef
+}
+
+# Constrain the mode with the clock trees built, from the project's root
+set ::clock_tree_built 1
+set packer_mode $mode
+source flow/constraints/packer_$mode.sdc
+set_propagated_clock [all_clocks]
