@@ -201,19 +201,29 @@ Clocking
 ========
 
 ``clk`` enters at one pin at the southwest corner, where the die's clock spine
-leaves the PHY. Its trunk runs north along the west strip on M5 and east along
-the spine on M6, built from LVT BUFx12 and BUFx16, with late branches to the
-bank clock pins and to the strips. Banks 3 and 7, about 470 um of trunk from
-the pin, set the insertion delay, and the branches to nearer banks are padded
-to match.
+leaves the PHY. The first plan was a trunk of LVT BUFx12 and BUFx16 north
+along the west strip on M5 and east along the spine on M6, with late branches
+to the bank clock pins and to the strips.
 
 Every flop and macro clock pin is balanced to an insertion delay of 450 to 550
 ps, below the 595 ps limit, with skew under 100 ps across both levels. At each
 level the registers on port paths share one arrival within 20 ps at every
 corner. Flops and clock buffers are LVT, because an RVT tree at this span would
 take about 580 ps to bank 3. SLVT is kept for timing repair, within 28% of the
-cells. The long common trunk also keeps the OCV hold penalty small between top
-and bank flops.
+cells.
+
+The tree as built is OpenROAD's, from LVT BUFx4 to BUFx16f, with clock wires
+estimated on M5 while it is built. The bank clock pins form a branch of their
+own, and the builder counts each bank's internal tree, which the clock tree
+path of the bank's Liberty view gives (175 to 210 ps at the slow corner),
+into the arrival at the pin. The top's registers sit in thin strips around
+the banks, most of them in the west strip, and the builder's default split,
+which weighs sink counts over distance, hung leaves of the east strip on
+branches in the west half, 300 um away. A linear clustering exponent and a
+buffer every 60 um fixed that: on the placed top every sink arrives within
+464 to 556 ps at the slow corner (a scratch run on the placed database). The
+hand-built trunk is not built in this pass, and the routed figures are in the
+README.
 
 ``ring_clk`` has its own pin on the north edge and its own tree along the outer
 strips to the banks' outer edges, balanced to the same limits.

@@ -40,7 +40,7 @@ flow_pid=$!
 
 # Function checks on the RTL and the bench
 step lock signoff lock
-step function verdict PARTIAL signoff run signoff/packer.toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci_function
+step function verdict PARTIAL signoff run signoff/packer.toml -j 6 --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 step bank_design verdict PARTIAL signoff run signoff/bank.toml --only lock,design --out build/signoff/ci_bank_design
 step model python3 tests/test_packer_model.py
 
