@@ -91,7 +91,7 @@ packer-check:
 
 # Write the bump feed points for sign-off
 packer-bumps:
-	openroad -no_splash -no_init -exit scripts/bump_sources.tcl
+	BUMPS_ODB=$(PACKER_RESULTS)/6_final.odb openroad -no_splash -no_init -exit scripts/bump_sources.tcl
 
 # Constraints and taps of the placed top
 packer-early:

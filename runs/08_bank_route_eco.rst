@@ -48,3 +48,38 @@ views, the top and sign-off read its results.
 
 Not checked here: flat timing of the new bank inside the top, which the
 flat timing script measures once the top is routed.
+
+Sign-off of the ECO bank
+------------------------
+
+`signoff run signoff/bank.toml --record` took 18 minutes on 4 threads and
+ended SIGNOFF OPEN: 26 checks passed and the electrical check is open.
+
+=================================  ==============
+figure                             sign-off
+=================================  ==============
+setup slack, SS                    +13.8 ps
+hold slack, FF                     +9.1 ps
+static IR drop                     0.56% (3.9 mV)
+clock skew, port register skew     28.3 ps, 12.2 ps
+coverage, lines and branches       100%, 100%
+mutants, all and control           28 of 30, 20 of 20
+DRC, judged rules                  0
+power, workload, TT                26.9 mW
+=================================  ==============
+
+The open item::
+
+    fail slew/func/SS: 42 pins over; worst _29456_/B 0.3552 ns (at most 0.32)
+    fail slew/func/FF: 57 pins over; worst _29456_/B 0.3826 ns (at most 0.32)
+
+All of it is the 98-load net of the W2 lookup. The 20% slew margin of the
+flow did not reach it, because repair works to the library's transition
+limit, which at the slow corner lies well above sign-off's 0.32 ns. A
+transition limit in the flow's own constraints, and a duplicated lookup line
+register in the RTL, are the fixes for the next bank run.
+
+Gatesim passed all 24 tests on the synthesized and final netlists, after the
+RTL assertions were made to wait for eight cycles of reset. The synthesized
+netlist of that RTL was checked to be identical to the one that was built
+(same MD5), since synthesis leaves the assertions out.

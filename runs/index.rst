@@ -19,7 +19,8 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 05     packer, views of bank CTS         placement        0 (+27.1)    0           \-           \-          \-     52,625 um2 with banks, 60%
 06     bank, depth 7, routed             GDS              0 (+3.8)     0           +1.1         0           0      22,397 cells
 07     bank, first sign-off run          sign-off         0 (+3.8)     0           +2.2         \-          0      IR 1.00%, 36 slew pins over
-08     bank, straps and margins, ECO     GDS, sign-off    0 (+13.8)    0           +6.8         0           0      25,262 cells, IR within 0.8%
+08     bank, straps and margins, ECO     GDS, sign-off    0 (+13.8)    0           +9.1         0           0      25,262 cells, IR within 0.8%
+09     packer, first routed top          GDS, sign-off    -42.1        -115        -20.5        0           0      30,721 cells, 60.4%
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -32,3 +33,4 @@ Records:
 - `06_bank_route_depth7.rst`: the depth-7 bank routed to GDS
 - `07_bank_signoff.rst`: the bank's first whole sign-off run
 - `08_bank_route_eco.rst`: the bank rebuilt with register-file straps and wider margins, then a threshold ECO
+- `09_packer_route.rst`: the top's clock tree, routing, GDS, sign-off, flat timing and clock figures

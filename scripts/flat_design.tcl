@@ -57,7 +57,7 @@ foreach library $libraries {
 read_verilog [required_file FLAT_BANK_NETLIST]
 read_verilog [required_file FLAT_PACKER_NETLIST]
 link_design packer
-set banks [lsort [get_full_name [get_cells -filter "ref_name == bank" *]]]
+set banks [lsort [lmap cell [get_cells -filter "ref_name == bank" *] {get_full_name $cell}]]
 if {[llength $banks] != 8} {
   report inputs 0 "found [llength $banks] bank instances, not 8"
   finish

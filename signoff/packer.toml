@@ -116,10 +116,10 @@ lib = { slow = "$bank_views/bank_slow.lib", typical = "$bank_views/bank_typ.lib"
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
-# Feed points come from the included bump table
+# Feed points come from the included bump table. The register files sit
+# inside the banks, whose own sign-off runs give their power.
 [power]
 mode = "func"
-macro_mw.fakeregfile_128x64 = 2.5
 
 # Scan is stitched after placement
 [[inserted]]

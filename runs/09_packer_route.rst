@@ -1,0 +1,98 @@
+Top level routed to GDS
+=======================
+
+The top was taken from synthesis through the clock tree, routing and GDS on
+6 threads, on the abstract of the run 08 bank. Floorplan, placement, clock
+tree and routing ran on that bank's views before its ECO (the abstract is the
+same file, byte for byte, apart from its date); the finish stage, the GDS
+merge and sign-off read the ECO bank's views and GDS. Detailed routing took
+84 minutes, the repair after global routing 23.
+
+Clock tree
+----------
+
+The first tree, with the flow's default settings, clocked east-strip
+registers at 624 ps at the slow corner and missed hold on 2,033 endpoints::
+
+    [INFO RSZ-0032] Inserted 4610 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+    final |  0 | 4610 | 0 | +0.6% | -33.352 | -5479.725 | u_reset_control/u_core_sync/meta$_DFF_P_/SI
+
+Tracing the latest register's clock path showed a leaf buffer at x = 370 um
+fed from a branch buffer at x = 77 um through three repair buffers: the
+builder's split weighs sink counts over distance, and most registers sit in
+the west strip. Scratch runs of the builder on the placed database (slow
+corner, estimated wires) compared settings:
+
+===========================================  ===================  ==========
+builder settings                             clk sinks (ps)       clk skew
+===========================================  ===================  ==========
+default                                      462 to 624           162 ps
+obstruction aware                            462 to 624           162 ps
+clustering unbalance ratio 0.9               400 to 585           185 ps
+clustering exponent 1                        463 to 567           104 ps
+clustering exponent 1, buffer every 60 um    464 to 556           93 ps
+===========================================  ===================  ==========
+
+The last is in the flow. Inputs with a minimum delay of 0 ps still miss hold
+by the OCV on both clock paths plus the skew to their pin register, so the
+hold-buffer limit was raised to 50%: 6,424 hold buffers went in after the
+tree and 1,225 more after global routing.
+
+Routing and results
+-------------------
+
+Global routing had no overflow. Usage was 22.6% of M2, 11.1% of M3, 26.1% of
+M4, 9.7% of M5, 15.8% of M6 and 0.9% of M7; the congestion map is hottest at
+the west end of the spine and along the bank edges of the outer strips.
+Detailed routing ended with no violation.
+
+=================================  ==============  =============  ============
+figure                             after the tree  global route   final
+=================================  ==============  =============  ============
+setup slack, SS (flow)             \-              -91.5 ps       -42.1 ps
+hold slack, FF (flow)              +10.0 ps        +9.5 ps        -2.8 ps
+cells, taps included               23,043          30,721         30,721
+=================================  ==============  =============  ============
+
+The worst setup path is the release decision, known from run 05, from a
+registered window bit through about ten levels of OR and AND and two long
+wires to the head pointer::
+
+    Startpoint: u_release_control/window_pin[1][6]$_SDFF_PN0_
+    Endpoint: u_release_control/head[8]$_SDFF_PN0_
+    worst slack max -42.14
+
+A threshold ECO like the bank's swapped 13 cells, but the five failing paths
+were SLVT already and the slack did not move, so the top has no ECO stage.
+The fix needs fewer logic levels in the release decision (a registered,
+pre-ANDed window) and the release logic placed together in the east strip.
+
+A clean rebuild by `make packer-final` was started afterwards and was stopped
+at the clock tree; its placement is not used here. In an earlier attempt of
+that rebuild, global routing showed hold misses of -235 ps on ring-clock
+paths (u_ring_bridge/down_hold, u_top_ring_node/node_data) that this run did
+not have. It was not analysed further.
+
+Sign-off
+--------
+
+`signoff run signoff/packer.toml` took 37 minutes on 10 threads, 19 of them
+in DRC. Lock, design, bench, coverage, mutants, gatesim, equivalence, RTL,
+structure, crossings, placement, macros, grid, routing, DRC, LVS, corners,
+parasitics and the SDC checks passed. Open:
+
+    fail setup/func/SS: -0.042143 ns, u_release_control/window_pin[1][6]$_SDFF_PN0_/QN
+         to u_release_control/head[8]$_SDFF_PN0_/D; 5 of 10724 endpoints miss
+    fail hold/func/SS: -0.020501 ns, scan_in[3] to lane[0].u_ingress_port/pin_data[80]$_DFF_P_/SI
+    fail slew/func/SS: 50 pins over; worst u_top_ring_node/place7440/A 0.3924 ns (at most 0.32)
+    fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[3], scan_out[0]
+    fail port_skew/func/SS/clk: 0.075132 ns (at most 0.04444),
+         u_flit_assembly/flit_line[7]$_DFF_P_/CLK at 0.5198, mean 0.4447
+    fail slew/func/TT: 103.91 ps (at most 60), u_flit_assembly/flit_data[328]$_DFF_P_/CLK
+
+The power and IR checks first stopped on the configuration (a register-file
+power on the top, where the register files sit inside the banks) and on a
+bump table written from an older floorplan. Both were corrected and the two
+checks run again on their own (`--only power,ir`). The workload's power is
+233.8 mW, each bank counted with the 26.87 mW of its own run.

@@ -1,0 +1,18 @@
+name,figure,value
+bank,bench_drain_flits_per_kcycle,1000
+bank,bench_random_elements_per_kcycle,4000
+bank,bench_spread_elements_per_kcycle,4000
+bank,bench_write_to_flit_cycles,8
+bank,cell_area_um2,3339.23
+bank,core_area_um2,5881.46
+bank,die_area_um2,6218.31
+bank,excepted_endpoints,272
+bank,exceptions,6
+bank,hold_slack_ns,0.009127
+bank,max_delays_ns,0.8888
+bank,period_ns,0.8888
+bank,power_mw,26.875
+bank,setup_slack_ns,0.013815
+bank,synth_cells,19220
+bank,timed_endpoints,17884
+bank,wire_length_um,131409

@@ -8,60 +8,88 @@ order as 512-bit flits. It is built in ASAP7 at 1.125 GHz as a top level
 8-byte word of the line), each with two 128x64 register-file macros, and a
 register ring on its own 200 MHz clock.
 
-![Placed top level](doc/images/packer_placed.png)
+![Routed top level](doc/images/packer_routed.png)
 
-The design is **not signed off**. Both levels are placed at the
-specification's clock. Clock trees, routing, GDS and the full sign-off runs
-are the next work, and every open item is listed under Status. The picture
-shows the top level placed: ingress logic in the west strip and at the west
-end of the spine, the ring node in the north strip, and the flit register at
+The design is **not signed off**. Both levels are routed to GDS and have had a
+whole sign-off run: the bank is open on one slew miss, the top on setup in
+its release logic, hold at two scan inputs, slew, and the items listed under
+Status. The picture is the routed top (the flow's own final report, scaled):
+ingress logic in the west strip, the lane and open broadcast in the spine,
+the ring and the return words in the outer strips, and the flit register at
 the east end.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, at commit f41c3e6 or
-earlier. Run records are in `runs/`. Placed timing is at the slow corner (SS,
-0.63 V, 100 C) with ideal clocks, scan flops, clock gates, 5% derates and the
-uncertainty. Bench figures come from sign-off's bench check on the RTL.
+Figures come from the sign-off runs of the bank (run 08) and of the top (run
+09), and from the project's flat scripts on their netlists and parasitics.
+Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast
+corner for hold, with 5% derates and the uncertainty. Figures that rest on
+the abstract register-file model are estimates. Run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, bank | 888.8 ps | worst slack +91.8 ps, placed | `runs/04_bank_place_depth7.rst` |
-| core clock, top | 888.8 ps | worst slack +27.1 ps, placed on interim bank views | `runs/05_packer_place_depth7.rst` |
+| core clock, bank | 888.8 ps | setup +13.8 ps, hold +9.1 ps (sign-off) | `runs/08_bank_route_eco.rst` |
+| core clock, top | 888.8 ps | setup -42.1 ps (5 endpoints, release decision), hold -20.5 ps at `scan_in[3]` | `runs/09_packer_route.rst` |
+| flat setup and hold | clean | see `runs/09_packer_route.rst`, section Flat timing | `make flat-timing` |
+| insertion delay, `clk` | at most 595 ps | 555.1 ps (SS), bank 3 504.0 ps, bank 7 524.7 ps | `make clock-insertion` |
+| skew, `clk` | at most 100 ps | 113.0 ps (SS), 99.6 ps (TT), 94.5 ps (FF) | `make clock-insertion` |
+| insertion delay and skew, `ring_clk` | 595 ps, 100 ps | 465.9 ps, skew 184.4 ps (SS) | `make clock-insertion` |
 | spread throughput | at least 4,000 elements per kcycle | 4,000 | bench `test=workload` |
 | random throughput | at least 3,000 elements per kcycle | 4,000 | bench `test=workload` |
 | drain | at least 1,000 flits per kcycle | 1,000 | bench `test=workload` |
 | write to flit | at most 10 cycles | 8 | bench `test=workload` |
-| bank size | about 20,000 cells | 19,222 at first synthesis (QUEUE_DEPTH 7) | `runs/01_bank_synth.rst` |
-| top size | about 16,000 cells | 16,101 at first synthesis | `runs/03_packer_place.rst` |
+| bank size | about 20,000 cells | 19,220 synthesized, 25,262 routed with taps and hold buffers | `runs/08_bank_route_eco.rst` |
+| top size | about 16,000 cells | 16,101 synthesized, 30,721 routed | `runs/09_packer_route.rst` |
 | bank starting utilization | 53% | 53.5% of the 82.51 x 71.28 um core | `runs/04_bank_place_depth7.rst` |
 | outline | 2:1 | die 423.36 x 211.68 um, bank 84.672 x 73.44 um | `runs/05_packer_place_depth7.rst` |
 | plain channels | at most 12 um | 10.368 um | `runs/05_packer_place_depth7.rst` |
-| SLVT share | at most 28% | bank 11.2%, top 17.3% (placed) | `runs/04_bank_place_depth7.rst`, `runs/05_packer_place_depth7.rst` |
-| scan chains | at most 1,200 flops, one clock each | bank 818 at most, top 861 at most; every chain shifts | `runs/04_bank_place_depth7.rst`, `runs/05_packer_place_depth7.rst` |
-| coverage | 90% lines and branches | 99.7% lines, 99.6% branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
-| insertion delay, skew | at most 595 ps, 100 ps | not measured yet (no clock tree at the top) | |
-| setup and hold, both levels, flat | clean | not measured yet (not routed) | |
-| static IR drop | 2.2% top, 0.8% bank | not measured yet | |
+| SLVT share | at most 28% | bank 9.4%, top 12.6% (routed) | `make slvt-share` |
+| static IR drop | 0.8% bank, 2.2% top | bank 0.56% (estimate); top in `runs/09_packer_route.rst` | sign-off `ir` |
+| scan chains | at most 1,200 flops, one clock each | every chain of both routed levels shifts (19 and 112 checks) | `make scan-shift-bank scan-shift-packer` |
+| coverage | 90% lines and branches | 100% lines and branches (bank run) | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control (bank run) | sign-off `mutants` |
 
 ## Status
 
+The RTL is frozen as of this release: coverage is at 100% of lines and
+branches in the bank's sign-off run, and CI runs coverage from now on. An RTL
+change from here needs a reason from a report, a review or a failing test,
+named in its commit. The two known reasons are listed below.
+
 Closed: specification (`doc/`), protocol models (`make model`), RTL of both
 levels, the self-checking testbench with its twelve runs, coverage and
-mutants, constraints for both modes, both levels synthesized and placed on the
-designed floorplan, the scan shift, four-state and SLVT checks on the placed
-databases, and the landing checks.
+mutants, constraints for both modes, both levels routed to GDS, a whole
+sign-off run of each level, the flat timing and clock insertion scripts, the
+scan shift, four-state and SLVT checks on the routed databases, and the
+landing checks.
 
-Open, in `signoff/pending`: clock trees, routing, GDS, the full sign-off runs
-of both levels, flat timing across the hierarchy, insertion delay and skew,
-and IR drop. The top has so far been placed only on interim bank views written
-from the bank's clock-tree database, before the bank's own timing repair.
+Open, in `signoff/pending` with their figures:
+- Bank slew: one placement buffer drives the 98 loads of the W2 line lookup,
+  and 42 pins see up to 0.355 ns at SS against 0.32 ns. The fix is a
+  transition limit for the flow's repair and a split of that fan-out in the
+  RTL (a duplicated lookup line register).
+- Top setup: the release decision misses by 42.1 ps. It needs fewer logic
+  levels (a registered, pre-ANDed window) and the release logic kept in the
+  east strip.
+- Top hold at two scan inputs, slew on 50 pins, and a scan input and output
+  joined to logic with no port buffer.
+- Skew: 113 ps for `clk` and 184 ps for `ring_clk`. The ring clock's bank
+  pins are clocked about 100 ps after the top's ring registers.
+- The top was built by direct calls of the flow on the run 08 bank's views
+  before that bank's ECO (the same abstract), and merged with the ECO bank's
+  GDS. `make packer-final` rebuilds it from the ECO bank's views; that rebuild
+  was not completed in this pass.
 
 Known weaknesses, found by the mutant check and by reasoning:
 - The bank's FULL_CYCLES counter cannot count in normal operation (a lane's
   credit limit never exceeds its queue depth), so its clear cannot be seen at
   the ports and its mutants survive.
+- Two mutants of the bank's sign-off run survive without a better test yet:
+  bit 1 of the arbiter's last winner stuck at 0 (`rtl/bank_arbiter.sv`), which
+  changes which queue is served first when several are waiting, and the
+  bridge's synchronized acknowledge inverted in the down data load
+  (`rtl/lib/ring_bridge.sv`). Why the bench misses the second was not
+  analysed in this pass.
 - The `port_empty` terms of the idle test for a load point never decide idle,
   because every port has drained long before a new configuration can arrive
   through the bridge. Their mutants survive.
@@ -74,6 +102,9 @@ Known weaknesses, found by the mutant check and by reasoning:
   has two states, does not.
 - The release pipeline model runs at three lines and two egress credits, so
   it never has more than two reads in flight.
+- The flat timing script leaves paths from and to the top's ports to the
+  top's sign-off run, because their budgets count from the mean clock arrival
+  of the top's own registers.
 
 ## Using the repository
 
@@ -82,9 +113,10 @@ Known weaknesses, found by the mutant check and by reasoning:
 | `make ci` | the landing checks, run by `.ci/run`: sign-off's lock, design, bench and mutant checks, the model tests, the bank through global placement, early constraint checks of both levels, and the floorplan and scan check |
 | `make bench` | the testbench on the RTL |
 | `make model` | both Murphi models and the throughput table (needs the Debian package `rumur`) |
-| `make bank-place`, `make packer-place` | each level through placement (`make bank-interim-views` first for the top) |
-| `make checks` | scan shift simulation of both levels, four-state reset simulation, SLVT share |
-| `make signoff` | every level to GDS, then the sign-off runs |
+| `make bank-place`, `make packer-place` | each level through placement |
+| `make bank-final`, `make packer-final` | each level to GDS, the bank with its threshold ECO; every stage reruns when the content of its inputs changes |
+| `make checks` | scan shift simulation of both levels, four-state reset simulation, SLVT share, flat timing and clock insertion (after both sign-off runs) |
+| `make signoff` | every level to GDS, the sign-off runs, then `make checks` |
 
 The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME`,
 Yosys with its SystemVerilog reader, OpenROAD, Verilator, KLayout and the
