@@ -110,7 +110,8 @@ or the reason for none, and the test or run that covers it.
        one hop reaches each busy east end.
      - Congestion map and track counts of the first placed top level. CI
        floorplan check of the gap widths.
-     - fixed in the plan
+     - fixed: the first routed top had no global-route overflow, with 26% of
+       M4 and 16% of M6 in use (run 09)
    * - R9
      - Ingress registers at 455 ps and egress registers at 548 ps are both
        inside the 450 to 550 ps window, but the egress registers are 63 ps
@@ -119,7 +120,8 @@ or the reason for none, and the test or run that covers it.
      - At each level the registers on port paths share one arrival within
        20 ps at every corner.
      - Sign-off clock check at each level after the first clock tree.
-     - fixed in the plan
+     - open: the bank's port registers are within 12 ps, but the routed
+       top's spread to 75 ps from their mean (run 09)
    * - R10
      - An RVT BUFx12 trunk to bank 3's clock pin takes about 340 ps and the
        bank's own tree about 240 ps, 581 ps before derates.
@@ -127,7 +129,9 @@ or the reason for none, and the test or run that covers it.
      - Flops and clock buffers are LVT, with a BUFx12 or BUFx16 trunk on M5
        and M6. SLVT is kept for repair.
      - Insertion and skew script on the first clock tree, at banks 3 and 7.
-     - fixed in the plan
+     - fixed for insertion: at most 504.0 ps in bank 3 and 524.7 ps in bank 7
+       at the slow corner, 555.1 ps in all, with an LVT tree from the tree
+       builder (run 09); skew is 113 ps
    * - S1
      - Gathers outstanding at a core reset come back after it. Once the issuer
        has opened line 0 again, a late element meant for the old line 0 is

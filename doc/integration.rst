@@ -75,9 +75,34 @@ clock spine leaves the PHY, and ``ring_clk`` at 5 ns into its pin on the north
 edge. The two are asynchronous, and every crossing between them is
 synchronized inside the packer. In scan shift both clocks run at 10 ns with
 ``scan_en`` at 1. The block is closed with 27 ps of setup and 8 ps of hold
-uncertainty. Its insertion delay and skew figures are those of the plan
-(section Clocking), and the Liberty model carries them, so balance your tree to
-the ``clk`` pin only.
+uncertainty. Balance your tree to the ``clk`` and ``ring_clk`` pins only. The
+figures below come from the first routed top (flat, with both levels'
+extracted parasitics). They are estimates, because the register-file clock
+pins are timed by the abstract macro model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock, corner
+     - Insertion delay, earliest and latest sink
+     - Skew
+     - Bank 3 and bank 7 sinks
+   * - ``clk``, SS
+     - 442.1 to 555.1 ps
+     - 113.0 ps
+     - 472.0 to 504.0 ps, 492.8 to 524.7 ps
+   * - ``clk``, FF
+     - 295.6 to 390.1 ps
+     - 94.5 ps
+     - 318.1 to 337.9 ps, 332.3 to 352.2 ps
+   * - ``ring_clk``, SS
+     - 281.5 to 465.9 ps
+     - 184.4 ps
+     - 405.2 to 412.5 ps, 409.1 to 416.4 ps
+
+The skew of both clocks is over the 100 ps target, so these figures will
+change in the next release.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and may be driven
 from any source. Hold each low, with its clock running, at least as long as
@@ -95,6 +120,11 @@ a 20 um pad, and connect to the packer's M8 and M9 mesh. The packer takes the
 whole 3% static IR limit per rail between its bumps and its cells, 2.2% at the
 top and 0.8% in the banks, so hold the bumps at the nominal supply and budget
 any drop ahead of them outside the packer. Each macro is taken at 2.5 mW.
+
+On the first routed top the workload draws 233.8 mW at the typical corner,
+each bank counted with 26.9 mW. The static drop is 1.60% on VDD and 2.12% on
+VSS at the top and 0.56% inside a bank, 2.68% in all on the worse rail. Both
+figures are estimates, because the macro power is the abstract model's.
 
 Port budgets
 ============
