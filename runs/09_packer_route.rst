@@ -94,5 +94,63 @@ parasitics and the SDC checks passed. Open:
 The power and IR checks first stopped on the configuration (a register-file
 power on the top, where the register files sit inside the banks) and on a
 bump table written from an older floorplan. Both were corrected and the two
-checks run again on their own (`--only power,ir`). The workload's power is
-233.8 mW, each bank counted with the 26.87 mW of its own run.
+checks run again on their own (`--only power,ir`), and both passed. The
+workload's power is 233.8 mW, each bank counted with the 26.87 mW of its own
+run. The static drop from the bumps is 1.60% on VDD (at bank 4) and 2.12% on
+VSS, against the top's 2.2% share; with the bank's 0.56% the worse rail
+drops 2.68% of the 3% limit. Both rest on the abstract macro power.
+
+Flat timing
+-----------
+
+`make flat-timing` links the top's and the bank's final netlists from the two
+sign-off runs in sta, reads each bank placement's parasitics with
+`read_spef -path`, and times register-to-register paths in each mode and
+corner (about 15 minutes a run). Every driver with a load has parasitics.
+
+=========  ===========  ==========  ===================================
+mode, cor  setup (ps)   hold (ps)   bank boundaries
+=========  ===========  ==========  ===================================
+func, SS   -42.1        +4.4        all met; least setup +29.4 (bank 3)
+func, TT   +127.1       +5.6        all met
+func, FF   +213.0       -20.2       bank 0 hold -20.2, others met
+shift      as func      as func     same paths
+=========  ===========  ==========  ===================================
+
+The setup miss is the top's release path above. The hold miss runs from the
+top's ring node to bank 0's ring pin register, clocked 140 ps later::
+
+    Startpoint: u_top_ring_node/node_data[13]$_DFF_P_ (ring_clk)
+    Endpoint: bank0/u_ring_node.pin_data[13]$_DFF_P_ (ring_clk)
+    202.9  clock network delay (propagated), launch
+    343.1  clock network delay (propagated), capture
+    -20.2  slack (VIOLATED)
+
+Clock insertion and skew
+------------------------
+
+`make clock-insertion` reads the same flat design and takes the late arrival
+at every flop and register-file clock pin (36,186 on `clk`, 1,721 on
+`ring_clk`).
+
+================  ============  ==========  ==================================
+clock, corner     insertion     skew        banks 3 and 7
+================  ============  ==========  ==================================
+clk, SS           555.1 ps      113.0 ps    472.0 to 504.0, 492.8 to 524.7 ps
+clk, TT           447.8 ps      99.6 ps
+clk, FF           390.1 ps      94.5 ps     318.1 to 337.9, 332.3 to 352.2 ps
+ring_clk, SS      465.9 ps      184.4 ps    405.2 to 412.5, 409.1 to 416.4 ps
+================  ============  ==========  ==================================
+
+Insertion is met on both clocks. `clk` skew spans the top's registers, 442.1
+ps (credit pin registers in the west strip) to 555.1 ps (the flit line
+register in the east strip), while the banks lie within 446.7 to 524.7 ps.
+On `ring_clk` the banks' ring pins are clocked about 100 ps after the top's
+ring registers, which is also the flat hold miss. Both need the tree
+balanced by hand: delay on the early `clk` leaves of the west strip, and the
+bank `ring_clk` pins taken from an earlier point of that tree.
+
+Other project checks on the routed databases: scan shift through every chain
+(bank 19 checks, top 112), four-state reset simulation (packer RTL, bank RTL,
+bank netlist: 8 of 8 each), and the SLVT share (bank 9.4%, top 12.6%) all
+passed.

@@ -30,7 +30,7 @@ the abstract register-file model are estimates. Run records are in `runs/`.
 |---|---|---|---|
 | core clock, bank | 888.8 ps | setup +13.8 ps, hold +9.1 ps (sign-off) | `runs/08_bank_route_eco.rst` |
 | core clock, top | 888.8 ps | setup -42.1 ps (5 endpoints, release decision), hold -20.5 ps at `scan_in[3]` | `runs/09_packer_route.rst` |
-| flat setup and hold | clean | see `runs/09_packer_route.rst`, section Flat timing | `make flat-timing` |
+| flat setup and hold | clean | setup -42.1 ps (SS, the top's release path), hold -20.2 ps (FF, top ring node to bank 0); every bank boundary met at SS and TT | `make flat-timing`, `runs/09_packer_route.rst` |
 | insertion delay, `clk` | at most 595 ps | 555.1 ps (SS), bank 3 504.0 ps, bank 7 524.7 ps | `make clock-insertion` |
 | skew, `clk` | at most 100 ps | 113.0 ps (SS), 99.6 ps (TT), 94.5 ps (FF) | `make clock-insertion` |
 | insertion delay and skew, `ring_clk` | 595 ps, 100 ps | 465.9 ps, skew 184.4 ps (SS) | `make clock-insertion` |
@@ -44,7 +44,7 @@ the abstract register-file model are estimates. Run records are in `runs/`.
 | outline | 2:1 | die 423.36 x 211.68 um, bank 84.672 x 73.44 um | `runs/05_packer_place_depth7.rst` |
 | plain channels | at most 12 um | 10.368 um | `runs/05_packer_place_depth7.rst` |
 | SLVT share | at most 28% | bank 9.4%, top 12.6% (routed) | `make slvt-share` |
-| static IR drop | 0.8% bank, 2.2% top | bank 0.56% (estimate); top in `runs/09_packer_route.rst` | sign-off `ir` |
+| static IR drop | 0.8% bank, 2.2% top | bank 0.56%, top 2.12% (VSS), 1.60% (VDD); estimates | sign-off `ir` |
 | scan chains | at most 1,200 flops, one clock each | every chain of both routed levels shifts (19 and 112 checks) | `make scan-shift-bank scan-shift-packer` |
 | coverage | 90% lines and branches | 100% lines and branches (bank run) | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control (bank run) | sign-off `mutants` |
