@@ -7,16 +7,16 @@ simulation-only assertions) took the bank from synthesis to GDS again with
 `make bank-final` on 8 threads, in about 70 minutes, 50 of them in detailed
 routing.
 
-=================================  ==========  ============  ==========  ==========
-figure                             run 06      run 08 route  run 08 ECO  change
-=================================  ==========  ============  ==========  ==========
-setup slack, SS (flow)             +3.8 ps     -27.9 ps      +13.8 ps
-setup slack at global route        +21.1 ps    +23.2 ps      \-
-hold slack, FF (flow)              +1.1 ps     +6.8 ps       +6.8 ps
-hold buffers after the tree        about 2,400 4,060         4,060
-cells, taps included               22,397      25,262        25,262
-DRC count after routing            0           0             0
-=================================  ==========  ============  ==========  ==========
+=================================  ============  ============  ============
+figure                             run 06        run 08 route  run 08 ECO
+=================================  ============  ============  ============
+setup slack, SS (flow)             +3.8 ps       -27.9 ps      +13.8 ps
+setup slack at global route        +21.1 ps      +23.2 ps      \-
+hold slack, FF (flow)              +1.1 ps       +6.8 ps       +6.8 ps
+hold buffers after the tree        about 2,400   4,060         4,060
+cells, taps included               22,397        25,262        25,262
+DRC count after routing            0             0             0
+=================================  ============  ============  ============
 
 Detailed routing lost 51 ps against global route, where run 06 lost 17 ps.
 The worst path is the known one from run 06: the W2 line register, through a

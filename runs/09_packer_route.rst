@@ -80,7 +80,7 @@ Sign-off
 `signoff run signoff/packer.toml` took 37 minutes on 10 threads, 19 of them
 in DRC. Lock, design, bench, coverage, mutants, gatesim, equivalence, RTL,
 structure, crossings, placement, macros, grid, routing, DRC, LVS, corners,
-parasitics and the SDC checks passed. Open:
+parasitics and the SDC checks passed. Open::
 
     fail setup/func/SS: -0.042143 ns, u_release_control/window_pin[1][6]$_SDFF_PN0_/QN
          to u_release_control/head[8]$_SDFF_PN0_/D; 5 of 10724 endpoints miss
@@ -108,14 +108,16 @@ sign-off runs in sta, reads each bank placement's parasitics with
 `read_spef -path`, and times register-to-register paths in each mode and
 corner (about 15 minutes a run). Every driver with a load has parasitics.
 
-=========  ===========  ==========  ===================================
-mode, cor  setup (ps)   hold (ps)   bank boundaries
-=========  ===========  ==========  ===================================
-func, SS   -42.1        +4.4        all met; least setup +29.4 (bank 3)
-func, TT   +127.1       +5.6        all met
-func, FF   +213.0       -20.2       bank 0 hold -20.2, others met
-shift      as func      as func     same paths
-=========  ===========  ==========  ===================================
+============  ===========  ==========  ====================================
+mode, corner  setup (ps)   hold (ps)   bank boundaries
+============  ===========  ==========  ====================================
+func, SS      -42.1        +4.4        all met; least setup +29.4 (bank 3)
+func, TT      +127.1       +5.6        all met
+func, FF      +213.0       -20.2       bank 0 hold -20.2, others met
+shift, SS     +627.0       +4.4        all met
+shift, TT     +704.4       +5.6        all met
+shift, FF     +745.5       -20.2       bank 0 hold -20.2 (the same path)
+============  ===========  ==========  ====================================
 
 The setup miss is the top's release path above. The hold miss runs from the
 top's ring node to bank 0's ring pin register, clocked 140 ps later::
