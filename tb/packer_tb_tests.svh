@@ -232,6 +232,17 @@
       wait_quiet("latency", 2000);
     end
 
+    // Press all four lanes into one bank
+    // The round-robin arbiter must pop every waiting queue within four
+    // cycles, so no queue fills and FULL_CYCLES stays 0 (checked below).
+    $display("[%0d] one bank from four lanes", cycle);
+    for (int i = 0; i < 120; i++) begin
+      void'(queue_line(16'h0003 << (2 * 5), MAP_RANDOM));
+    end
+    wait_opens("one bank");
+    wait_elements("one bank");
+    wait_quiet("one bank", 5000);
+
     $display("FIGURE spread_elements_per_kcycle %0d", spread);
     $display("FIGURE random_elements_per_kcycle %0d", random_rate);
     $display("FIGURE drain_flits_per_kcycle %0d", drain);

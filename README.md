@@ -84,12 +84,20 @@ Known weaknesses, found by the mutant check and by reasoning:
 - The bank's FULL_CYCLES counter cannot count in normal operation (a lane's
   credit limit never exceeds its queue depth), so its clear cannot be seen at
   the ports and its mutants survive.
-- Two mutants of the bank's sign-off run survive without a better test yet:
-  bit 1 of the arbiter's last winner stuck at 0 (`rtl/bank_arbiter.sv`), which
-  changes which queue is served first when several are waiting, and the
+- Two mutants of the bank's sign-off run survive: bit 1 of the arbiter's
+  held last winner stuck at 0 (`rtl/bank_arbiter.sv`), and the
   bridge's synchronized acknowledge inverted in the down data load
-  (`rtl/lib/ring_bridge.sv`). Why the bench misses the second was not
-  analysed in this pass.
+  (`rtl/lib/ring_bridge.sv`). The second makes the core copy the ring's hold
+  register in every cycle of the wait for the acknowledge instead of once
+  after it. The ring side loads that register before it raises the
+  acknowledge, so in a zero-delay simulation the core still ends with the
+  right value; the fault is an unsafe crossing, which no bench run can show.
+  The first changes the held winner only in a cycle with no request, so it
+  only changes which queue goes first after an idle cycle, and every waiting
+  queue is still served within four cycles. A bench phase that drives all
+  four lanes into one bank (workload run, FULL_CYCLES checked at 0) was added
+  for it and passes on the RTL, but the mutant survives it, as this reasoning
+  expects.
 - The `port_empty` terms of the idle test for a load point never decide idle,
   because every port has drained long before a new configuration can arrive
   through the bridge. Their mutants survive.
