@@ -46,13 +46,14 @@ the abstract register-file model are estimates. Run records are in `runs/`.
 | SLVT share | at most 28% | bank 9.4%, top 12.6% (routed) | `make slvt-share` |
 | static IR drop | 0.8% bank, 2.2% top | bank 0.56%, top 2.12% (VSS), 1.60% (VDD); estimates | sign-off `ir` |
 | scan chains | at most 1,200 flops, one clock each | every chain of both routed levels shifts (19 and 112 checks) | `make scan-shift-bank scan-shift-packer` |
-| coverage | 90% lines and branches | 100% lines and branches (bank run) | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 control (bank run) | sign-off `mutants` |
+| coverage | 90% lines and branches | top run 99.7% lines, 99.6% branches; bank run 100% and 100% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 control | top run 29 of 30, 19 of 20 control; bank run 28 of 30, 20 of 20 | sign-off `mutants` |
 
 ## Status
 
-The RTL is frozen as of this release: coverage is at 100% of lines and
-branches in the bank's sign-off run, and CI runs coverage from now on. An RTL
+The RTL is frozen as of this release: coverage is 99.7% of lines and 99.6%
+of branches in the top's sign-off run and 100% in the bank's, and CI runs
+coverage from now on. An RTL
 change from here needs a reason from a report, a review or a failing test,
 named in its commit. The two known reasons are listed below.
 
