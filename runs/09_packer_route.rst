@@ -2,11 +2,12 @@ Top level routed to GDS
 =======================
 
 The top was taken from synthesis through the clock tree, routing and GDS on
-6 threads, on the abstract of the run 08 bank. Floorplan, placement, clock
-tree and routing ran on that bank's views before its ECO (the abstract is the
-same file, byte for byte, apart from its date); the finish stage, the GDS
-merge and sign-off read the ECO bank's views and GDS. Detailed routing took
-84 minutes, the repair after global routing 23.
+6 threads. Floorplan, placement, clock tree and routing ran on the views of
+the run 06 bank, which were at hand when the run started; their abstract is
+the same as the run 08 bank's, line for line apart from its date, but the
+timing views differ. The finish stage, the GDS merge and sign-off read the
+run 08 (ECO) bank's views and GDS. Detailed routing took 84 minutes, the
+repair after global routing 23.
 
 Clock tree
 ----------
@@ -52,7 +53,7 @@ figure                             after the tree  global route   final
 =================================  ==============  =============  ============
 setup slack, SS (flow)             \-              -91.5 ps       -42.1 ps
 hold slack, FF (flow)              +10.0 ps        +9.5 ps        -2.8 ps
-cells, taps included               23,043          30,721         30,721
+cells, taps included               \-              30,721         30,721
 =================================  ==============  =============  ============
 
 The worst setup path is the release decision, known from run 05, from a

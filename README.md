@@ -76,10 +76,10 @@ Open, in `signoff/pending` with their figures:
   joined to logic with no port buffer.
 - Skew: 113 ps for `clk` and 184 ps for `ring_clk`. The ring clock's bank
   pins are clocked about 100 ps after the top's ring registers.
-- The top was built by direct calls of the flow on the run 08 bank's views
-  before that bank's ECO (the same abstract), and merged with the ECO bank's
-  GDS. `make packer-final` rebuilds it from the ECO bank's views; that rebuild
-  was not completed in this pass.
+- The top was built by direct calls of the flow on the run 06 bank's views
+  (the same abstract as run 08's, other timing views), and merged with the
+  ECO bank's GDS. `make packer-final` rebuilds it from the ECO bank's views;
+  that rebuild was not completed in this pass.
 
 Known weaknesses, found by the mutant check and by reasoning:
 - The bank's FULL_CYCLES counter cannot count in normal operation (a lane's
