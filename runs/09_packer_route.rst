@@ -79,7 +79,9 @@ Sign-off
 --------
 
 `signoff run signoff/packer.toml` took 37 minutes on 10 threads, 19 of them
-in DRC. Lock, design, bench, coverage, mutants, gatesim, equivalence, RTL,
+in DRC. A second whole run with `--record`, after the corrections below,
+ended SIGNOFF OPEN: 25 checks passed, and slack, clocks, electrical and
+levels are open with the figures below. Lock, design, bench, coverage, mutants, gatesim, equivalence, RTL,
 structure, crossings, placement, macros, grid, routing, DRC, LVS, corners,
 parasitics and the SDC checks passed. Open::
 

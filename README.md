@@ -11,9 +11,9 @@ register ring on its own 200 MHz clock.
 ![Routed top level](doc/images/packer_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have had a
-whole sign-off run: the bank is open on one slew miss, the top on setup in
-its release logic, hold at two scan inputs, slew, and the items listed under
-Status. The picture is the routed top (the flow's own final report, scaled):
+whole sign-off run, and both end SIGNOFF OPEN: the bank on one slew miss, the
+top on setup in its release logic, hold at two scan inputs, slew, clock skew
+at its port registers and the bank's open item, as listed under Status. The picture is the routed top (the flow's own final report, scaled):
 ingress logic in the west strip, the lane and open broadcast in the spine,
 the ring and the return words in the outer strips, and the flit register at
 the east end.
@@ -39,7 +39,7 @@ the abstract register-file model are estimates. Run records are in `runs/`.
 | drain | at least 1,000 flits per kcycle | 1,000 | bench `test=workload` |
 | write to flit | at most 10 cycles | 8 | bench `test=workload` |
 | bank size | about 20,000 cells | 19,220 synthesized, 25,262 routed with taps and hold buffers | `runs/08_bank_route_eco.rst` |
-| top size | about 16,000 cells | 16,101 synthesized, 30,721 routed | `runs/09_packer_route.rst` |
+| top size | about 16,000 cells | 15,685 synthesized, 30,721 routed with taps and hold buffers | `runs/09_packer_route.rst` |
 | bank starting utilization | 53% | 53.5% of the 82.51 x 71.28 um core | `runs/04_bank_place_depth7.rst` |
 | outline | 2:1 | die 423.36 x 211.68 um, bank 84.672 x 73.44 um | `runs/05_packer_place_depth7.rst` |
 | plain channels | at most 12 um | 10.368 um | `runs/05_packer_place_depth7.rst` |
