@@ -58,7 +58,9 @@ module bank
   logic [LANES-1:0] queue_full;
   logic [LANES-1:0] grant;
   logic [1:0] winner;
-  logic [LINE_BITS-1:0] lookup_line;
+  logic [LINE_BITS-1:0] lookup_open_line;
+  logic [LINE_BITS-1:0] lookup_expected_line;
+  logic [LINE_BITS-1:0] lookup_written_line;
   logic lookup_open;
   logic [1:0] lookup_expected;
   logic [1:0] lookup_written;
@@ -138,7 +140,9 @@ module bank
     .grant(grant),
     .winner(winner),
     .head_entry(head_entry),
-    .lookup_line(lookup_line),
+    .lookup_open_line(lookup_open_line),
+    .lookup_expected_line(lookup_expected_line),
+    .lookup_written_line(lookup_written_line),
     .lookup_open(lookup_open),
     .lookup_expected(lookup_expected),
     .lookup_written(lookup_written),
@@ -168,7 +172,9 @@ module bank
     .write_valid(write_valid),
     .write_line(write_line),
     .write_mask(write_mask),
-    .lookup_line(lookup_line),
+    .lookup_open_line(lookup_open_line),
+    .lookup_expected_line(lookup_expected_line),
+    .lookup_written_line(lookup_written_line),
     .lookup_open(lookup_open),
     .lookup_expected(lookup_expected),
     .lookup_written(lookup_written),

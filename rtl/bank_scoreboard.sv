@@ -13,7 +13,9 @@ module bank_scoreboard
   input  logic                 write_valid,
   input  logic [LINE_BITS-1:0] write_line,
   input  logic [1:0]           write_mask,
-  input  logic [LINE_BITS-1:0] lookup_line,
+  input  logic [LINE_BITS-1:0] lookup_open_line,
+  input  logic [LINE_BITS-1:0] lookup_expected_line,
+  input  logic [LINE_BITS-1:0] lookup_written_line,
   output logic                 lookup_open,
   output logic [1:0]           lookup_expected,
   output logic [1:0]           lookup_written,
@@ -80,9 +82,9 @@ module bank_scoreboard
   end
 
   // Look up the write and read lines
-  assign lookup_open = line_open[lookup_line];
-  assign lookup_expected = expected[lookup_line];
-  assign lookup_written = written[lookup_line];
+  assign lookup_open = line_open[lookup_open_line];
+  assign lookup_expected = expected[lookup_expected_line];
+  assign lookup_written = written[lookup_written_line];
   assign capture_open = line_open[capture_line];
   assign capture_written = written[capture_line];
 

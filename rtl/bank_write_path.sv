@@ -8,7 +8,9 @@ module bank_write_path
   input  logic [LANES-1:0]                grant,
   input  logic [1:0]                      winner,
   input  logic [LANES-1:0][LANE_BITS-1:0] head_entry,
-  output logic [LINE_BITS-1:0]            lookup_line,
+  output logic [LINE_BITS-1:0]            lookup_open_line,
+  output logic [LINE_BITS-1:0]            lookup_expected_line,
+  output logic [LINE_BITS-1:0]            lookup_written_line,
   input  logic                            lookup_open,
   input  logic [1:0]                      lookup_expected,
   input  logic [1:0]                      lookup_written,
@@ -53,8 +55,25 @@ module bank_write_path
     {w2_line, w2_mask, w2_data} <= head_entry[winner];
   end
 
+  // Copy the line once for each scoreboard lookup. A single line register
+  // drove about a hundred select loads through one buffer and broke the slew
+  // limit. The keep attribute stops synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    lookup_open_line <= head_entry[winner][LANE_BITS-1 -: LINE_BITS];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    lookup_expected_line <= head_entry[winner][LANE_BITS-1 -: LINE_BITS];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    lookup_written_line <= head_entry[winner][LANE_BITS-1 -: LINE_BITS];
+  end
+
   // Check the element against the scoreboard
-  assign lookup_line = w2_line;
   assign half_expected = (w2_mask & ~lookup_expected) == 2'b00;
   assign half_free = (w2_mask & lookup_written) == 2'b00;
   assign line_reading = read_valid && read_line == w2_line;

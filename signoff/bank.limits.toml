@@ -42,3 +42,9 @@ top_supply_layer = "M6"
 # Each 128x64 register-file macro draws 2.5 mW
 [power]
 macro_mw.fakeregfile_128x64 = 2.5
+
+# Outline at RTL freeze: the synthesized bank at 53% starting utilization
+# (84.672 x 73.44 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6220

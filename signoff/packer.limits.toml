@@ -114,3 +114,9 @@ min = 1000
 [[goal]]
 figure = "bench_write_to_flit_cycles"
 max = 10
+
+# Outline at RTL freeze: eight banks at 53% starting utilization, strips and
+# channels as placed, 2:1 (423.36 x 211.68 um)
+[[goal]]
+figure = "die_area_um2"
+max = 89620

@@ -18,6 +18,13 @@ create_clock -name ring_clk -period $ring_clk_period [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Give the flow's repair a transition target under sign-off's 320 ps. The
+# library limit at the slow corner lies far above it, so repair alone left a
+# 98-load net at 355 ps. Sign-off reads its own limit, not this one.
+if {$bank_mode eq "flow"} {
+  set_max_transition 270 [current_design]
+}
+
 # Hold scan_en low in functional mode, so the scan muxes pass functional data
 if {$bank_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
