@@ -20,6 +20,15 @@ set_clock_uncertainty -setup 27.0 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8.0 [get_clocks {clk ring_clk}]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
 
+# Repair targets
+# Give the flow's repair a transition target under sign-off's 320 ps, since
+# the slow library's own limit lies far above it, and a clock pin target under
+# the 60 ps clock slew limit. Sign-off reads its own limits, not these.
+if {$packer_mode eq "flow"} {
+  set_max_transition 270 [current_design]
+  set_max_transition -clock_path 50 [all_clocks]
+}
+
 # Scan enable
 if {$packer_mode eq "func"} {
   # Hold scan_en low, so every scan flop and clock gate takes its functional input.

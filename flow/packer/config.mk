@@ -74,7 +74,7 @@ export POST_PDN_TCL = $(PACKER_SCRIPTS)/packer_channels.tcl
 # Chains are stitched after the full global placement, so that the
 # serpentine order follows where the flops end up.
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(PACKER_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PACKER_SCRIPTS)/packer_scan_ports.tcl
 export POST_DETAIL_PLACE_TCL = $(PACKER_SCRIPTS)/connect_supplies.tcl
 export SCAN_CHAINS = clk:0,1,2,3 ring_clk:4
 export SCAN_CHAIN_LIMIT = 1200
