@@ -7,7 +7,7 @@ SCAN_PACKER_DB ?= $(CHECK_PACKER_RESULTS)/6_final.odb
 FOUR_STATE_BANK_NETLIST ?= build/bank/results/asap7/bank/base/1_2_yosys.v
 SLVT_DATABASES ?= $(CHECK_BANK_RESULTS)/6_final.odb $(CHECK_PACKER_RESULTS)/6_final.odb
 
-.PHONY: checks scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion
+.PHONY: checks scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion hold-buffers
 
 checks: scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion
 
@@ -55,3 +55,9 @@ clock-insertion-%:
 	mkdir -p build/flat
 	$(call flat_setting,$*) sta -no_splash -exit scripts/clock_insertion.tcl > build/flat/clock-$*.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|clock: )|passed, ' build/flat/clock-$*.log; exit $$status
+
+# Count the top's hold buffers by path class, after the tree or after routing
+HOLD_ODB ?= $(CHECK_PACKER_RESULTS)/6_final.odb
+
+hold-buffers:
+	HOLD_ODB=$(HOLD_ODB) openroad -no_splash -no_init -threads 1 -exit scripts/hold_buffers.tcl
