@@ -6,8 +6,11 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Findings R1 to R10 come from that review.
 The changes that the specification then made to the architecture were reviewed
 the same way, which gave S1 to S3. The protocol models of the line slots and of
-the release pipeline found M1 and M2. Each row gives the failing case, the fix
-or the reason for none, and the test or run that covers it.
+the release pipeline found M1 and M2. The combined window register that the
+first routed top called for (a registered AND of the bank windows ahead of the
+release decision) was reviewed the same way against the requirements and the
+changed plan, which gave C1 to C3. Each row gives the failing case, the fix or
+the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +192,40 @@ or the reason for none, and the test or run that covers it.
        ``timeout``, whose late element sweep checks the flit half and DROPS in
        every bank.
      - fixed
+   * - C1
+     - Lines A, B and C, consecutive slots with A at the head, get their last
+       elements in one cycle in banks 0, 1 and 2 (W2 in cycle 0). They are
+       decided in cycles 4, 5 and 6, so C's flit is valid in cycle 11, one
+       over the 10-cycle limit. Before the change C's flit came in cycle 10.
+       With one flit per cycle at egress, no pipeline can give eight lines
+       done in one cycle a flit within 10 cycles each.
+     - minor
+     - The interface specification states how the latency is counted: with
+       egress credits available, a line's flit is valid in the later of its
+       last W2 plus WRITE_TO_FLIT and the previous flit plus one cycle, and
+       the 10-cycle limit applies to the first term.
+     - Workload run (``write_to_flit_cycles``, single lines), and a directed
+       phase with 1, 2, 3, 4 and 8 lines done in one cycle, still to be
+       written.
+     - open
+   * - C2
+     - Each bank sends eight window bits, and the top reads bits 5 to 0. With
+       the one repeater stage left in the latency budget it would read bit 6,
+       and bit 7 has no use.
+     - minor
+     - None in this release. The bank's port list fixes ``done_window`` at
+       eight bits, and the bank's outline and pins are frozen. The top
+       leaves bits 7 and 6 unconnected.
+     - The package asserts that the window holds READ_TO_WINDOW + 1 bits
+       (``release_control`` assertion).
+     - accepted
+   * - C3
+     - The open table starts the head-line timeout in cycle *c*\ +3 of an
+       open, while the timeout section counts from the first cycle in which
+       the line is open at the top. With TIMEOUT = 1 the two readings put the
+       release two cycles apart.
+     - minor
+     - The timeout section states the cycle in which the count starts.
+     - Directed phase with TIMEOUT = 1 and 2 on an open with no elements,
+       still to be written.
+     - open

@@ -382,31 +382,34 @@ DROPS.
    * - 2
      - bank ``done_window`` register, at the top inputs
    * - 3
-     - top window pin registers, release decision
+     - top window pin registers
    * - 4
-     - top read register, ``read_valid`` at the bank inputs
+     - top combined window register (the AND of the eight windows), release
+       decision
    * - 5
+     - top read register, ``read_valid`` at the bank inputs
+   * - 6
      - R0, bank read pin register. The macro is read and the written halves
        captured, leaving out the halves of a W3 write to the same line that is
        suppressed in this cycle. At the end of the cycle the scoreboard entry
        is cleared and the bank head set to ``read_line`` + 1.
-   * - 6
-     - R1, read data masked by the captured halves
    * - 7
+     - R1, read data masked by the captured halves
+   * - 8
      - bank word register, ``word_valid`` at the top inputs. The flit register
        loads at the end of the cycle when all eight ``word_valid`` are high.
-   * - 8
+   * - 9
      - top flit register, ``egress_valid`` and ``release_valid``
 
-From W2 to ``egress_valid`` takes WRITE_TO_FLIT = 8 cycles, so an element that
-completes its line in an idle packer gives ``egress_valid`` 13 cycles after its
+From W2 to ``egress_valid`` takes WRITE_TO_FLIT = 9 cycles, so an element that
+completes its line in an idle packer gives ``egress_valid`` 14 cycles after its
 ingress handshake. From ``read_valid`` at a bank to ``word_valid`` takes
 READ_TO_WORD = 3 cycles. After a release decision in cycle *t*, the read is in
-flight in cycles *t*\ +1 to *t*\ +4 (READ_TO_WINDOW = 4), the bank's
-``done_window`` shows the new head in *t*\ +4, and the top's window pin
-registers reflect it from *t*\ +5. The top finds the head line in window bit
-*n*, where *n* is the number of reads in flight. Since *n* is at most 4, the
-top uses window bits 4 to 0 only. All eight banks receive the read command
+flight in cycles *t*\ +1 to *t*\ +5 (READ_TO_WINDOW = 5). The bank's
+``done_window`` shows the new head in *t*\ +4, the top's window pin registers
+in *t*\ +5 and the combined window from *t*\ +6. The top finds the head line
+in combined window bit *n*, where *n* is the number of decisions in the last
+five cycles. Since *n* is at most 5, the top uses window bits 5 to 0 only. All eight banks receive the read command
 through the same number of stages. ``egress_valid`` is the AND of the eight
 ``word_valid`` inputs, and an assertion checks each of them against the top's
 delay line of the read. ``release_valid`` and ``release_line`` are the same

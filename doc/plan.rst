@@ -61,7 +61,7 @@ Blocks
      - open pin register, slot pointer, open broadcast register
    * - Release
      - top, east strip
-     - window pin registers and AND, head pointer, timeout, read register,
+     - window pin registers, combined window register, head pointer, timeout, read register,
        egress credit counter
    * - Flit
      - top, east strip
@@ -308,12 +308,17 @@ Latency
 =======
 
 Of the 10 cycles allowed from the last element's write to the flit, the
-pipeline uses 8, one register per step: the scoreboard write, the bank window,
-the top's window pin register, the release decision, the bank's read pin
-register, the macro read, the word register and the flit register. The two
-spare cycles are kept for repeater stages on the longest wires, should the
-first placement need them. Each such stage changes a package constant and the
-release model.
+pipeline uses 9, one register per step: the scoreboard write, the bank window,
+the top's window pin register, the combined window register, the release
+decision, the bank's read pin register, the macro read, the word register and
+the flit register. The combined window register was added after the first
+routed top, whose release decision (the AND of eight windows from both bank
+rows, the head selection and the head pointer update) missed setup by 42 ps at
+the slow corner. It adds one cycle to the read round trip as the top counts
+it, so the top tracks the decisions of the last five cycles
+(READ_TO_WINDOW = 5) and reads window bits 5 to 0. One cycle is left for a
+repeater stage. Each such stage changes a package constant and the release
+model.
 
 Sizing
 ======

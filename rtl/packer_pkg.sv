@@ -65,8 +65,8 @@ package packer_pkg;
 
   // Pipeline stage counts (see the interface specification)
   localparam int INGRESS_TO_WRITE = 5;
-  localparam int WRITE_TO_FLIT = 8;
-  localparam int READ_TO_WINDOW = 4;
+  localparam int WRITE_TO_FLIT = 9;
+  localparam int READ_TO_WINDOW = 5;
   localparam int READ_TO_WORD = 3;
   localparam int CREDIT_ROUND_TRIP = 6;
 

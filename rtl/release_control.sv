@@ -58,11 +58,16 @@ module release_control import packer_pkg::*; (
     end
   end
 
-  // AND the bank windows
-  always_comb begin
-    window = '1;
-    for (int b = 0; b < BANKS; b++) begin
-      window = window & window_pin[b];
+  // Combine the bank windows in a register of their own. The AND of the
+  // eight windows and the head selection did not fit one cycle with the wire
+  // from the far banks, so the combined window is one cycle later and the
+  // read tracking counts one more cycle of reads in flight.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window <= '0;
+    end else begin
+      window <= window_pin[0] & window_pin[1] & window_pin[2] & window_pin[3]
+              & window_pin[4] & window_pin[5] & window_pin[6] & window_pin[7];
     end
   end
 

@@ -20,6 +20,15 @@ package packer_tb_pkg;
     int unsigned not_before;
   } open_t;
 
+  // Release pipeline positions from the latency table of the interface
+  // specification: decision, read register, three bank stages, flit
+  localparam int DECISION_TO_FLIT = READ_TO_WORD + 2;
+  localparam int WRITE_TO_DECISION = WRITE_TO_FLIT - DECISION_TO_FLIT;
+
+  // Core cycles for two bridge rounds (about 40 ns each), the longest a ring
+  // write takes to reach the core
+  localparam int BRIDGE_SETTLE = 100;
+
   // Open index of an ungated element
   localparam int unsigned UNGATED = 32'hffff_ffff;
 

@@ -505,7 +505,7 @@
     void'(queue_line('1, MAP_RANDOM));
     void'(queue_line(16'h0F0F, MAP_RANDOM));
     wait_flit(line, line_flits[line] + 1, 500);
-    decision = int'(line_flit_cycle[line]) - (WRITE_TO_FLIT - 3) - int'(line_open_cycle[line] + 2);
+    decision = int'(line_flit_cycle[line]) - DECISION_TO_FLIT - int'(line_open_cycle[line] + 2);
     if (decision < 30 - 2 || decision > 30 + 4) begin
       bench_fail($sformatf("timeout release %0d cycles after the line opened, the limit is 30", decision));
     end
@@ -658,7 +658,7 @@
     line = queue_open(16'h0003, start);
     queue_element(0, line, 1'b0, 3, 0, {32'h0, $urandom}, UNGATED, start);
     wait_flit(line, line_flits[line] + 1, 500);
-    release_offset = int'(line_flit_cycle[line] - start) - (WRITE_TO_FLIT - 3);
+    release_offset = int'(line_flit_cycle[line] - start) - DECISION_TO_FLIT;
     check_counters("late element calibration");
 
     // Outcomes in sweep order
@@ -683,11 +683,11 @@
       end
 
       // Judge the outcome
-      decision = int'(line_flit_cycle[line]) - (WRITE_TO_FLIT - 3);
+      decision = int'(line_flit_cycle[line]) - DECISION_TO_FLIT;
       write_cycle = int'(late_cycle) + INGRESS_TO_WRITE;
-      if (write_cycle <= int'(start) + release_offset - 3) begin
+      if (write_cycle <= int'(start) + release_offset - WRITE_TO_DECISION) begin
         outcome = 0;
-        if (decision != write_cycle + 3) begin
+        if (decision != write_cycle + WRITE_TO_DECISION) begin
           bench_fail($sformatf("late element %0d: line done at %0d released at %0d", k, write_cycle, decision));
         end
       end else begin
@@ -754,7 +754,7 @@
         lane_queue[(bank + 1) % LANES].push_back(late);
         late_half[line] = 2 * bank + 1;
         wait_flit(line, line_flits[line] + 1, 500);
-        decision = int'(line_flit_cycle[line]) - (WRITE_TO_FLIT - 3);
+        decision = int'(line_flit_cycle[line]) - DECISION_TO_FLIT;
         if (late_cycle != planned || decision != int'(start) + release_offset) begin
           bench_fail($sformatf("late element in bank %0d taken at %0d, planned %0d, release decision at %0d", bank,
                                late_cycle, planned, decision));
@@ -1102,15 +1102,18 @@
     check_counters("drops in each bank");
 
     // Clear each bank counter
+    // Send the counted elements only once the clear has surely reached the
+    // core, two bridge rounds after the write returns.
     for (bank = 0; bank < BANKS; bank++) begin
       ring_write(bank_node(bank), REG_BANK_FULL_CYCLES, $urandom);
       ring_write(bank_node(bank), REG_BANK_DROPS, $urandom);
       line = queue_open(16'h0003 << (2 * ((bank + 1) % BANKS)), 0);
       index = queued_open_index;
-      queue_element(bank % LANES, line, 1'b0, 1, 2 * bank, {32'h0, $urandom}, index, 0);
-      queue_element((bank + 1) % LANES, line, 1'b1, 2, 2 * bank, {$urandom, $urandom}, index, 0);
+      queue_element(bank % LANES, line, 1'b0, 1, 2 * bank, {32'h0, $urandom}, index, cycle + BRIDGE_SETTLE);
+      queue_element((bank + 1) % LANES, line, 1'b1, 2, 2 * bank, {$urandom, $urandom}, index,
+                    cycle + BRIDGE_SETTLE);
       queue_element((bank + 2) % LANES, line, 1'b1, 4, 2 * ((bank + 1) % BANKS), {$urandom, $urandom}, index,
-                    cycle + 40);
+                    cycle + BRIDGE_SETTLE + 40);
       check_counters($sformatf("bank %0d counting again after its clear", bank));
     end
 
