@@ -1,8 +1,11 @@
 -- Release pipeline
 
 -- Three lines and two egress credits keep the run under five minutes. They
--- leave out more than two reads in flight (window bits 3 to 7) and a fourth
--- line in use, which the line slot model does not cover either.
+-- leave out more than two reads in flight (window bits 3 to 5) and a fourth
+-- line in use, which the line slot model does not cover either. The receiver
+-- returns every credit in the cycle after its flit, because a receiver that
+-- holds credits back took the run past five minutes. The line slot model
+-- keeps that freedom.
 const
   LINES: 3;
   BANKS: 2;
@@ -12,7 +15,7 @@ const
   -- Stage counts
   OPEN_STAGES: 1;
   READ_STAGES: 1;
-  READ_TO_WINDOW: 4;
+  READ_TO_WINDOW: 5;
   READ_TO_WORD: 3;
   WINDOW_BITS: (EGRESS_CREDITS < READ_TO_WINDOW ? EGRESS_CREDITS : READ_TO_WINDOW) + 1;
   FLIT_DELAY: READ_STAGES + READ_TO_WORD;
@@ -88,6 +91,7 @@ var
   read_stage: array[1..READ_STAGES] of read_stage_t;
   history: array[1..READ_TO_WINDOW] of boolean;
   top_window: array[bank_t] of window_t;
+  combined: window_t;
   head_waited: boolean;
   egress_credit: credit_t;
   credit_pin: boolean;
@@ -150,15 +154,8 @@ begin
 end;
 
 function head_done(): boolean;
-var position: 0..READ_TO_WINDOW;
 begin
-  position := reads_in_flight();
-  for index: bank_t do
-    if !top_window[index][position] then
-      return false;
-    end;
-  end;
-  return true;
+  return combined[reads_in_flight()];
 end;
 
 -- Head open at the top
@@ -213,6 +210,9 @@ begin
       top_window[index][bit] := false;
     end;
   end;
+  for bit: 0..WINDOW_BITS-1 do
+    combined[bit] := false;
+  end;
   head_waited := false;
   egress_credit := EGRESS_CREDITS;
   credit_pin := false;
@@ -244,15 +244,13 @@ end;
 
 -- One clock cycle
 -- The inputs of the cycle are an open (mask, or MASKS for none), the element
--- that each bank's arbiter puts into W2 next (line, or LINES for none), an
--- egress credit and whether the head-line timeout counter has reached TIMEOUT.
+-- that each bank's arbiter puts into W2 next (line, or LINES for none) and
+-- whether the head-line timeout counter has reached TIMEOUT.
 ruleset open_choice: 1..MASKS;
         element_choice: 0..(LINES+1)*(LINES+1)-1;
-        credit_now: boolean;
         timeout_now: boolean do
   rule "clock"
     (open_choice = MASKS | open_ready)
-    & (!credit_now | receiver_count > 0)
     & (!timeout_now | (TIMEOUT_ENABLED & head_waited & head_open() & !head_done()))
     & forall index: bank_t do
         element_of(element_choice, index) = LINES | wanted(index, element_of(element_choice, index) % LINES)
@@ -269,6 +267,7 @@ ruleset open_choice: 1..MASKS;
   var flit_load: boolean;
   var line: line_t;
   var shift: 0..FLIT_DELAY + READ_TO_WINDOW;
+  var credit_now: boolean;
   begin
     -- Decide the release of the head line
     assert reads_in_flight() < WINDOW_BITS "window too short for the reads in flight";
@@ -289,6 +288,9 @@ ruleset open_choice: 1..MASKS;
       end;
     end;
 
+    -- Return the credit of the last flit
+    credit_now := receiver_count > 0;
+
     -- Free the slot at release_valid
     free := flit.valid;
     if free then
@@ -302,6 +304,11 @@ ruleset open_choice: 1..MASKS;
       receiver_next := (receiver_next + 1) % LINES;
       busy[flit.line] := false;
       chosen[flit.line] := false;
+    end;
+
+    -- Combine the top window pin registers
+    for bit: 0..WINDOW_BITS-1 do
+      combined[bit] := forall index: bank_t do top_window[index][bit] end;
     end;
 
     -- Register the bank windows at the top
@@ -413,7 +420,7 @@ ruleset open_choice: 1..MASKS;
       shift := shift - 1;
     end;
 
-    -- Read command stages and the window pin registers
+    -- Read command stages and the decision history
     shift := READ_STAGES;
     while shift > 1 do
       read_stage[shift] := read_stage[shift - 1];
