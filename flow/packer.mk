@@ -32,7 +32,8 @@ PACKER_FLOORPLAN_STAMP := $(call content_stamp,$(PACKER_STAMPS)/floorplan,$(PACK
   $(addprefix flow/scripts/,packer_floorplan.tcl packer_banks.tcl scan_swap.tcl packer_pins.tcl packer_pdn.tcl packer_channels.tcl))
 PACKER_PLACE_STAMP := $(call content_stamp,$(PACKER_STAMPS)/place,flow/scripts/scan_stitch.tcl \
   flow/scripts/packer_scan_ports.tcl flow/scripts/connect_supplies.tcl)
-PACKER_CTS_STAMP := $(call content_stamp,$(PACKER_STAMPS)/cts,flow/scripts/packer_pre_cts.tcl flow/scripts/packer_post_cts.tcl)
+PACKER_CTS_STAMP := $(call content_stamp,$(PACKER_STAMPS)/cts,flow/scripts/packer_pre_cts.tcl \
+  flow/scripts/packer_clock_tree.tcl flow/scripts/packer_post_cts.tcl)
 PACKER_FINAL_STAMP := $(call content_stamp,$(PACKER_STAMPS)/final,flow/scripts/packer_final_rc.tcl $(BANK_ECO_RESULTS)/6_final.gds)
 
 $(PACKER_RESULTS)/1_synth.odb: $(PACKER_SYNTH_STAMP)

@@ -85,18 +85,18 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Clock tree
-# Clock buffers are LVT, as in the bank. The tree builder counts each bank's
-# own tree, the clock tree path of its Liberty view, into the arrival at the
-# bank's clock pin.
-# The registers sit in thin strips around the banks, mostly in the west strip,
-# and the builder's default split, which weighs sink counts over distance,
-# hung east-strip leaves on west branches across 300 um of wire (624 ps). A
-# linear clustering exponent and a buffer every 60 um brought every sink of
-# the placed top within 464 to 556 ps at the slow corner.
+# Clock buffers are LVT, as in the bank. packer_clock_tree.tcl builds the
+# trunks of both clocks from their pins, with placed buffers along the strips
+# and the spine and a tap for each bank clock pin and each register group,
+# padded so that every tap lands on one arrival at the slow corner. A bank's
+# arrival counts its own tree, the clock tree path of its Liberty view. The
+# builder then makes only the leaf level under the taps, which the script
+# names in -clk_nets. Leaves are clustered with a linear exponent and a
+# buffer every 60 um.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" \
   -clustering_exponent 1 -distance_between_buffers 60
-export PRE_CTS_TCL = $(PACKER_SCRIPTS)/packer_pre_cts.tcl
+export PRE_CTS_TCL = $(PACKER_SCRIPTS)/packer_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PACKER_SCRIPTS)/packer_post_cts.tcl
 
