@@ -77,8 +77,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
     ]
   },
   "spec": "doc/interface.rst",

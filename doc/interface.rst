@@ -23,6 +23,10 @@ which both are high, and you can raise or drop valid in any cycle because no
 ready depends on its valid. Cycle numbers count ``clk`` cycles. A register that
 loads at the end of cycle *c* shows its new value in cycle *c*\ +1.
 
+A rule that a run of the testbench shows names that run by its test, for
+example run ``ring_reset``, and the phase that the run prints when it has
+several.
+
 Ports
 =====
 
@@ -276,7 +280,13 @@ done as soon as it is open.
 Lines are released in slot order, one per cycle at most. The head line is
 released when it is open at the top, every bank reports it done and an egress
 credit is available, or when its timeout expires (see `Head-line timeout`_),
-but never while a load is pending (see `Load points and idle`_).
+but never while a load is pending (see `Load points and idle`_). A line is
+thus never released before its last expected half has been written, unless it
+times out (run ``elements``, phase every line waits for its last element, once
+for each line number after power-up). While the head
+line and the lines after it are done and egress credits are available, a line
+is released in every cycle (run ``workload``, phase drain, 200 lines in 200
+consecutive cycles).
 Each release reads the line from every bank, clears its scoreboard entries,
 and sends the flit. ``release_valid`` and ``release_line`` are raised in the
 same cycle as ``egress_valid`` for the same line, and the slot is free from that
@@ -349,6 +359,15 @@ bank accepts an element when the line is open in the bank, every half in its
 mask is expected and none is written yet, and the read pin register does not
 hold the same line. Otherwise the element is dropped and counted in the bank's
 DROPS.
+
+Queue N of a bank holds the elements of ingress port N for that bank, and the
+bank's arbiter takes one queue head per cycle in round-robin order. In each
+cycle in which any queue holds an element, it grants the first such queue
+after the one it granted last, counting up modulo 4. The last grant is kept
+through cycles in which no queue holds an element, and a core reset sets it to
+queue 3, so that queue 0 goes first. Elements that reach the heads of several
+queues in the same cycle thus pass W2 in this order (run ``elements``, phase
+arbiter order after idle cycles).
 
 .. list-table:: Line open
    :header-rows: 1
@@ -482,61 +501,104 @@ limits`_).
 Meeting cases
 =============
 
-The table lists every case in which two requests meet on one line, half, slot
-or credit, with its outcome.
+The table lists every case in which two requests meet on one line, half, slot,
+memory address, register, counter or credit, with its outcome and the run that
+shows it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 46 20
 
    * - Case
      - Outcome
+     - Run
    * - An element's handshake in the same cycle as its line's open handshake
      - The element is accepted. The open sets the bank's scoreboard entry at
        the end of cycle *c*\ +3, and the element's W2 is in *c*\ +5 at the
        earliest.
+     - ``elements``, elements next to their open
    * - An element's handshake before its line's open handshake, or after the
        line has been chosen for release
      - Dropped at ingress (ERRORS[1]).
+     - ``errors``, elements of closed lines
    * - An element for a half that is not expected, or already written (an
        8-byte element with either half written included)
      - Dropped in the bank and counted in DROPS. The line is unchanged.
+     - ``errors``, duplicates and unexpected halves
    * - Two elements for the same half reach one bank
      - The first one through the arbiter is written and the other dropped as
-       a duplicate. Which one comes first is free.
+       a duplicate. Elements that reach the queue heads in the same cycle go
+       in the arbiter's order (see `Pipelines`_).
+     - ``errors``, duplicates and unexpected halves. ``elements``, arbiter
+       order after idle cycles
    * - Elements for both halves of one word in consecutive W2 cycles
      - Both are written.
+     - ``elements``, elements next to their open
    * - A late element against a timeout release of its line (release decision
        in cycle *t*)
      - An element whose W2 cycle is *t* or earlier is in the flit. An element
        checked at ingress after *t* is dropped there (INGRESS_DROPS,
-       ERRORS[1]). Any other element with its W2 cycle after *t* is dropped in
-       the bank and counted in DROPS, and its half reads as 0 in the flit. A W2 in *t*\ +1 sets the
-       written bit, but its W3 write meets R0 and is suppressed, and R0 leaves
-       that half out of the captured halves. A W2 in *t*\ +2 meets R0 and is
-       dropped, and after the clear the line is closed. Both drops can fall in
-       one cycle, so DROPS can rise by 2.
+       ERRORS[1]). Any other element with its W2 cycle after *t*, and before
+       the bank has seen the line opened again, is dropped in the bank and
+       counted in DROPS, and its half reads as 0 in the flit. A W2 in *t*\ +1
+       sets the written bit, but its W3 write meets R0 and is suppressed, and
+       R0 leaves that half out of the captured halves. A W2 in *t*\ +2 meets
+       R0 and is dropped, and after the clear the line is closed. Both drops
+       can fall in one cycle, so DROPS can rise by 2. An element that waits in
+       the packer until the line has been opened again is taken as an element
+       of the new line (see `Protocol limits`_).
+     - ``timeout``, late element sweep. The last sentence is shown by no run.
    * - A write and a read of one line
      - Never in the same cycle. The line memory asserts this.
+     - ``timeout``, late element sweep
+   * - A write and a read of two different lines in one cycle
+     - Both take place, because each register file has a write port and a
+       read port.
+     - ``timeout``, writes against the read of a line one bit away
    * - An open and a read clear of one line
      - The clear always comes first. A slot is freed only at ``release_valid``,
        after the clear has been applied in every bank.
+     - ``full``, reopen as lines are freed
    * - A line becomes done at the top in the cycle its timeout expires
      - Ordinary release, not counted as a timeout.
+     - ``timeout``, late element 0
    * - An egress credit returned in the same cycle as a release decision
      - Both count, and the counter keeps its value.
+     - ``workload``, drain
    * - A lane credit returned in the same cycle as a load for the same bank
        and lane
      - Both count.
+     - ``credits``, four ports into one bank
+   * - A credit returned in the cycle of a load of the credit limits
+     - Cannot happen, because a load takes place only at idle, when every
+       credit has come back.
+     - ``credits``, lane credit limit (asserted)
+   * - Events of several ports in one cycle
+     - Each is counted, so ELEMENTS can rise by 4 in one cycle, and so can
+       INGRESS_DROPS. STALL_CYCLES counts the cycle once.
+     - ``credits``, four ports into one bank
+   * - A ring write of a configuration register lands in the ring cycle in
+       which the bridge takes the configuration
+     - The bridge takes the old value, and the new one a round later (see
+       `Ring and core bridge`_).
+     - ``ring``, enable write in the cycle of a bridge capture
    * - A ring write of a credit limit reaches the core in the cycle of a load
      - The order is free. The load takes the old or the new limit.
+     - None, the order being free
+   * - Two writes of a clear reach node 0 before the bridge takes either
+     - They are applied as one clear, after both writes.
+     - ``ring``, two clears in one bridge round
    * - A counter clear, or a bank counter write, in the cycle of a counted
        event or error
      - The clear wins, and the event is not counted.
+     - None aims at the cycle
    * - An open for a slot other than the next one
      - Dropped (ERRORS[2]). The next open is compared with the same slot.
+     - ``errors``, open out of order
    * - A ring frame in flight at a ring reset
-     - Lost.
+     - Lost, including a frame taken in the first three ``ring_clk`` cycles of
+       the reset (see `Resets`_).
+     - ``ring_reset``, ring reset at its minimum with frames streaming
 
 Elements accepted at ingress are either written or counted in one bank's
 DROPS, so once the packer has drained, ELEMENTS equals the elements written
@@ -743,19 +805,39 @@ four-phase handshake that the core starts. In each round the core publishes a
 snapshot of its counters and error flags to the ring, and takes a copy of the
 configuration and of any pending clear requests from the ring. Request and
 acknowledge cross through two-flop synchronizers, and each holding register
-stays stable while the other side reads it. A round takes about four
-synchronizer delays, about 40 ns. The core's acknowledge synchronizer resets
-to 1, so an acknowledge left over from before a core reset is not taken as
-new, and the core starts its first round only once it has seen the
-acknowledge low. On the ring side the strobe that takes the core's values is
-decoded from two flops (the synchronized request and the acknowledge). From
-this follow the bounds you can rely on:
+stays stable while the other side reads it. The core's acknowledge
+synchronizer resets to 1, so an acknowledge left over from before a core reset
+is not taken as new, and the core starts its first round only once it has seen
+the acknowledge low. On the ring side the strobe that takes the core's values
+is decoded from two flops (the synchronized request and the acknowledge).
+
+In each round the ring side takes the configuration, the pending clears and
+the core's snapshot at one rising ``ring_clk`` edge, the capture edge, and
+raises the acknowledge there. A counter read at node 0 shows the new snapshot
+from the frame whose ``ring_in`` handshake is at the capture edge. The core
+applies the configuration at the third rising ``clk`` edge after the capture
+edge, once the acknowledge has passed its synchronizer, or at the fourth when
+the synchronizer resolves late. A change of enable therefore moves the
+readies at the fifth or sixth ``clk`` edge after the capture edge. A write
+whose ``ring_in`` handshake comes two or more ``ring_clk`` cycles before a
+capture edge is taken at that edge, and one a cycle later waits for the next
+round (run ``ring``, phases enable write before a bridge capture and enable
+write in the cycle of a bridge capture).
+
+The core answers each change of the acknowledge within three ``clk`` cycles,
+less than one ``ring_clk`` cycle, so at the stated clocks a round takes exactly
+six ``ring_clk`` cycles (30 ns) and the capture edges are six cycles apart
+(every run that probes the bridge). From this follow the bounds you can rely
+on:
 
 * A counter read returns a snapshot at most one round old.
 * A configuration write reaches the core within two rounds.
-* Each write of a clear causes exactly one clear in the core.
+* Each write of a clear clears the counters in the core after the write.
+  Clears written before the bridge takes either are applied as one (run
+  ``ring``, phase two clears in one bridge round).
 * A ring read never waits for the core clock or for a core reset. During a core
-  reset it returns the last snapshot.
+  reset it returns the last snapshot (run ``ring``, phase ring during a core
+  reset).
 
 Resets
 ======
@@ -763,7 +845,11 @@ Resets
 Both reset pins are asynchronous. The top passes each through a two-flop
 synchronizer in its own clock domain and then through RESET_STAGES = 2
 registers to the bank pins, where the bank registers it once more. Every flop
-in the design has a synchronous reset, and only control flops are reset.
+in the design has a synchronous reset, and only control flops are reset. The
+top's flops therefore take the reset at the third rising edge of their clock
+after the pin falls, or the fourth when the synchronizer resolves late, and
+every bank three edges after the top. A reset ends in the same way after the
+pin rises.
 
 .. list-table::
    :header-rows: 1
@@ -775,21 +861,46 @@ in the design has a synchronous reset, and only control flops are reset.
    * - ``rst_n`` alone
      - Every queue is emptied and all 256 slots are freed. Scoreboards,
        pointers (the next slot and the head return to line 0), the top and
-       bank counters, error flags, timers and credit counters are cleared. ``ingressN_ready`` and ``open_ready`` stay low until the
-       core is running again.
+       bank counters, error flags, timers and credit counters are cleared.
+       ``ingressN_ready`` and ``open_ready`` stay low until the core is
+       running again, and the core then works with the configuration that
+       the ring holds (run ``core_reset``).
      - Registers keep their values and frames pass. Counter reads return the
-       last snapshot until the core publishes again.
+       last snapshot until the core publishes again (run ``ring``, phase ring
+       during a core reset).
    * - ``ring_rst_n`` alone
      - The core goes on with its loaded configuration. The register defaults
        reach it through the bridge as a write. Enable and TIMEOUT take effect
-       on arrival, and the credit limits at the next load point.
+       on arrival, and the credit limits at the next load point. With enable
+       at 1 the ring reset does not lower the readies, so the core goes on
+       taking transfers, in the first cycle after the reset too (run
+       ``ring_reset``, phase transfers in the first cycle after a ring
+       reset). A counter
+       clear that the bridge took before the reset reached the top's ring
+       registers is applied in the core. One that it had not taken is lost
+       (run ``ring_reset``, phase ring reset across a bridge round).
      - Registers return to their reset values and frames in flight are lost.
        ``ring_in_ready`` is low until every node is out of reset. Counter
-       reads return 0 until the next round of the bridge.
+       reads return 0 until the next round of the bridge (run
+       ``ring_reset``).
    * - both
      - As ``rst_n`` alone. The configuration fetch waits until the ring has
-       left reset, so the core starts with the register defaults.
+       left reset, so the core starts with the register defaults (run
+       ``both_resets``).
      - As ``ring_rst_n`` alone.
+
+No port takes a transfer while the logic behind it is in reset.
+``ingressN_ready``, ``open_ready``, ``egress_valid`` and ``release_valid`` are
+reset with the top's core flops, and the readies rise only once every bank is
+out of reset and the core is running. ``ring_in_ready`` and ``ring_out_valid``
+are reset with the top's ring registers, and ``ring_in_ready`` rises only once
+every bank's ring node is out of reset. Each of them can still be high in the
+cycle in which its reset pin falls and in the two cycles after it, and is low
+from the third rising edge on (the fourth when the synchronizer resolves
+late). A transfer taken in those cycles is lost, like every element, open,
+flit and frame in flight. The testbench checks the readies and valids in every
+later cycle of each reset and for the times in the table below (runs
+``core_reset`` and ``ring_reset``, and every run that resets).
 
 Note that a ring reset alone sets enable back to 1. If enable was 0, the core
 sees it rise and loads the default credit limits at the next idle.
@@ -815,21 +926,42 @@ its configuration. Once both resets have ended, ``ingressN_ready`` and
 Minimum lengths
 ---------------
 
-Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``ring_rst_n`` low for at
-least 4 ``ring_clk`` cycles, with the clock running, because every flop resets
-synchronously. The synchronizer asserts and releases the internal
-reset two or three edges after the pin, and so can shorten the pulse by one
-cycle. The two distribution registers and the bank pin register then make
-every bank enter and leave reset three cycles after the top. A reset must hold
-both levels at the same time long enough to catch whatever is in flight
-between them.
+Hold ``rst_n`` low for at least 11 ``clk`` cycles and ``ring_rst_n`` low for at
+least 5 ``ring_clk`` cycles, with the clock running, because every flop resets
+synchronously. Each figure is what the top needs, plus one cycle, because the
+synchronizer can shorten the pulse by one cycle when it resolves late at both
+ends. The banks enter and leave reset three cycles after the top, so whatever a
+bank sends in its last cycle before its reset reaches the top's registers
+three cycles after the top's reset began, and the top must still be in reset
+then.
 
-* For ``ring_rst_n``, a frame that leaves the last bank before the banks' reset
-  arrives must meet node 0 while it is still in reset. That needs three cycles
-  of reset at the top, and four at the pin.
-* For ``rst_n``, 16 cycles at the pin keep both levels in reset together for at
-  least 12 cycles, twice the credit round trip R, so no element, credit,
-  window, read or word crossing between the levels survives the reset.
+* For ``ring_rst_n``, a frame that leaves the last bank in that cycle meets
+  node 0's ``ring_out`` register one cycle later. Node 0 must be in reset for
+  4 cycles, 5 at the pin. With 3 cycles the frame leaves ``ring_out`` after
+  the reset.
+* For ``rst_n``, the same holds for the words, credits and windows that the
+  banks send, which needs 4 cycles at the top. With 3 cycles the flit register
+  takes a word with no read behind it. The bridge needs more. Its ring side
+  sees the core's request fall up to two ``ring_clk`` cycles (10 ns) after the
+  reset reaches the core, and until then it can still answer the old request
+  and take the core's holding register. The core loads that register and
+  raises a new request at the third ``clk`` edge after its reset ends, so it
+  must be in reset for 10 cycles (12 cycles of 888.8 ps exceed 10 ns), 11 at
+  the pin. A shorter reset can leave two requests in the handshake at once,
+  after which the rounds are no longer six ``ring_clk`` cycles long and each
+  side can change a holding register while the other reads it.
+
+The runs apply each reset at its minimum and one cycle shorter, as a
+synchronizer that resolves late makes it, in mid-traffic (run ``core_reset``,
+phases core reset at its minimum in a release burst and core reset one cycle
+short of its minimum, and run ``ring_reset``, phases ring reset at its minimum
+with frames streaming and ring reset one cycle short of its minimum). They also start each reset at
+every edge of one bridge round (run ``core_reset``, phase core reset across a
+bridge round, every ``clk`` edge, and run ``ring_reset``, phase ring reset
+across a bridge round, every ``ring_clk`` edge). Power-up from random flop
+values is run with both resets at their minimum (run ``both_resets``), with
+``rst_n`` at its minimum and ``ring_rst_n`` longer (run ``random``, seed 1),
+and the other way round (run ``random``, seed 2).
 
 Load points and idle
 --------------------
@@ -856,6 +988,14 @@ readies fall lags by one more, so the load takes place in the third
 consecutive pending cycle at the earliest, and only in a cycle in which idle is
 seen. To change a credit limit, write it while enable is 0 and then write
 enable to 1.
+
+Note that at the stated clocks the skid buffers and pin registers are always
+empty when a load becomes pending, so that part of idle never decides it and no
+port sequence can show it. Enable changes only once per bridge round, so it
+stays 0 for at least 33 ``clk`` cycles before it can rise, while a port whose
+ready has fallen empties within about 20 (two elements waiting for lane
+credits of one bank at a limit of 1, each for at most R plus three arbiter
+cycles). After a core reset the ports start empty.
 
 Scan
 ====

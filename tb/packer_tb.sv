@@ -12,8 +12,10 @@ module packer_tb;
   // Bridge settling time
   localparam int SETTLE_NS = 150;
 
-  // Reset grace periods
-  localparam int RESET_GRACE = 5;
+  // Reset grace periods. The readies and egress_valid are low from the third
+  // cycle after the one in which rst_n falls, after two synchronizer edges and
+  // the edge that resets the flops.
+  localparam int RESET_GRACE = 3;
   localparam int STALL_GRACE = 8;
 
   // Readies stay low at least this long after a core reset, because the configuration fetch
@@ -33,9 +35,11 @@ module packer_tb;
   end
 
   // Ring clock at an odd offset
+  localparam realtime RING_PERIOD_NS = 5.0;
+
   initial begin
     #1.317;
-    forever #2.5 ring_clk = ~ring_clk;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
   // Ports
@@ -123,8 +127,10 @@ module packer_tb;
     .egress_credit(egress_credit)
   );
 
-  // Cycle count and reset state
+  // Cycle count, time of the last rising edge and reset state
   int unsigned cycle = 0;
+  realtime rise_time = 0;
+  realtime clk_period = 0;
   bit core_in_reset = 1'b0;
   int unsigned reset_fall_cycle = 0;
   int unsigned reset_rise_cycle = 0;
@@ -494,6 +500,8 @@ module packer_tb;
     bit stalled;
     element_t element;
     cycle = cycle + 1;
+    clk_period = $realtime - rise_time;
+    rise_time = $realtime;
 
     // Lose handshakes taken while entering reset
     if (!rst_n) begin
@@ -666,6 +674,16 @@ module packer_tb;
   task automatic step(int count);
     repeat (count) @(negedge clk);
   endtask
+
+  // Number of the first clk cycle whose rising edge comes after time t
+  function automatic int unsigned cycle_after(realtime t);
+    int unsigned edges;
+    edges = 0;
+    while (rise_time + edges * clk_period <= t) begin
+      edges++;
+    end
+    return cycle + edges;
+  endfunction
 
   // Wait for the bridge
   task automatic settle();
@@ -1003,6 +1021,58 @@ module packer_tb;
     $display("[%0d] %s: lane credit limit %0d holds on every port", cycle, where, limit);
   endtask
 
+  // Bridge probe
+
+  // Ring cycle and time of the last capture found
+  int unsigned capture_cycle = 0;
+  realtime capture_time = 0;
+  localparam int PROBE_FRAMES = 10;
+
+  // Find a ring cycle in which the bridge takes the configuration and the
+  // snapshot, from back-to-back reads of OPENS. The answer changes in the
+  // cycle that ends with the capture, so OPENS must rise in every round.
+  task automatic find_capture_body(string where);
+    logic [RING_BITS-1:0] request;
+    logic [RING_BITS-1:0] response;
+    int unsigned taken [PROBE_FRAMES];
+    realtime taken_time [PROBE_FRAMES];
+    logic [31:0] value [PROBE_FRAMES];
+    int changes;
+    if (ring.busy() > 0 || ring.answered() > 0) begin
+      bench_fail($sformatf("%s: ring busy before the bridge probe", where));
+    end
+    for (int i = 0; i < PROBE_FRAMES; i++) begin
+      ring.send(ring_frame(1'b0, 0, REG_OPENS, 32'h0));
+    end
+    ring.wait_answers(PROBE_FRAMES);
+    for (int i = 0; i < PROBE_FRAMES; i++) begin
+      ring.take_timed(request, response, taken[i], taken_time[i]);
+      value[i] = check_answer(request, response);
+    end
+
+    // Find the changes, one round apart
+    changes = 0;
+    for (int i = 1; i < PROBE_FRAMES; i++) begin
+      if (taken[i] != taken[i-1] + 1) begin
+        bench_fail($sformatf("%s: probe frames taken at ring cycles %0d and %0d", where, taken[i-1], taken[i]));
+      end
+      if (value[i] != value[i-1]) begin
+        if (changes == 0) begin
+          capture_cycle = taken[i];
+          capture_time = taken_time[i];
+        end else if ((taken[i] - capture_cycle) % BRIDGE_ROUND != 0) begin
+          bench_fail($sformatf("%s: snapshot changed at ring cycles %0d and %0d, not %0d apart", where, capture_cycle,
+                               taken[i], BRIDGE_ROUND));
+        end
+        changes++;
+      end
+    end
+    if (changes == 0) begin
+      bench_fail($sformatf("%s: OPENS read %0d in %0d ring cycles, with no bridge round seen", where, value[0],
+                           PROBE_FRAMES));
+    end
+  endtask
+
   // Service process
 
   // Run the long checks in one process, so that Verilator expands each of them once and not at
@@ -1015,7 +1085,8 @@ module packer_tb;
     DO_BATCH,
     DO_EGRESS_LIMIT,
     DO_LANE_LIMIT,
-    DO_LOAD
+    DO_LOAD,
+    DO_CAPTURE
   } service_t;
 
   service_t service_request = DO_NOTHING;
@@ -1036,6 +1107,7 @@ module packer_tb;
         DO_EGRESS_LIMIT: check_egress_limit_body(service_where, service_value);
         DO_LANE_LIMIT: check_lane_limit_body(service_where, service_value, service_bank);
         DO_LOAD: load_limits_body(service_where);
+        DO_CAPTURE: find_capture_body(service_where);
         default: ;
       endcase
       service_request = DO_NOTHING;
@@ -1085,6 +1157,10 @@ module packer_tb;
     call_service(DO_LOAD, where);
   endtask
 
+  task automatic find_capture(string where);
+    call_service(DO_CAPTURE, where);
+  endtask
+
   // Start of every run
 
   task automatic power_up();
@@ -1097,6 +1173,23 @@ module packer_tb;
     rst_n = 1'b1;
     wait_ready("power up", 3000);
     $display("[%0d] out of reset", cycle);
+  endtask
+
+  // Release both resets from time 0 after the given numbers of cycles
+  task automatic power_up_minimum(int core_cycles, int ring_cycles);
+    if (cycle != 0) begin
+      bench_fail("power up: resets already released");
+    end
+    fork
+      begin
+        repeat (core_cycles) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (ring_cycles) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
   endtask
 
   `include "packer_tb_tests.svh"

@@ -25,9 +25,18 @@ package packer_tb_pkg;
   localparam int DECISION_TO_FLIT = READ_TO_WORD + 2;
   localparam int WRITE_TO_DECISION = WRITE_TO_FLIT - DECISION_TO_FLIT;
 
-  // Core cycles for two bridge rounds (about 40 ns each), the longest a ring
-  // write takes to reach the core
+  // Core cycles for two bridge rounds (six ring_clk cycles each) and a margin,
+  // the longest a ring write takes to reach the core
   localparam int BRIDGE_SETTLE = 100;
+
+  // Bridge round in ring_clk cycles, and the clk edges that one round spans
+  localparam int BRIDGE_ROUND = 6;
+  localparam int BRIDGE_CLK_CYCLES = 34;
+
+  // Minimum reset lengths at the pins, from the Resets section of the
+  // interface specification
+  localparam int CORE_RESET_MIN = 11;
+  localparam int RING_RESET_MIN = 5;
 
   // Open index of an ungated element
   localparam int unsigned UNGATED = 32'hffff_ffff;

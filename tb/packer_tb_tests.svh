@@ -63,9 +63,12 @@
     rst_n = 1'b0;
     auto_open = 1'b0;
     auto_gather = 1'b0;
-    repeat (RESET_GRACE) @(negedge clk);
-    receiver.extra_credits = credit_pulses;
-    repeat (cycles - RESET_GRACE - 1) @(negedge clk);
+    for (int i = 0; i < cycles - 1; i++) begin
+      if (i == RESET_GRACE) begin
+        receiver.extra_credits = credit_pulses;
+      end
+      @(negedge clk);
+    end
 
     // Present line 0 from the first cycle
     port = -1;
@@ -145,6 +148,71 @@
     end
   endtask
 
+  // Queue opens of lines with no half expected, one every spacing cycles
+  function automatic void queue_empty_opens(int count, int spacing);
+    for (int i = 0; i < count; i++) begin
+      void'(queue_open(16'h0000, cycle + spacing * i));
+    end
+  endfunction
+
+  // Find a bridge capture while opens keep OPENS rising, then let them drain
+  task automatic probe_bridge(string where);
+    wait_quiet(where, 2000);
+    queue_empty_opens(16, 8);
+    step(12);
+    find_capture(where);
+    wait_quiet(where, 2000);
+  endtask
+
+  // First capture at least lead ring cycles ahead. Rounds stay six ring
+  // cycles apart until the next reset.
+  function automatic int unsigned next_capture(int lead);
+    int unsigned target;
+    target = capture_cycle;
+    while (target < ring.ring_cycle + lead) begin
+      target = target + BRIDGE_ROUND;
+    end
+    return target;
+  endfunction
+
+  // Time of the rising ring_clk edge that ends ring cycle number c
+  function automatic realtime ring_edge_time(int unsigned c);
+    return capture_time + real'(int'(c) - int'(capture_cycle)) * RING_PERIOD_NS;
+  endfunction
+
+  // Start a core reset that reaches the core's flops at the rising edge of cycle target
+  task automatic core_reset_reaching(string where, int unsigned target, int cycles);
+    if (cycle + 4 > target) begin
+      bench_fail($sformatf("%s: core reset planned for cycle %0d at cycle %0d", where, target, cycle));
+    end
+    while (cycle + 4 < target) begin
+      @(negedge clk);
+    end
+    core_reset_start(cycles, 0);
+  endtask
+
+  // Start a ring reset that reaches the top's ring registers at the rising
+  // edge that ends ring cycle target
+  task automatic ring_reset_reaching(string where, int unsigned target, int cycles);
+    @(negedge ring_clk);
+    if (ring.ring_cycle + 4 > target) begin
+      bench_fail($sformatf("%s: ring reset planned for ring cycle %0d at ring cycle %0d", where, target,
+                           ring.ring_cycle));
+    end
+    while (ring.ring_cycle + 4 < target) begin
+      @(negedge ring_clk);
+    end
+    ring_reset_start(cycles);
+  endtask
+
+  // Check that the ring took no frame too early after its reset
+  task automatic check_ring_first_access(string where);
+    if (ring.first_accept_cycle - ring.reset_rise_cycle < RESET_STAGES + 1) begin
+      bench_fail($sformatf("%s: frame taken %0d ring cycles after the ring reset", where,
+                           ring.first_accept_cycle - ring.reset_rise_cycle));
+    end
+  endtask
+
   // Check the loaded limits
   task automatic check_loaded(string where);
     check_egress_limit(where, loaded_egress_limit);
@@ -210,6 +278,19 @@
     drain = int'(1000 * 200 / (flit_log[199] - flit_log[0] + 1));
     $display("[%0d] drain: %0d flits per kcycle", cycle, drain);
 
+    // Release one line in every cycle while the lines are done. The flit
+    // check has already found them in slot order.
+    if (flit_log.size() != 200) begin
+      bench_fail($sformatf("drain: %0d flits logged, expected 200", flit_log.size()));
+    end
+    for (int i = 1; i < 200; i++) begin
+      if (flit_log[i] != flit_log[i-1] + 1) begin
+        bench_fail($sformatf("drain: flit %0d at cycle %0d, %0d cycles after the one before", i, flit_log[i],
+                             flit_log[i] - flit_log[i-1]));
+      end
+    end
+    $display("[%0d] drain: 200 lines released in 200 consecutive cycles", cycle);
+
     // Measure write to flit
     worst = 0;
     for (int i = 0; i < 8; i++) begin
@@ -255,6 +336,49 @@
 
   // Elements
 
+  // Arbiter order. One element on queue last sets the bank's last grant,
+  // then after idle cycles all four queues ask for the same half at once.
+  // The first queue after last is written and the other three are dropped.
+  // A last of -1 leaves the grant that the core reset set.
+  task automatic arbiter_round(int bank, int last);
+    logic [LINE_BITS-1:0] line;
+    logic [63:0] value [LANES];
+    int unsigned start;
+    int winner;
+    element_t element;
+    line = queue_open(16'h0003 << (2 * bank), 0);
+    if (last >= 0) begin
+      queue_element(last, line, 1'b0, 5, 2 * bank + 1, {32'h0, $urandom}, queued_open_index, 0);
+      wait_elements("arbiter order");
+    end else begin
+      wait_opens("arbiter order");
+    end
+    step(20);
+
+    // Ask from every queue in one cycle
+    winner = last < 0 ? 0 : (last + 1) % LANES;
+    start = cycle + 4;
+    for (int port = 0; port < LANES; port++) begin
+      value[port] = {32'h0, 8'hC0, 8'(bank), 8'(last + 1), 8'(port)};
+      element = new_element(line, 1'b0, port, 2 * bank, value[port], UNGATED, start);
+      element.late = port != winner;
+      lane_queue[port].push_back(element);
+    end
+    wait_elements("arbiter order");
+    for (int port = 0; port < LANES; port++) begin
+      if (last_handshake_cycle[port] != start) begin
+        bench_fail($sformatf("arbiter order: port %0d took its element at %0d, planned %0d", port,
+                             last_handshake_cycle[port], start));
+      end
+    end
+    if (last < 0) begin
+      queue_element(winner, line, 1'b0, 6, 2 * bank + 1, {32'h0, $urandom}, UNGATED, 0);
+    end
+    count_elements = count_elements + LANES - 1;
+    bank_drops[bank] = bank_drops[bank] + LANES - 1;
+    wait_flit(line, line_flits[line] + 1, 500);
+  endtask
+
   task automatic test_elements();
     logic [LINE_BITS-1:0] line;
     logic [LINE_BITS-1:0] first;
@@ -262,6 +386,32 @@
     int unsigned start;
     int port;
     power_up();
+
+    // Grant in round-robin order after idle cycles
+    $display("[%0d] arbiter order after idle cycles", cycle);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int last = -1; last < LANES; last++) begin
+        arbiter_round(bank, last);
+      end
+    end
+    check_counters("arbiter order after idle cycles");
+
+    // Open every other line number once as the only line in flight, with the
+    // lower half of its word late. A bank that shows the line done before its
+    // open has arrived, or with that half missing, releases it early.
+    $display("[%0d] every line waits for its last element", cycle);
+    check_release_wait = 1'b1;
+    while (issuer_line != 0) begin
+      port = int'(issuer_line) % LANES;
+      line = queue_open(16'h0003 << (2 * (issuer_line % BANKS)), 0);
+      queue_element(port, line, 1'b0, 3, 2 * (line % BANKS) + 1, {32'h0, $urandom}, queued_open_index, 0);
+      wait_opens("every line waits for its last element");
+      queue_element((port + 1) % LANES, line, 1'b0, 6, 2 * (line % BANKS), {32'h0, $urandom}, UNGATED,
+                    last_open_cycle + 8);
+      wait_flit(line, line_flits[line] + 1, 200);
+    end
+    check_release_wait = 1'b0;
+    check_counters("every line waits for its last element");
 
     // Place 4-byte elements
     $display("[%0d] 4-byte elements", cycle);
@@ -973,6 +1123,45 @@
 
   // Ring
 
+  // Bridge timing. A write of MODE that lands before a capture must lower
+  // the readies at the fifth clk edge after it, and one that lands in the
+  // capture cycle one round later.
+  task automatic test_bridge_timing();
+    logic [RING_BITS-1:0] request;
+    logic [RING_BITS-1:0] response;
+    int unsigned target;
+    int unsigned first_edge;
+    int unsigned start;
+    string where;
+    for (int late = 0; late < 2; late++) begin
+      where = late == 0 ? "enable write before a bridge capture" : "enable write in the cycle of a bridge capture";
+      $display("[%0d] %s", cycle, where);
+      probe_bridge(where);
+      wait_ready(where, 2000);
+      target = next_capture(6);
+      ring.send_at(ring_frame(1'b1, 0, REG_MODE, 32'h0), target - 2 + late);
+      ring_model_write(0, REG_MODE, 32'h0);
+      first_edge = cycle_after(ring_edge_time(target + BRIDGE_ROUND * late));
+      start = cycle;
+      while (open_ready && ingress_ready[0] && ingress_ready[1] && ingress_ready[2] && ingress_ready[3]) begin
+        @(negedge clk);
+        if (cycle - start > 200) begin
+          bench_fail($sformatf("%s: readies still high %0d cycles after the write", where, cycle - start));
+        end
+      end
+      if (cycle < first_edge + 4 || cycle > first_edge + 5) begin
+        bench_fail($sformatf("%s: readies low from clk edge %0d after the capture, expected edge 5 or 6", where,
+                             int'(cycle) - int'(first_edge) + 1));
+      end
+      $display("[%0d] %s: readies low from clk edge %0d after the capture", cycle, where, cycle - first_edge + 1);
+      ring.wait_answers(1);
+      ring.take(request, response);
+      void'(check_answer(request, response));
+      set_register(REG_MODE, 32'h1);
+      wait_ready(where, 2000);
+    end
+  endtask
+
   task automatic test_ring();
     logic [31:0] data;
     logic [31:0] expected;
@@ -1122,6 +1311,18 @@
     check_counters("top counters cleared");
     check_config("after the counter clear");
 
+    // Write two clears within one bridge round
+    $display("[%0d] two clears in one bridge round", cycle);
+    run_traffic("before two clears", 10, MAP_RANDOM, '1);
+    batch_node = '{0, 0};
+    batch_address = '{REG_MODE, REG_MODE};
+    ring_batch(1'b1, 32'h3);
+    ring_model_write(0, REG_MODE, 32'h3);
+    check_counters("two clears in one bridge round");
+
+    // Time the bridge
+    test_bridge_timing();
+
     // Send a burst of frames
     $display("[%0d] frame bursts", cycle);
     for (int i = 0; i < 40; i++) begin
@@ -1149,10 +1350,49 @@
 
   // Core reset
 
+  // Core reset in a burst of releases, with elements and credits crossing
+  // to and from the banks
+  task automatic core_reset_in_burst(string where, int length);
+    logic [LINE_BITS-1:0] first;
+    element_t held;
+    int unsigned flits;
+    $display("[%0d] %s", cycle, where);
+    wait_quiet(where, 5000);
+
+    // Hold 40 complete lines behind an incomplete head
+    first = queue_open('1, 0);
+    gather_line(first, 16'h3FFF, MAP_RANDOM, queued_open_index);
+    held = new_element(first, 1'b1, 4, 14, {$urandom, $urandom}, UNGATED, 0);
+    for (int i = 1; i < 40; i++) begin
+      void'(queue_line('1, MAP_RANDOM));
+    end
+    wait_opens(where);
+    wait_elements(where);
+    step(20);
+
+    // Release them while more lines fill, and reset in mid-burst
+    start_traffic(200, MAP_RANDOM, '1);
+    step(20);
+    flits = flits_seen;
+    lane_queue[0].insert(ingress_valid[0] ? 1 : 0, held);
+    while (flits_seen < flits + 12) begin
+      step(1);
+    end
+    if (lane_queue[0].size() + lane_queue[1].size() + lane_queue[2].size() + lane_queue[3].size() == 0) begin
+      bench_fail($sformatf("%s: no elements waiting at the core reset", where));
+    end
+    core_reset_access(where, length, 0);
+    wait_quiet(where, 20000);
+    auto_open = 1'b0;
+    auto_gather = 1'b0;
+    check_counters(where);
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] data;
     int value;
-    int unsigned accepted;
+    int unsigned target;
+    string where;
     power_up();
 
     // Configure
@@ -1180,26 +1420,36 @@
     run_traffic("after the core reset", 60, MAP_MIXED, '0);
     check_counters("traffic after the core reset");
 
-    // Sweep the reset across a transfer
-    $display("[%0d] core reset across a configuration transfer", cycle);
-    for (int k = 0; k < 64; k++) begin
-      value = 3 + k % 3;
-      accepted = ring.accepted_frames;
-      ring.send(ring_frame(1'b1, 0, REG_EGRESS_CREDITS, value));
-      ring_model_write(0, REG_EGRESS_CREDITS, value);
-      while (ring.accepted_frames == accepted) begin
-        step(1);
-      end
-      step(k);
-      core_reset_start(16, 0);
-      ring.send(ring_frame(1'b0, 0, REG_EGRESS_CREDITS, 32'h0));
-      wait_ready($sformatf("reset %0d cycles into a transfer", k), 3000);
-      check_egress_limit($sformatf("reset %0d cycles into a transfer", k), value);
-      ring_answers_check($sformatf("reset %0d cycles into a transfer", k), REG_EGRESS_CREDITS, value);
-      if (k % 8 == 7) begin
-        check_counters($sformatf("reset %0d cycles into a transfer", k));
+    // Reset at its minimum in a burst of releases, and one cycle shorter as
+    // a synchronizer that resolves late makes it
+    core_reset_in_burst("core reset at its minimum in a release burst", CORE_RESET_MIN);
+    core_reset_in_burst("core reset one cycle short of its minimum", CORE_RESET_MIN - 1);
+
+    // Sweep the reset over every clk cycle of one bridge round. A new egress
+    // limit is taken by the ring side at the start of the round, so the
+    // reset meets it on its way to the core. The probe before each reset
+    // also checks that the previous one left the rounds six ring cycles
+    // apart.
+    $display("[%0d] core reset across a bridge round", cycle);
+    for (int length = CORE_RESET_MIN - 1; length <= CORE_RESET_MIN; length++) begin
+      for (int k = 0; k < BRIDGE_CLK_CYCLES; k++) begin
+        value = 3 + k % 3;
+        where = $sformatf("core reset of %0d cycles at clk edge %0d of a bridge round", length, k);
+        probe_bridge(where);
+        target = next_capture(6);
+        ring.send_at(ring_frame(1'b1, 0, REG_EGRESS_CREDITS, value), target - 2);
+        ring_model_write(0, REG_EGRESS_CREDITS, value);
+        core_reset_reaching(where, cycle_after(ring_edge_time(target)) + k, length);
+        ring.send(ring_frame(1'b0, 0, REG_EGRESS_CREDITS, 32'h0));
+        wait_ready(where, 3000);
+        check_egress_limit(where, value);
+        ring_answers_check(where, REG_EGRESS_CREDITS, value);
+        if (k % 8 == 7) begin
+          check_counters(where);
+        end
       end
     end
+    probe_bridge("after the sweep");
 
     // Return credits in reset
     $display("[%0d] credits during the core reset", cycle);
@@ -1231,10 +1481,78 @@
 
   // Ring reset
 
+  // Ring reset with a frame in every stage of the ring
+  task automatic ring_reset_streaming(string where, int length);
+    int unsigned lost;
+    $display("[%0d] %s", cycle, where);
+    for (int i = 0; i < 32; i++) begin
+      ring.send(ring_frame(1'b0, i % RING_NODES, REG_BANK_DROPS, 32'h0));
+    end
+    repeat (24) @(negedge ring_clk);
+    lost = ring.lost_frames;
+    ring_reset_start(length);
+    ring_answers_check(where, REG_EGRESS_CREDITS, EGRESS_CREDITS_DEFAULT);
+    check_ring_first_access(where);
+    if (ring.lost_frames - lost < 19) begin
+      bench_fail($sformatf("%s: %0d frames lost, fewer than the ring holds", where, ring.lost_frames - lost));
+    end
+    settle();
+    check_config(where);
+    check_counters(where);
+  endtask
+
+  // Ring reset alone, with an open and four elements taken in the first clk
+  // cycle after it. The core's readies stay high throughout.
+  task automatic ring_reset_first_access(string where, int length);
+    logic [LINE_BITS-1:0] line;
+    int unsigned first;
+    int unsigned flits;
+    $display("[%0d] %s", cycle, where);
+    wait_quiet(where, 5000);
+    wait_ready(where, 2000);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_defaults();
+    ring.discard();
+    first = cycle_after($realtime + length * RING_PERIOD_NS);
+    line = queue_open(16'h00FF, first);
+    flits = line_flits[line];
+    for (int port = 0; port < LANES; port++) begin
+      queue_element(port, line, 1'b1, 2 * port, 2 * port, {$urandom, $urandom}, UNGATED, first);
+    end
+    fork
+      begin
+        repeat (length - 1) @(negedge ring_clk);
+        ring.send(ring_frame(1'b0, 0, REG_EGRESS_CREDITS, 32'h0));
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        while (cycle < first + 8) begin
+          @(negedge clk);
+          if (!(open_ready && ingress_ready[0] && ingress_ready[1] && ingress_ready[2] && ingress_ready[3])) begin
+            bench_fail($sformatf("%s: a ready low in cycle %0d, ring reset until cycle %0d", where, cycle, first - 1));
+          end
+        end
+      end
+    join
+    if (line_open_cycle[line] != first || last_handshake_cycle[0] != first || last_handshake_cycle[1] != first ||
+        last_handshake_cycle[2] != first || last_handshake_cycle[3] != first) begin
+      bench_fail($sformatf("%s: open at %0d and elements at %0d %0d %0d %0d, planned %0d", where,
+                           line_open_cycle[line], last_handshake_cycle[0], last_handshake_cycle[1],
+                           last_handshake_cycle[2], last_handshake_cycle[3], first));
+    end
+    ring_answers_check(where, REG_EGRESS_CREDITS, EGRESS_CREDITS_DEFAULT);
+    check_ring_first_access(where);
+    wait_flit(line, flits + 1, 200);
+    check_counters(where);
+  endtask
+
   task automatic test_ring_reset();
     logic [LINE_BITS-1:0] line;
     int unsigned start;
-    int unsigned accepted;
+    int unsigned target;
+    string where;
     power_up();
 
     // Configure
@@ -1277,22 +1595,37 @@
     queue_element(1, line, 1'b0, 5, 1, {32'h0, $urandom}, UNGATED, 0);
     check_counters("timeout after a ring reset");
 
-    // Sweep the reset across a transfer
-    $display("[%0d] ring reset across a configuration transfer", cycle);
+    // Reset at its minimum with the ring full of frames, and one cycle shorter
+    ring_reset_streaming("ring reset at its minimum with frames streaming", RING_RESET_MIN);
+    ring_reset_streaming("ring reset one cycle short of its minimum", RING_RESET_MIN - 1);
+
+    // Keep the core's readies up through a ring reset
+    ring_reset_first_access("transfers in the first cycle after a ring reset", RING_RESET_MIN);
+
+    // Sweep the reset over every ring cycle of one bridge round. A counter
+    // clear is taken by the ring side at the start of the round. The core
+    // applies it unless the reset reaches the ring registers in that same
+    // cycle.
+    $display("[%0d] ring reset across a bridge round", cycle);
     set_register(REG_EGRESS_CREDITS, 4);
     load_limits("configuration for the sweep");
-    for (int k = 0; k < 12; k++) begin
-      accepted = ring.accepted_frames;
-      ring.send(ring_frame(1'b1, 0, REG_EGRESS_CREDITS, 9));
-      while (ring.accepted_frames == accepted) begin
-        @(negedge ring_clk);
+    for (int length = RING_RESET_MIN - 1; length <= RING_RESET_MIN; length++) begin
+      for (int j = 0; j < BRIDGE_ROUND; j++) begin
+        where = $sformatf("ring reset of %0d cycles at ring edge %0d of a bridge round", length, j);
+        probe_bridge(where);
+        target = next_capture(8);
+        ring.send_at(ring_frame(1'b1, 0, REG_MODE, 32'h3), target - 2);
+        ring_reset_reaching(where, target + j, length);
+        if (j > 0) begin
+          clear_top_counters();
+        end
+        ring_answers_check(where, REG_EGRESS_CREDITS, EGRESS_CREDITS_DEFAULT);
+        check_ring_first_access(where);
+        settle();
+        check_config(where);
+        check_egress_limit(where, 4);
+        check_counters(where);
       end
-      repeat (k) @(negedge ring_clk);
-      ring_reset_access($sformatf("ring reset %0d ring cycles into a transfer", k), 4);
-      settle();
-      check_config($sformatf("ring reset %0d ring cycles into a transfer", k));
-      check_egress_limit($sformatf("ring reset %0d ring cycles into a transfer", k), 4);
-      check_counters($sformatf("ring reset %0d ring cycles into a transfer", k));
     end
     load_limits("defaults after the sweep");
     check_loaded("defaults after the sweep");
@@ -1305,18 +1638,9 @@
     int core_cycles;
     int ring_cycles;
 
-    // Start with both resets
-    $display("[%0d] both resets from the start", cycle);
-    fork
-      begin
-        repeat (16) @(negedge clk);
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (4) @(negedge ring_clk);
-        ring_rst_n = 1'b1;
-      end
-    join
+    // Start with both resets at their minimum
+    $display("[%0d] both resets at their minimum from the start", cycle);
+    power_up_minimum(CORE_RESET_MIN, RING_RESET_MIN);
     wait_ready("both resets from the start", 3000);
     check_config("both resets from the start");
     run_traffic("after both resets", 100, MAP_MIXED, '0);
@@ -1331,10 +1655,10 @@
       start_traffic(200, MAP_RANDOM, '1);
       step(200 + $urandom_range(100));
       fork
-        core_reset_start(16 + 4 * k, 0);
+        core_reset_start(CORE_RESET_MIN + 4 * k, 0);
         begin
           repeat (k) @(negedge ring_clk);
-          ring_reset_start(4);
+          ring_reset_start(RING_RESET_MIN);
         end
       join
       ring_answers_check("both resets in traffic", REG_EGRESS_CREDITS, EGRESS_CREDITS_DEFAULT);
@@ -1358,7 +1682,16 @@
 
   task automatic test_random();
     int event_kind;
-    power_up();
+
+    // Start with one reset at its minimum and the other longer
+    if (seed % 2 == 1) begin
+      $display("[%0d] rst_n at its minimum from the start", cycle);
+      power_up_minimum(CORE_RESET_MIN, RING_RESET_MIN + 4);
+    end else begin
+      $display("[%0d] ring_rst_n at its minimum from the start", cycle);
+      power_up_minimum(CORE_RESET_MIN + 30, RING_RESET_MIN);
+    end
+    wait_ready("power up", 3000);
     for (int phase = 0; phase < 8; phase++) begin
       $display("[%0d] random phase %0d", cycle, phase);
       if (phase % 2 == 1) begin

@@ -13,10 +13,15 @@ module ring_master
   input  logic [RING_BITS-1:0] ring_out_data
 );
 
-  // Frame queues
+  // Frame queues, with the ring cycle in which each frame is due or was taken
   logic [RING_BITS-1:0] pending [$];
+  int unsigned pending_due [$];
   logic [RING_BITS-1:0] outstanding [$];
+  int unsigned outstanding_cycle [$];
+  realtime outstanding_time [$];
   logic [RING_BITS-1:0] requests [$];
+  int unsigned request_cycle [$];
+  realtime request_time [$];
   logic [RING_BITS-1:0] responses [$];
 
   int unsigned ring_cycle = 0;
@@ -38,12 +43,29 @@ module ring_master
   // Queue a frame
   function automatic void send(logic [RING_BITS-1:0] frame);
     pending.push_back(frame);
+    pending_due.push_back(0);
+  endfunction
+
+  // Queue a frame to be taken at the rising edge that ends ring cycle due
+  function automatic void send_at(logic [RING_BITS-1:0] frame, int unsigned due);
+    pending.push_back(frame);
+    pending_due.push_back(due);
   endfunction
 
   // Take the oldest answered pair
   function automatic void take(output logic [RING_BITS-1:0] request, output logic [RING_BITS-1:0] response);
     request = requests.pop_front();
     response = responses.pop_front();
+    void'(request_cycle.pop_front());
+    void'(request_time.pop_front());
+  endfunction
+
+  // Take the oldest answered pair with the ring cycle and time at which its request was taken
+  function automatic void take_timed(output logic [RING_BITS-1:0] request, output logic [RING_BITS-1:0] response,
+                                     output int unsigned taken_cycle, output realtime taken_time);
+    taken_cycle = request_cycle[0];
+    taken_time = request_time[0];
+    take(request, response);
   endfunction
 
   // Number of answered pairs
@@ -54,6 +76,8 @@ module ring_master
   // Forget old answers
   function automatic void discard();
     requests.delete();
+    request_cycle.delete();
+    request_time.delete();
     responses.delete();
   endfunction
 
@@ -93,6 +117,8 @@ module ring_master
         void'(outstanding.pop_front());
         lost_frames = lost_frames + 1;
       end
+      outstanding_cycle.delete();
+      outstanding_time.delete();
       if (ring_out_valid) begin
         late_frames = late_frames + 1;
       end
@@ -111,6 +137,8 @@ module ring_master
       end
       if (accepted) begin
         outstanding.push_back(ring_in_data);
+        outstanding_cycle.push_back(ring_cycle);
+        outstanding_time.push_back($realtime);
         accepted_frames = accepted_frames + 1;
         if (watch_first) begin
           first_accept_cycle = ring_cycle;
@@ -122,6 +150,8 @@ module ring_master
           bench_fail($sformatf("ring: frame %h out with none in the ring", ring_out_data));
         end
         requests.push_back(outstanding.pop_front());
+        request_cycle.push_back(outstanding_cycle.pop_front());
+        request_time.push_back(outstanding_time.pop_front());
         responses.push_back(ring_out_data);
       end
     end
@@ -131,7 +161,8 @@ module ring_master
   always @(negedge ring_clk) begin
     if (accepted || !ring_in_valid) begin
       ring_in_valid = 1'b0;
-      if (pending.size() > 0) begin
+      if (pending.size() > 0 && pending_due[0] <= ring_cycle + 1) begin
+        void'(pending_due.pop_front());
         ring_in_data = pending.pop_front();
         ring_in_valid = 1'b1;
       end

@@ -7,8 +7,8 @@ module four_state_tb;
   // Clocks and reset lengths at their minimum
   localparam realtime CLK_HALF = 0.4444;
   localparam realtime RING_HALF = 2.5;
-  localparam int RESET_CYCLES = 16;
-  localparam int RING_RESET_CYCLES = 4;
+  localparam int RESET_CYCLES = 11;
+  localparam int RING_RESET_CYCLES = 5;
   localparam int RUN_CYCLES = 700;
 
   // The bank takes its resets already synchronized and registers them once.

@@ -43,9 +43,27 @@ module line_memory (
 
   assign read_data = macro_data[read_select];
 
-  // Check that no address is read and written in one cycle
+  // Check that no address is read and written in one cycle, once both
+  // enables have been low for eight cycles. The memory has no reset pin, but
+  // the bank's reset holds both enables low, and a four-state simulation
+  // starts them unknown.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  int unsigned idle_cycles = 0;
+
   always_ff @(posedge clk) begin
-    assert (!(write_enable && read_enable && write_address == read_address));
+    if (write_enable === 1'b0 && read_enable === 1'b0) begin
+      idle_cycles <= idle_cycles + 1;
+    end else begin
+      idle_cycles <= 0;
+    end
+    if (idle_cycles >= 7 && write_enable === 1'b0 && read_enable === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen) begin
+      assert (!(write_enable && read_enable && write_address == read_address));
+    end
   end
+`endif
 
 endmodule
