@@ -28,6 +28,7 @@ module bank_write_path
   output logic                            write_drop
 );
 
+  logic [LANE_BITS-1:0] winner_entry;
   logic w2_valid;
   logic [LINE_BITS-1:0] w2_line;
   logic [1:0] w2_mask;
@@ -51,8 +52,10 @@ module bank_write_path
     end
   end
 
+  assign winner_entry = head_entry[winner];
+
   always_ff @(posedge clk) begin
-    {w2_line, w2_mask, w2_data} <= head_entry[winner];
+    {w2_line, w2_mask, w2_data} <= winner_entry;
   end
 
   // Copy the line once for each scoreboard lookup. A single line register
@@ -60,17 +63,17 @@ module bank_write_path
   // limit. The keep attribute stops synthesis from merging the copies.
   (* keep *)
   always_ff @(posedge clk) begin
-    lookup_open_line <= head_entry[winner][LANE_BITS-1 -: LINE_BITS];
+    lookup_open_line <= winner_entry[LANE_BITS-1 -: LINE_BITS];
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    lookup_expected_line <= head_entry[winner][LANE_BITS-1 -: LINE_BITS];
+    lookup_expected_line <= winner_entry[LANE_BITS-1 -: LINE_BITS];
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    lookup_written_line <= head_entry[winner][LANE_BITS-1 -: LINE_BITS];
+    lookup_written_line <= winner_entry[LANE_BITS-1 -: LINE_BITS];
   end
 
   // Check the element against the scoreboard

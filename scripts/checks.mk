@@ -7,9 +7,9 @@ SCAN_PACKER_DB ?= $(CHECK_PACKER_RESULTS)/6_final.odb
 FOUR_STATE_BANK_NETLIST ?= build/bank/results/asap7/bank/base/1_2_yosys.v
 SLVT_DATABASES ?= $(CHECK_BANK_RESULTS)/6_final.odb $(CHECK_PACKER_RESULTS)/6_final.odb
 
-.PHONY: checks scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion hold-buffers
+.PHONY: checks scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion hold-buffers bridge-bench
 
-checks: scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion
+checks: bridge-bench scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion
 
 # Shift every chain of a placed or routed level
 scan-shift-bank:
@@ -61,3 +61,12 @@ HOLD_ODB ?= $(CHECK_PACKER_RESULTS)/6_final.odb
 
 hold-buffers:
 	HOLD_ODB=$(HOLD_ODB) openroad -no_splash -no_init -threads 1 -exit scripts/hold_buffers.tcl
+
+# Load the bridge's hold registers once per acknowledge, which the top's
+# testbench cannot see from the ports; pass only on a complete report
+bridge-bench:
+	mkdir -p build/bridge
+	verilator --binary --timing -Wno-fatal --Mdir build/bridge --top-module ring_bridge_tb \
+	  tests/ring_bridge_tb.sv rtl/lib/ring_bridge.sv rtl/lib/sync_2ff.sv > build/bridge/build.log 2>&1
+	build/bridge/Vring_bridge_tb | tee build/bridge/run.log
+	grep -q '^ring bridge: [1-9][0-9]* passed, 0 failed' build/bridge/run.log

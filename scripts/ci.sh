@@ -43,6 +43,7 @@ step lock signoff lock
 step function verdict PARTIAL signoff run signoff/packer.toml -j 6 --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 step bank_design verdict PARTIAL signoff run signoff/bank.toml --only lock,design --out build/signoff/ci_bank_design
 step model python3 tests/test_packer_model.py
+step bridge make bridge-bench
 
 # Top synthesis for its early constraint check
 step packer_synth make packer-netlist
