@@ -10,11 +10,14 @@ help:
 	@echo "make ci          landing checks (function, early constraints, bank through placement)"
 	@echo "make bench       the testbench on the RTL"
 	@echo "make model       the Murphi models and the throughput table"
-	@echo "make signoff     every level to GDS, then the sign-off runs and own scripts"
+	@echo "make signoff     every level to GDS, then the sign-off runs, the hand-off views and own scripts"
+	@echo "make views       hand-off views of both levels in build/views, after the sign-off runs"
+	@echo "make pin-order   the pin order document from both final databases"
 
 include flow/stamps.mk
 include flow/bank.mk
 include flow/packer.mk
+include flow/views.mk
 include model/model.mk
 include scripts/checks.mk
 
@@ -28,6 +31,7 @@ bench:
 
 # Full sign-off of both levels
 signoff: signoff-bank signoff-packer
+	$(MAKE) views
 	$(MAKE) -k checks
 
 signoff-bank: bank-final

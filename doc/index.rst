@@ -17,3 +17,5 @@ a top level with eight hardened bank partitions and 16 register-file macros.
   runs that cover them.
 * `Integration Notes <integration.rst>`_ are for the chip integrator: views,
   pins, clocks, power and the duties of neighbouring blocks.
+* `Pin Order <pins.rst>`_ lists the pins of the top and the bank along each
+  edge, generated from the final databases.

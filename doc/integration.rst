@@ -13,26 +13,70 @@ Design Plan.
 Views
 =====
 
+``make views`` gathers the hand-off views of both levels into
+``build/views/bank`` and ``build/views/packer``. It reads only what the flow
+and the two sign-off runs have built, and ``make signoff`` runs it after both
+sign-off runs. You can run it again on its own once those results exist.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 12 28 28 32
 
    * - View
-     - Contents, for ``packer`` and for ``bank``
+     - ``build/views/bank``
+     - ``build/views/packer``
+     - Made by
    * - GDS
-     - full layout, with each macro as an empty cell of its outline, since
-       the kit has no layout for the abstract macro
+     - ``bank.gds``
+     - ``packer.gds``, with the eight banks merged in
+     - ``make bank-final`` and ``make packer-final``, copied by ``make views``
    * - LEF
-     - outline, pins, obstructions and supply pins
+     - ``bank.lef``
+     - ``packer.lef``
+     - ``make bank-abstract`` for the bank, ``write_abstract_lef`` in
+       ``make views`` for the top
    * - Liberty
-     - timing model at the slow corner (SS, 0.63 V, 100 C) and the fast corner
-       (FF)
+     - ``bank_SS.lib``, ``bank_TT.lib``, ``bank_FF.lib``
+     - ``packer_SS.lib``, ``packer_TT.lib``, ``packer_FF.lib``
+     - ``make bank-abstract`` for the bank, ``write_timing_model`` in
+       ``make views`` for the top, one session for each corner
    * - netlist
-     - gate-level Verilog with scan inserted
+     - ``bank.v``
+     - ``packer.v``
+     - ``make signoff-bank`` and ``make signoff-packer``, copied by
+       ``make views``
    * - SPEF
-     - parasitics extracted from the routed layout
+     - ``bank_SS.spef``, ``bank_TT.spef``, ``bank_FF.spef``
+     - ``packer_SS.spef``, ``packer_TT.spef``, ``packer_FF.spef``
+     - ``make signoff-bank`` and ``make signoff-packer``, copied by
+       ``make views``
    * - SDC
-     - one set per mode, ``func`` and ``shift``
+     - ``bank_func.sdc``, ``bank_shift.sdc``
+     - ``packer_func.sdc``, ``packer_shift.sdc``
+     - ``make views``
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+The GDS holds every register-file macro as an empty cell of its outline,
+because the kit has no layout for the abstract macro.
+
+Both Liberty views are timing models of the final layout with its extracted
+parasitics. They are written from the flow's own constraints, which leave
+``scan_en`` free, so they carry the functional and the scan arcs. The clock
+drivers are left out of those constraints, and each clock pin carries the
+level's clock tree as its clock tree path. The netlists are gate-level
+Verilog with scan inserted, without taps, fill and decaps. ``packer.v``
+instantiates ``bank`` eight times, so link it with ``bank.v`` for flat work or
+with a bank Liberty view otherwise.
+
+The top's SPEF covers the top's nets only. For flat timing, read the bank's
+SPEF once for each instance with ``read_spef -path bank0`` to ``bank7``. The
+kit has one extraction model, so the three corner files of a level hold the
+same parasitics.
+
+The SDC files are written by the timer from the mode constraints on the final
+netlist, with clocks propagated, in ps. Each port budget counts from the
+register nearest the mean clock arrival at the slow corner, which the files
+name with ``-reference_pin``.
 
 The first placed design gives a bank outline of 84.672 x 73.44 um and a die
 of 423.36 x 211.68 um (Packer Design Plan, section Floorplan). The LEF of each
@@ -41,68 +85,142 @@ release carries the outline in force.
 Pins
 ====
 
-All top-level pins sit on the die edges, on the layers that the LEF gives.
-Bits of a bus are in ascending order, from north to south on a vertical edge
-and from west to east on a horizontal edge.
+All top-level pins sit on the die edges, on M4 on the east and west edges and
+on M5 on the north and south edges. Each interface was given a region of an
+edge, as the table shows, and the pin placer orders the pins inside a region
+by the cells they connect. The bits of a bus are therefore not in index order,
+and pins of different buses of one region can alternate.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - Edge
-     - Interfaces, in order
+     - Interfaces
    * - west
-     - ``ingress0`` to ``ingress3`` from north to south, two ports on each
-       side of the spine, each port in the order ``valid``, ``ready``,
-       ``tag``, ``data``
+     - ``ingress0`` to ``ingress3`` from north to south, each in its own
+       quarter of the edge
    * - north, west end
-     - ``open_*``, then ``ring_in_*``, ``ring_out_*`` and ``ring_clk``
+     - ``open_*``, ``ring_in_*``, ``ring_out_*`` and ``ring_clk``, within
+       28.7 to 40.0 um
    * - north, east end
-     - ``release_valid``, ``release_line``
+     - ``release_valid`` and ``release_line``
    * - east
-     - ``egress_data[255:0]`` (banks 0 to 3) on the north half, then
+     - ``egress_data[0:255]`` (banks 0 to 3) on the north half, then
        ``egress_valid``, ``egress_line`` and ``egress_credit`` at the middle,
-       then ``egress_data[511:256]`` (banks 4 to 7) on the south half
+       then ``egress_data[256:511]`` (banks 4 to 7) on the south half
    * - south
-     - ``clk`` at the southwest corner, then ``rst_n``, ``ring_rst_n``,
-       ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk`` at the southwest corner (x = 6.0 um), then ``rst_n``,
+       ``ring_rst_n``, ``scan_en`` and the top's scan chains 0 to 4 within 12
+       to 30 um, then the scan chains of each bank column under that column
+
+The Pin Order document lists every bus on each edge of the top and of the
+bank, with its span and layer, and ``make pin-order`` generates it again from
+the final databases. The LEF is the binding copy of every pin shape and
+position.
 
 Clocks and resets
 =================
 
 Drive ``clk`` at 888.8 ps into its pin at the southwest corner, where the die's
 clock spine leaves the PHY, and ``ring_clk`` at 5 ns into its pin on the north
-edge. The two are asynchronous, and every crossing between them is
-synchronized inside the packer. In scan shift both clocks run at 10 ns with
+edge (x = 33.5 um). The two are asynchronous, and every crossing between them
+is synchronized inside the packer. In scan shift both clocks run at 10 ns with
 ``scan_en`` at 1. The block is closed with 27 ps of setup and 8 ps of hold
-uncertainty. Balance your tree to the ``clk`` and ``ring_clk`` pins only. The
-figures below come from the first routed top (flat, with both levels'
-extracted parasitics). They are estimates, because the register-file clock
-pins are timed by the abstract macro model.
+uncertainty.
+
+At the southwest corner you must match three things. The constraints drive
+``clk`` from a BUFx8 (RVT), so your driver must be at least as strong. The
+top's port budgets count from the register nearest the mean clock arrival of
+the top's registers, which run 09's sign-off puts 444.7 ps after the edge at
+the pin at the slow corner. Your registers on the packer's ports must be
+clocked at that arrival, or you must take the difference out of the port
+budgets. Balance your tree to the ``clk`` and ``ring_clk`` pins only, with the
+packer's own insertion delay taken from the clock tree path of its Liberty
+view.
+
+The insertion delay and skew below come from the flat routed design of run 09
+(both levels' netlists and extracted parasitics, latest rising edge at every
+flop and register-file clock pin). The limits are 595 ps of insertion and
+100 ps of skew across both levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 16 22 12 22 28
 
    * - Clock, corner
-     - Insertion delay, earliest and latest sink
+     - All sinks
      - Skew
-     - Bank 3 and bank 7 sinks
+     - Top registers
+     - Bank registers
    * - ``clk``, SS
      - 442.1 to 555.1 ps
      - 113.0 ps
-     - 472.0 to 504.0 ps, 492.8 to 524.7 ps
+     - 442.1 to 555.1 ps
+     - 446.7 to 524.7 ps, bank 3 at 472.0 to 504.0 ps, bank 7 at 492.8 to
+       524.7 ps
+   * - ``clk``, TT
+     - 348.2 to 447.8 ps
+     - 99.6 ps
+     - not recorded
+     - not recorded
    * - ``clk``, FF
      - 295.6 to 390.1 ps
      - 94.5 ps
-     - 318.1 to 337.9 ps, 332.3 to 352.2 ps
+     - not recorded
+     - bank 3 at 318.1 to 337.9 ps, bank 7 at 332.3 to 352.2 ps, the others
+       not recorded
    * - ``ring_clk``, SS
      - 281.5 to 465.9 ps
      - 184.4 ps
-     - 405.2 to 412.5 ps, 409.1 to 416.4 ps
+     - not recorded
+     - bank 3 at 405.2 to 412.5 ps, bank 7 at 409.1 to 416.4 ps, the others
+       not recorded
+   * - ``ring_clk``, TT and FF
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
 
-The skew of both clocks is over the 100 ps target, so these figures will
-change in the next release.
+Run 09 records the earliest sink at SS only for ``clk``, and the other
+earliest figures are the latest sink less the skew. The skew of both clocks
+at SS is over the limit. On ``ring_clk`` the banks' ring pins are
+clocked about 100 ps after the top's ring registers. These figures will change
+in the next release.
+
+Each bank clock pin carries the bank's own tree as the clock tree path of the
+bank's Liberty views of run 08 (``bank_slow.lib``, ``bank_typ.lib`` and
+``bank_fast.lib`` from ``make bank-abstract``). The figures are the rising
+edges of the minimum and maximum clock tree paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - View
+     - ``clk``
+     - ``ring_clk``
+   * - ``bank_slow.lib`` (SS)
+     - 174.9 to 214.2 ps
+     - 76.3 to 92.2 ps
+   * - ``bank_typ.lib`` (TT)
+     - 130.4 to 158.2 ps
+     - 56.2 to 68.4 ps
+   * - ``bank_fast.lib`` (FF)
+     - 104.0 to 126.4 ps
+     - 45.2 to 55.7 ps
+
+The registers on the port paths of each level should share one arrival within
+20 ps at every corner (Packer Design Plan, section Clocking). The bank's
+sign-off of run 08 measured 12.2 ps. The top's sign-off of run 09 measured
+75.1 ps on ``clk`` at SS, where the flit line register is clocked at 519.8 ps
+against the mean of 444.7 ps, and so misses sign-off's limit of 44.4 ps. The
+top's figures on ``ring_clk`` and at the other corners are not recorded in run
+09.
+
+Every clock figure in this section is an estimate, because the register-file
+clock pins are timed by the abstract macro model (typical timing only,
+derated 10% each way) and count as sinks of both trees.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and may be driven
 from any source. Hold each low, with its clock running, at least as long as
@@ -119,19 +237,56 @@ VDD and VSS micro-bumps alternate on a 40 um grid over the whole die, each with
 a 20 um pad, and connect to the packer's M8 and M9 mesh. The packer takes the
 whole 3% static IR limit per rail between its bumps and its cells, 2.2% at the
 top and 0.8% in the banks, so hold the bumps at the nominal supply and budget
-any drop ahead of them outside the packer. Each macro is taken at 2.5 mW.
+any drop ahead of them outside the packer.
 
-On the first routed top the workload draws 233.8 mW at the typical corner,
-each bank counted with 26.9 mW. The static drop is 1.60% on VDD and 2.12% on
-VSS at the top and 0.56% inside a bank, 2.68% in all on the worse rail. Both
-figures are estimates, because the macro power is the abstract model's.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Top, from the bumps (run 09)
+     - Bank (run 08)
+     - Sum, against 3%
+   * - VDD
+     - 1.60%, at bank 4
+     - 0.56%
+     - 2.16%
+   * - VSS
+     - 2.12%
+     - 0.56%
+     - 2.68%
+
+Run 08 records one static drop for the bank, 0.56% (3.9 mV), and it is
+counted on both rails here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Level
+     - Power, workload, TT
+     - Run
+   * - each bank
+     - 26.9 mW
+     - run 08, the bank on its own
+   * - packer with its eight banks
+     - 233.8 mW
+     - run 09
+   * - top level without the banks
+     - about 19 mW
+     - run 09, 233.8 mW less eight times 26.87 mW
+
+The top's figure counts every bank with the bank's own 26.9 mW, so the power
+of each bank at its placement in the top's workload is not yet measured. All
+power and IR figures are estimates, because each register-file macro is taken
+at 2.5 mW from the abstract model, which has no layout.
 
 Port budgets
 ============
 
 The top-level ports were closed with the delays below. The driver of every
-input is a BUFx4 (RVT) and the load on every output 4 fF. The bank port budgets
-are internal and are given in the plan (section Port budgets).
+input is a BUFx4 (RVT) and the load on every output 4 fF. Minimum delays are 0
+at every port.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +307,110 @@ are internal and are given in the plan (section Port budgets).
    * - ``ring_in_*``, ``ring_out_*`` (``ring_clk``)
      - 2.5 ns
      - 2.5 ns
+   * - ``scan_in*``, ``scan_out*``, each on its chain's clock
+     - 400 ps, 2 ns in shift
+     - 400 ps, 2 ns in shift
 
-Minimum delays are 0 at every port.
+``rst_n`` and ``ring_rst_n`` reach only their synchronizers, with the wire
+bounded to 888.8 ps and no hold check.
+
+The bank port budgets are set once, for all eight placements, and the bank's
+constraints apply them. Each counts from the clock edge at the bank's port
+registers, and its minimum delay is 0. Every input is driven by a BUFx4 (RVT)
+and every output loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 20 20
+
+   * - Bank ports
+     - Clock
+     - Delay outside the bank
+     - In shift (10 ns)
+   * - ``lane*`` inputs, ``open_*``, ``read_*``, ``rst_n``
+     - ``clk``
+     - 0.60 T = 533.3 ps
+     - 6 ns
+   * - ``lane*_credit``, ``done_window``, ``word_*``
+     - ``clk``
+     - 0.60 T = 533.3 ps
+     - 6 ns
+   * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``
+     - ``ring_clk``
+     - 2.5 ns
+     - 5 ns
+   * - ``scan_in``, ``scan_out`` of chains 0 to 4
+     - ``clk``
+     - 0.50 T = 444.4 ps
+     - 5 ns
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``ring_clk``
+     - 2.5 ns
+     - 5 ns
+
+``scan_en`` has a delay of 0, because it changes only between shift cycles
+and both modes hold it constant.
+
+``make budget-check`` holds every bank placement to these budgets in the flat
+design at the slow corner, in each mode. It reads both levels' sign-off
+netlists and parasitics as the flat timing check does, and takes the worst
+path through each bank pin. For an input the top's share is the latest
+arrival at the bank's first cell, less the late clock arrival at the bank's
+port register. For an output it is the path from the bank's driver to the
+capture register on the top's side, with that register's setup time and the
+difference of the two clock arrivals. A group fails where its worst pin is
+over budget, where it matches no bank pin, or where a pin that is neither
+constant nor unused has no timed path. The early budgets are left to the
+bank boundary hold check of the flat timing.
+
+On the layouts of run 09 (top) and run 08 (bank), every group of every
+placement is within budget in shift mode at SS, the nearest being bank 5's
+``scan_in[5]`` with 2,679.7 ps to spare. In functional mode at SS four groups
+are over budget and the others are within it. ``scan_en`` is constant in both
+modes and is not timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 46
+
+   * - Group
+     - Least slack
+     - Worst pin
+     - Placements over budget
+   * - ``word_*``
+     - -153.6 ps
+     - bank 7 ``word_valid``
+     - banks 4 to 7, all on ``word_valid``
+   * - ``scan_in``, chains 0 to 4
+     - -147.5 ps
+     - bank 1 ``scan_in[2]``
+     - all eight
+   * - ``scan_out``, chains 0 to 4
+     - -144.5 ps
+     - bank 2 ``scan_out[0]``
+     - all eight
+   * - ``read_*``
+     - -36.1 ps
+     - bank 3 ``read_valid``
+     - banks 2, 3, 6 and 7
+   * - ``lane*`` inputs
+     - +52.7 ps
+     - bank 3 ``lane0_data[28]``
+     - none
+   * - ``done_window``
+     - +92.3 ps
+     - bank 7 ``done_window[0]``
+     - none
+
+``word_valid`` enables the clock gate of the top's flit register, whose clock
+arrives 157.7 ps before that of bank 7's word register, and the check counts
+the difference against the top. The top gives its own scan ports 400 ps in
+functional mode, which leaves too little of the bank's 444.4 ps for the wire
+between the south edge and the bank. The word and read paths meet setup in
+the flat timing of run 09, because the bank's side of each is shorter than its
+share. The scan paths start or end at the top's ports, which that timing
+leaves out. The bank's own sign-off assumes the budgets, so the misses stand
+until the budgets or the top change.
 
 SRAM model
 ==========

@@ -7,9 +7,10 @@ SCAN_PACKER_DB ?= $(CHECK_PACKER_RESULTS)/6_final.odb
 FOUR_STATE_BANK_NETLIST ?= build/bank/results/asap7/bank/base/1_2_yosys.v
 SLVT_DATABASES ?= $(CHECK_BANK_RESULTS)/6_final.odb $(CHECK_PACKER_RESULTS)/6_final.odb
 
-.PHONY: checks scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion hold-buffers bridge-bench
+.PHONY: checks scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion hold-buffers bridge-bench \
+  budget-check
 
-checks: bridge-bench scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion
+checks: bridge-bench scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion budget-check
 
 # Shift every chain of a placed or routed level
 scan-shift-bank:
@@ -55,6 +56,17 @@ clock-insertion-%:
 	mkdir -p build/flat
 	$(call flat_setting,$*) sta -no_splash -exit scripts/clock_insertion.tcl > build/flat/clock-$*.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|clock: )|passed, ' build/flat/clock-$*.log; exit $$status
+
+# Hold every bank placement to the bank's port budgets, at the slow corner
+# Like the two above, it reads the sign-off runs' netlists and parasitics.
+BUDGET_RUNS = func-SS shift-SS
+
+budget-check: $(addprefix budget-check-,$(BUDGET_RUNS))
+
+budget-check-%:
+	mkdir -p build/flat
+	$(call flat_setting,$*) sta -no_splash -threads 2 -exit scripts/budget_check.tcl > build/flat/budget-$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|budget: )|^  |passed, ' build/flat/budget-$*.log; exit $$status
 
 # Count the top's hold buffers by path class, after the tree or after routing
 HOLD_ODB ?= $(CHECK_PACKER_RESULTS)/6_final.odb

@@ -1,0 +1,240 @@
+# Bank port budgets in the flat design
+
+source [file join [file dirname [info script]] flat_design.tcl]
+
+# Read the budgets at the flat design's own periods
+set clk_period [get_property [get_clocks clk] period]
+set ring_clk_period [get_property [get_clocks ring_clk] period]
+set budget_file flow/constraints/bank_budgets.tcl
+if {[info exists ::env(BUDGET_FILE)] && $::env(BUDGET_FILE) ne ""} {
+  set budget_file $::env(BUDGET_FILE)
+}
+if {![file readable $budget_file]} {
+  report inputs 0 "$budget_file is missing"
+  finish
+}
+source $budget_file
+fconfigure stdout -buffering line
+puts "budget: [dict size $bank_budgets] port groups from $budget_file"
+
+# Take the late rising clock arrival at every register and clock gate, as the
+# clock insertion check does, before any path search. A search through the
+# bank pins sets a filter, and the next arrival query that needs the whole
+# design searches again and frees the paths that the script still holds.
+set clock_arrivals {}
+set gate_clock_pins [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] -filter "is_clock"]
+foreach pin [concat [all_registers -clock_pins] $gate_clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && [string is double $arrival]} {
+    dict set clock_arrivals [get_full_name $pin] $arrival
+  }
+}
+puts "budget: clock arrivals at [dict size $clock_arrivals] register and clock gate pins"
+
+proc clock_arrival {pin} {
+  global clock_arrivals
+  if {$pin eq "" || ![dict exists $clock_arrivals [get_full_name $pin]]} {
+    return ""
+  }
+  return [dict get $clock_arrivals [get_full_name $pin]]
+}
+
+proc clock_pin_of {pin} {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq ""} {
+    return ""
+  }
+  return [lindex [get_pins -quiet -of_objects $cell -filter "is_clock"] 0]
+}
+
+# Measure the top's share of one path through a bank pin
+# Hierarchical pins have no timing node, so the top's share is read at the
+# first cell pin inside the bank (inputs) or at the bank's driver (outputs).
+# The short wire between that cell and the bank's pin is counted against the top.
+proc top_share {path point_index direction} {
+  set points [get_property $path points]
+  set at_pin [get_property [lindex $points $point_index] arrival]
+  if {$direction eq "input"} {
+    set capture [clock_arrival [get_property $path endpoint_clock_pin]]
+    if {$capture eq ""} {
+      return ""
+    }
+    return [expr {$at_pin - $capture}]
+  }
+  set launch [clock_arrival [clock_pin_of [get_property $path startpoint]]]
+  set capture_pin [get_property $path endpoint_clock_pin]
+  if {$capture_pin eq "" && [catch {get_property [$path target_clk_path] pin} capture_pin]} {
+    set capture_pin ""
+  }
+  set capture [clock_arrival $capture_pin]
+  if {$launch eq "" || $capture eq ""} {
+    return ""
+  }
+  set at_end [get_property [lindex $points end] arrival]
+  set margin [sta::time_sta_ui [$path margin]]
+  return [expr {$at_end - $at_pin + $margin + $launch - $capture}]
+}
+
+set results {}
+foreach bank $banks {
+  puts ""
+  puts "budget: $bank, $mode mode at $corner"
+  puts [format "  %-14s %-9s %-4s %5s %6s %6s %6s %10s %10s %10s  %s" group clock dir pins timed const \
+    unused "top (ps)" "budget" "slack" "worst pin"]
+  set bank_failures 0
+  set least ""
+  dict for {group budget} $bank_budgets {
+    set direction [dict get $budget direction]
+    set limit [dict get $budget late]
+    set pins {}
+    foreach pattern [dict get $budget ports] {
+      lappend pins {*}[get_pins -quiet $bank/$pattern]
+    }
+    if {[llength $pins] == 0} {
+      report "$bank $group" 0 "no pin of $bank matches [dict get $budget ports]"
+      incr bank_failures
+      continue
+    }
+
+    # Map each bank pin to the cell pins on its own net inside the bank
+    set owner {}
+    set constant {}
+    set unused {}
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set inside [get_nets -quiet $name]
+      set cell_pins {}
+      if {$inside ne ""} {
+        foreach cell_pin [get_pins -quiet -of_objects $inside] {
+          set side [get_property $cell_pin direction]
+          if {($direction eq "input" && $side eq "input") || ($direction eq "output" && $side eq "output")} {
+            lappend cell_pins $cell_pin
+          }
+        }
+      }
+      if {[llength $cell_pins] == 0} {
+        dict set unused $name 1
+      }
+      foreach cell_pin $cell_pins {
+        dict set owner [get_full_name $cell_pin] $name
+        if {[sta::pin_sim_logic_value $cell_pin] in {0 1}} {
+          dict set constant $name 1
+        }
+      }
+      if {$direction eq "output"} {
+        set loads 0
+        foreach net [get_nets -quiet -of_objects $pin] {
+          foreach other [get_pins -quiet -of_objects $net] {
+            if {[get_full_name $other] ne $name} {
+              incr loads
+            }
+          }
+        }
+        if {$loads == 0} {
+          dict set unused $name 1
+        }
+      }
+    }
+
+    # Take the worst path to each endpoint through the group's pins
+    set paths [find_timing_paths -path_delay max -through $pins -group_path_count [expr {4 * [llength $pins]}] \
+      -endpoint_path_count 4 -unique_paths_to_endpoint]
+    set worst {}
+    set unmeasured {}
+    foreach path $paths {
+      set index 0
+      set found -1
+      foreach point [get_property $path points] {
+        set point_name [get_full_name [get_property $point pin]]
+        if {[dict exists $owner $point_name]} {
+          set found $index
+          break
+        }
+        incr index
+      }
+      if {$found < 0} {
+        continue
+      }
+      set name [dict get $owner $point_name]
+      set share [top_share $path $found $direction]
+      if {$share eq ""} {
+        lappend unmeasured [get_full_name [get_property $path endpoint]]
+        continue
+      }
+      if {![dict exists $worst $name] || $share > [dict get $worst $name]} {
+        dict set worst $name $share
+      }
+    }
+
+    # Judge the group on its worst pin
+    set timed [dict size $worst]
+    set tied 0
+    set idle 0
+    set missing {}
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if {[dict exists $worst $name]} {
+        continue
+      }
+      if {[dict exists $constant $name]} {
+        incr tied
+      } elseif {[dict exists $unused $name]} {
+        incr idle
+      } else {
+        lappend missing [string range $name [string length $bank/] end]
+      }
+    }
+    set clock [dict get $budget clock]
+    set short [expr {$direction eq "input" ? "in" : "out"}]
+    if {$timed == 0} {
+      puts [format "  %-14s %-9s %-4s %5d %6d %6d %6d %10s %10.1f %10s  %s" $group $clock $short [llength $pins] \
+        0 $tied $idle - $limit - [expr {[llength $missing] == 0 ? "not timed in $mode mode" : "no timed path"}]]
+    } else {
+      set top_pin ""
+      set largest -1e30
+      dict for {name share} $worst {
+        if {$share > $largest} {
+          set largest $share
+          set top_pin $name
+        }
+      }
+      set slack [expr {$limit - $largest}]
+      set short_pin [string range $top_pin [string length $bank/] end]
+      puts [format "  %-14s %-9s %-4s %5d %6d %6d %6d %10.1f %10.1f %10.1f  %s" $group $clock $short [llength $pins] \
+        $timed $tied $idle $largest $limit $slack $short_pin]
+      lappend results [list $bank $group $slack $largest $limit $short_pin]
+      if {$least eq "" || $slack < [lindex $least 1]} {
+        set least [list $group $slack]
+      }
+      if {$slack < 0} {
+        report "$bank $group" 0 [format "top side %.1f ps at %s, over the %.1f ps budget by %.1f ps" \
+          $largest $short_pin $limit [expr {-$slack}]]
+        incr bank_failures
+      }
+    }
+    if {[llength $missing] > 0} {
+      report "$bank $group" 0 "[llength $missing] of [llength $pins] pins without a timed path, first [lrange $missing 0 2]"
+      incr bank_failures
+    }
+    if {[llength $unmeasured] > 0} {
+      report "$bank $group" 0 "[llength $unmeasured] paths without a register clock arrival, first [lrange $unmeasured 0 2]"
+      incr bank_failures
+    }
+  }
+  if {$bank_failures == 0} {
+    if {$least eq ""} {
+      report $bank 0 "no group was timed"
+    } else {
+      report $bank 1 [format "every group within budget, least slack %.1f ps (%s)" [lindex $least 1] [lindex $least 0]]
+    }
+  }
+}
+
+# List the groups nearest their budgets
+puts ""
+puts "budget: worst groups, $mode mode at $corner"
+foreach item [lrange [lsort -real -index 2 $results] 0 9] {
+  lassign $item bank group slack share limit pin
+  puts [format "  %-6s %-14s slack %8.1f ps, top side %7.1f of %7.1f ps at %s" $bank $group $slack $share $limit $pin]
+}
+finish

@@ -124,8 +124,10 @@ Known weaknesses, found by the mutant check and by reasoning:
 | `make model` | both Murphi models and the throughput table (needs the Debian package `rumur`) |
 | `make bank-place`, `make packer-place` | each level through placement |
 | `make bank-final`, `make packer-final` | each level to GDS, the bank with its threshold ECO; every stage reruns when the content of its inputs changes |
-| `make checks` | scan shift simulation of both levels, four-state reset simulation, SLVT share, flat timing and clock insertion (after both sign-off runs) |
-| `make signoff` | every level to GDS, the sign-off runs, then `make checks` |
+| `make checks` | scan shift simulation of both levels, four-state reset simulation, SLVT share, flat timing, clock insertion and the bank port budgets in the flat design (after both sign-off runs) |
+| `make views` | the hand-off views of both levels in `build/views` (after both sign-off runs) |
+| `make pin-order` | `doc/pins.rst` from both final databases |
+| `make signoff` | every level to GDS, the sign-off runs, `make views`, then `make checks` |
 
 The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME`,
 Yosys with its SystemVerilog reader, OpenROAD, Verilator, KLayout and the
