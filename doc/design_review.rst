@@ -204,10 +204,10 @@ the reason for none, and the test or run that covers it.
        egress credits available, a line's flit is valid in the later of its
        last W2 plus WRITE_TO_FLIT and the previous flit plus one cycle, and
        the 10-cycle limit applies to the first term.
-     - Workload run (``write_to_flit_cycles``, single lines), and a directed
-       phase with 1, 2, 3, 4 and 8 lines done in one cycle, still to be
-       written.
-     - open
+     - Workload run: ``write_to_flit_cycles`` for single lines, and the
+       phase "lines done in one cycle" with 1, 2, 3, 4 and 8 lines, each flit
+       checked against the rule.
+     - fixed
    * - C2
      - Each bank sends eight window bits, and the top reads bits 5 to 0. With
        the one repeater stage left in the latency budget it would read bit 6,
@@ -226,6 +226,7 @@ the reason for none, and the test or run that covers it.
        release two cycles apart.
      - minor
      - The timeout section states the cycle in which the count starts.
-     - Directed phase with TIMEOUT = 1 and 2 on an open with no elements,
-       still to be written.
-     - open
+     - Timeout run, phases "timeout count start" (TIMEOUT = 1 and 2, one
+       open and two opens in back-to-back cycles) and "line done next to its
+       timeout" (last W2 four and three cycles before the decision).
+     - fixed

@@ -385,8 +385,7 @@ arbiter order after idle cycles).
    * - *c*\ +3
      - bank open pin register. The scoreboard entry is set at the end of the
        cycle (open, expected halves from the mask, no half written). At the
-       top the line can be chosen for release from this cycle on, and its
-       timeout count starts here when it is the head.
+       top the release decision sees the line open from this cycle on.
 
 .. list-table:: Release, from W2 of a line's last element (cycle 0)
    :header-rows: 1
@@ -422,7 +421,19 @@ arbiter order after idle cycles).
 
 From W2 to ``egress_valid`` takes WRITE_TO_FLIT = 9 cycles, so an element that
 completes its line in an idle packer gives ``egress_valid`` 14 cycles after its
-ingress handshake. From ``read_valid`` at a bank to ``word_valid`` takes
+ingress handshake.
+
+Because one flit leaves per cycle, lines that become done in the same cycle
+queue behind one another in slot order. With egress credits available, the
+flit of a line whose last W2 is in cycle *w* is valid in the later of cycle
+*w* + WRITE_TO_FLIT and the cycle after the previous line's flit. The latency
+limit of 10 cycles from the last write to the flit applies to the first term
+only, that is to a line that does not wait behind an earlier line's flit. Three
+lines with their last W2 in cycle *w* thus give flits in *w*\ +9, *w*\ +10 and
+*w*\ +11, and eight give flits in *w*\ +9 to *w*\ +16 (run ``workload``,
+phase lines done in one cycle, with 1, 2, 3, 4 and 8 lines).
+
+From ``read_valid`` at a bank to ``word_valid`` takes
 READ_TO_WORD = 3 cycles. After a release decision in cycle *t*, the read is in
 flight in cycles *t*\ +1 to *t*\ +5 (READ_TO_WINDOW = 5). The bank's
 ``done_window`` shows the new head in *t*\ +4, the top's window pin registers
@@ -482,16 +493,31 @@ before the first load.
 Head-line timeout
 =================
 
-The top counts the cycles in which the head line is open at the top and not
-released, and restarts the count from 0 whenever the head moves on. The count
-saturates at 65535. When TIMEOUT is not 0 and the count is at least TIMEOUT,
-the line is released at the first cycle with an egress credit, done or not, so
-a TIMEOUT lowered at run time below the current count takes effect at once.
-The earliest release decision comes TIMEOUT cycles after the first cycle in
-which the line is the head and open at the top. A timeout release is counted
-in TIMEOUTS and flagged in ERRORS[3] only when the top has not seen the line
-done in every bank. Its missing halves read as 0. A lost element or a dropped
-open thus costs one line instead of stopping the packer.
+The top counts the cycles in which the head line is open for the release
+decision and not released, and restarts the count from 0 whenever the head
+moves on. The count saturates at 65535. When TIMEOUT is not 0 and the count is
+at least TIMEOUT, the line is released at the first cycle with an egress
+credit, done or not, so a TIMEOUT lowered at run time below the current count
+takes effect at once.
+
+The count is 0 in cycle *s*, the first cycle in which the line is the head and
+the release decision sees it open, and rises by one in every cycle from *s* on.
+For a line opened in cycle *c*, *s* is cycle *c*\ +3 of the line open table, or
+the cycle after the previous line's release decision when that comes later.
+The earliest timeout decision is therefore in cycle *s* + TIMEOUT, and its flit
+is valid five cycles later. With nothing else in flight and no element sent, a
+line opened in cycle *c* gives ``egress_valid`` in *c*\ +9 with TIMEOUT = 1
+and in *c*\ +10 with TIMEOUT = 2. A second line opened in *c*\ +1 follows in
+*c*\ +11 and *c*\ +13 (run ``timeout``, phase timeout count start).
+
+A timeout release is counted in TIMEOUTS and flagged in ERRORS[3] only when
+the top does not see the line done in every bank in the decision cycle. The
+top sees a line done four cycles after its last W2 (see the release table), so
+for a timeout decision in cycle *t* a line whose last W2 is in *t*\ -4 is an
+ordinary release, and one whose last W2 is in *t*\ -3 is counted as a
+timeout, although its flit holds every half (run ``timeout``, phase line done
+next to its timeout). The missing halves of a timeout release read as 0. A lost
+element or a dropped open thus costs one line instead of stopping the packer.
 
 The timeout must be longer than the longest gather return latency. Otherwise a
 genuine element that is still on its way when its line times out can land in
@@ -560,8 +586,9 @@ shows it.
        after the clear has been applied in every bank.
      - ``full``, reopen as lines are freed
    * - A line becomes done at the top in the cycle its timeout expires
-     - Ordinary release, not counted as a timeout.
-     - ``timeout``, late element 0
+     - Ordinary release, not counted as a timeout. A line seen done one
+       cycle later is counted (see `Head-line timeout`_).
+     - ``timeout``, line done next to its timeout, and late element 0
    * - An egress credit returned in the same cycle as a release decision
      - Both count, and the counter keeps its value.
      - ``workload``, drain

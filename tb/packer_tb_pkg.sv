@@ -25,6 +25,10 @@ package packer_tb_pkg;
   localparam int DECISION_TO_FLIT = READ_TO_WORD + 2;
   localparam int WRITE_TO_DECISION = WRITE_TO_FLIT - DECISION_TO_FLIT;
 
+  // Cycle after the open handshake from which the release decision sees the
+  // line open, from the line open table
+  localparam int OPEN_TO_DECISION = 3;
+
   // Core cycles for two bridge rounds (six ring_clk cycles each) and a margin,
   // the longest a ring write takes to reach the core
   localparam int BRIDGE_SETTLE = 100;

@@ -313,6 +313,15 @@
       wait_quiet("latency", 2000);
     end
 
+    // Complete several lines in one cycle
+    $display("[%0d] lines done in one cycle", cycle);
+    lines_done_together('{5});
+    lines_done_together('{7, 2});
+    lines_done_together('{1, 6, 4});
+    lines_done_together('{3, 4, 0, 7});
+    lines_done_together('{6, 1, 7, 3, 0, 5, 2, 4});
+    check_counters("lines done in one cycle");
+
     // Press all four lanes into one bank
     // The round-robin arbiter must pop every waiting queue within four
     // cycles, so no queue fills and FULL_CYCLES stays 0 (checked below).
@@ -332,6 +341,106 @@
       bench_fail($sformatf("write to flit took %0d cycles, the specification gives %0d", worst, WRITE_TO_FLIT));
     end
     check_counters("workload");
+  endtask
+
+  // Complete one line in each listed bank, with the last W2 of every line in
+  // one cycle, and check each flit against the release latency rule.
+  // Port 3 first writes the lower half of every word, which leaves queue 3 as
+  // the last grant in each bank. The upper half then comes last in its bank.
+  // Banks 0 to 3 take it alone from port b. Banks 4 to 7 take it behind one to
+  // three duplicates of the lower half from lower-numbered queues in the same
+  // cycle, so it passes W2 one to three cycles after its arrival.
+  task automatic lines_done_together(int banks [$]);
+    logic [LINE_BITS-1:0] lines [$];
+    int unsigned write_cycle [$];
+    int unsigned planned [LANES][$];
+    int unsigned target;
+    int unsigned arrival;
+    int unsigned expected;
+    int unsigned previous;
+    int ahead;
+    int first_port;
+    int bank;
+    string where;
+    where = $sformatf("lines done in one cycle (%0d)", banks.size());
+    wait_quiet(where, 2000);
+
+    // Open the lines and write their lower halves
+    foreach (banks[i]) begin
+      lines.push_back(queue_open(16'h0003 << (2 * banks[i]), 0));
+      queue_element(3, lines[i], 1'b0, i % 8, 2 * banks[i], {32'h0, $urandom}, queued_open_index, 0);
+    end
+    wait_opens(where);
+    wait_elements(where);
+    step(30);
+    if (expect_lines.size() != banks.size()) begin
+      bench_fail($sformatf("%s: %0d lines released before their upper halves", where,
+                           banks.size() - expect_lines.size()));
+    end
+
+    // Plan the upper halves, earliest arrival first
+    target = cycle + 20;
+    for (int port = 0; port < LANES; port++) begin
+      planned[port].delete();
+      handshake_log[port].delete();
+    end
+    write_cycle.delete();
+    foreach (banks[i]) begin
+      write_cycle.push_back(0);
+    end
+    for (int lead = 3; lead >= 0; lead--) begin
+      foreach (banks[i]) begin
+        bank = banks[i];
+        ahead = bank < 4 ? 0 : (bank < 6 ? 1 : bank - 4);
+        first_port = bank < 4 ? bank : (bank == 5 ? 2 : 0);
+        if (ahead == lead) begin
+          arrival = target - INGRESS_TO_WRITE - ahead;
+          for (int port = first_port; port < first_port + ahead; port++) begin
+            queue_element(port, lines[i], 1'b0, (port + 5) % 8, 2 * bank, {32'h0, $urandom}, UNGATED, arrival);
+            planned[port].push_back(arrival);
+          end
+          queue_element(first_port + ahead, lines[i], 1'b0, bank % 8, 2 * bank + 1, {32'h0, $urandom}, UNGATED,
+                        arrival);
+          planned[first_port + ahead].push_back(arrival);
+          write_cycle[i] = arrival + INGRESS_TO_WRITE + ahead;
+        end
+      end
+    end
+    previous = last_flit_cycle;
+    flit_log.delete();
+    log_flits = 1'b1;
+    log_handshakes = 1'b1;
+    wait_quiet(where, 2000);
+    log_flits = 1'b0;
+    log_handshakes = 1'b0;
+
+    // Check the plan and the flits
+    for (int port = 0; port < LANES; port++) begin
+      if (handshake_log[port] != planned[port]) begin
+        bench_fail($sformatf("%s: port %0d took elements at %p, planned %p", where, port, handshake_log[port],
+                             planned[port]));
+      end
+    end
+    if (flit_log.size() != banks.size()) begin
+      bench_fail($sformatf("%s: %0d flits, expected %0d", where, flit_log.size(), banks.size()));
+    end
+    foreach (lines[i]) begin
+      expected = write_cycle[i] + WRITE_TO_FLIT;
+      if (expected < previous + 1) begin
+        expected = previous + 1;
+      end
+      $display("[%0d] %s: line %0d in bank %0d, last W2 at %0d, flit at %0d, expected %0d", cycle, where, lines[i],
+               banks[i], write_cycle[i], line_flit_cycle[lines[i]], expected);
+      if (line_flit_cycle[lines[i]] != expected) begin
+        bench_fail($sformatf("%s: flit of line %0d at %0d, expected %0d from its last W2 at %0d", where, lines[i],
+                             line_flit_cycle[lines[i]], expected, write_cycle[i]));
+      end
+      if (i > 0 && flit_log[i] != flit_log[i-1] + 1) begin
+        bench_fail($sformatf("%s: flits at %0d and %0d, not in consecutive cycles", where, flit_log[i-1],
+                             flit_log[i]));
+      end
+      previous = line_flit_cycle[lines[i]];
+    end
   endtask
 
   // Elements
@@ -675,11 +784,126 @@
     queue_element(1, line, 1'b0, 6, 1, {32'h0, $urandom}, UNGATED, 0);
     check_counters("timeout disabled");
 
+    // Time out lines with no element
+    test_timeout_start();
+
+    // Complete a line next to its timeout
+    test_timeout_edge();
+
     // Sweep a late element
     test_late_sweep();
 
     // Write next to the read of a line one bit away
     test_neighbour_reads();
+  endtask
+
+  // Timeout count start. One line, then two lines opened in consecutive
+  // cycles, each with every half expected and no element sent.
+  task automatic test_timeout_start();
+    logic [LINE_BITS-1:0] lines [2];
+    logic [31:0] data;
+    int unsigned open_cycle;
+    int unsigned start;
+    int unsigned decision;
+    int unsigned expected;
+    int unsigned timeouts;
+    $display("[%0d] timeout count start", cycle);
+    set_register(REG_MODE, 32'h3);
+    timeouts = 0;
+    for (int limit = 1; limit <= 2; limit++) begin
+      set_register(REG_TIMEOUT, limit);
+      for (int count = 1; count <= 2; count++) begin
+        wait_quiet("timeout count start", 2000);
+        open_cycle = cycle + 4;
+        for (int i = 0; i < count; i++) begin
+          lines[i] = queue_open('1, open_cycle + i);
+        end
+        wait_flit(lines[count-1], line_flits[lines[count-1]] + 1, 200);
+
+        // Count from the open, or from the decision of the line before
+        decision = 0;
+        for (int i = 0; i < count; i++) begin
+          if (line_open_cycle[lines[i]] != open_cycle + i) begin
+            bench_fail($sformatf("timeout count start: open of line %0d at %0d, planned %0d", lines[i],
+                                 line_open_cycle[lines[i]], open_cycle + i));
+          end
+          start = open_cycle + i + OPEN_TO_DECISION;
+          if (i > 0 && decision + 1 > start) begin
+            start = decision + 1;
+          end
+          decision = start + limit;
+          expected = decision + DECISION_TO_FLIT;
+          $display("[%0d] TIMEOUT %0d, line %0d of %0d opened at %0d: flit at %0d, expected %0d", cycle, limit, i + 1,
+                   count, open_cycle + i, line_flit_cycle[lines[i]], expected);
+          if (line_flit_cycle[lines[i]] != expected) begin
+            bench_fail($sformatf("TIMEOUT %0d: flit of line %0d opened at %0d came at %0d, expected %0d", limit,
+                                 lines[i], open_cycle + i, line_flit_cycle[lines[i]], expected));
+          end
+        end
+
+        // Count every release
+        timeouts = timeouts + count;
+        settle();
+        ring_read(0, REG_TIMEOUTS, data);
+        if (data != timeouts) begin
+          bench_fail($sformatf("TIMEOUT %0d: TIMEOUTS reads %0d, expected %0d", limit, data, timeouts));
+        end
+      end
+    end
+    check_counters("timeout count start");
+  endtask
+
+  // Line done next to its timeout. The timeout decision falls in cycle t and
+  // the line's last W2 is in t-4, when the top sees the line done in t, then
+  // in t-3, one cycle too late. Both flits come in t+5 with every half.
+  task automatic test_timeout_edge();
+    localparam int LIMIT = 10;
+    logic [LINE_BITS-1:0] line;
+    logic [31:0] timeouts;
+    logic [31:0] errors;
+    int unsigned open_cycle;
+    int unsigned decision;
+    int unsigned write_cycle;
+    string where;
+    $display("[%0d] line done next to its timeout", cycle);
+    set_register(REG_TIMEOUT, LIMIT);
+    for (int lead = 4; lead >= 3; lead--) begin
+      where = $sformatf("last W2 %0d cycles before the timeout decision", lead);
+      wait_quiet(where, 2000);
+      set_register(REG_MODE, 32'h3);
+      open_cycle = cycle + 4;
+      decision = open_cycle + OPEN_TO_DECISION + LIMIT;
+      write_cycle = decision - lead;
+      line = queue_open(16'h0C30, open_cycle);
+      queue_element(0, line, 1'b1, 2, 4, {$urandom, $urandom}, UNGATED, open_cycle + 1);
+      queue_element(1, line, 1'b1, 4, 10, {$urandom, $urandom}, UNGATED, write_cycle - INGRESS_TO_WRITE);
+      wait_flit(line, line_flits[line] + 1, 200);
+      $display("[%0d] %s: open at %0d, last element at %0d, flit at %0d, expected %0d", cycle, where,
+               line_open_cycle[line], last_handshake_cycle[1], line_flit_cycle[line], decision + DECISION_TO_FLIT);
+      if (line_open_cycle[line] != open_cycle || last_handshake_cycle[1] != write_cycle - INGRESS_TO_WRITE) begin
+        bench_fail($sformatf("%s: open at %0d and last element at %0d, planned %0d and %0d", where,
+                             line_open_cycle[line], last_handshake_cycle[1], open_cycle,
+                             write_cycle - INGRESS_TO_WRITE));
+      end
+      if (line_flit_cycle[line] != decision + DECISION_TO_FLIT) begin
+        bench_fail($sformatf("%s: flit at %0d, expected %0d", where, line_flit_cycle[line],
+                             decision + DECISION_TO_FLIT));
+      end
+
+      // Count only the line seen done too late
+      if (lead == 3) begin
+        count_timeouts = count_timeouts + 1;
+        error_flags[3] = 1'b1;
+      end
+      settle();
+      ring_read(0, REG_TIMEOUTS, timeouts);
+      ring_read(0, REG_ERRORS, errors);
+      if (timeouts != (lead == 3 ? 1 : 0) || errors != (lead == 3 ? 32'h8 : 32'h0)) begin
+        bench_fail($sformatf("%s: TIMEOUTS reads %0d and ERRORS %b, expected %0d and %b", where, timeouts,
+                             errors[3:0], lead == 3 ? 1 : 0, lead == 3 ? 4'b1000 : 4'b0000));
+      end
+      check_counters(where);
+    end
   endtask
 
   // Writes against the read of a neighbouring line
