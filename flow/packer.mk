@@ -34,6 +34,7 @@ PACKER_PLACE_STAMP := $(call content_stamp,$(PACKER_STAMPS)/place,flow/scripts/s
   flow/scripts/packer_scan_ports.tcl flow/scripts/connect_supplies.tcl)
 PACKER_CTS_STAMP := $(call content_stamp,$(PACKER_STAMPS)/cts,flow/scripts/packer_pre_cts.tcl \
   flow/scripts/packer_clock_tree.tcl flow/scripts/packer_post_cts.tcl)
+PACKER_ROUTE_STAMP := $(call content_stamp,$(PACKER_STAMPS)/route,flow/scripts/packer_post_grt.tcl)
 PACKER_FINAL_STAMP := $(call content_stamp,$(PACKER_STAMPS)/final,flow/scripts/packer_final_rc.tcl $(BANK_ECO_RESULTS)/6_final.gds)
 
 $(PACKER_RESULTS)/1_synth.odb: $(PACKER_SYNTH_STAMP)
@@ -53,7 +54,7 @@ $(PACKER_RESULTS)/3_place.odb: $(PACKER_RESULTS)/2_floorplan.odb $(PACKER_PLACE_
 $(PACKER_RESULTS)/4_cts.odb: $(PACKER_RESULTS)/3_place.odb $(PACKER_CTS_STAMP)
 	$(PACKER_MAKE) do-cts
 
-$(PACKER_RESULTS)/5_route.odb: $(PACKER_RESULTS)/4_cts.odb
+$(PACKER_RESULTS)/5_route.odb: $(PACKER_RESULTS)/4_cts.odb $(PACKER_ROUTE_STAMP)
 	$(PACKER_MAKE) do-route
 
 $(PACKER_RESULTS)/6_final.gds: $(PACKER_RESULTS)/5_route.odb $(PACKER_FINAL_STAMP)

@@ -83,6 +83,9 @@ export TNS_END_PERCENT = 100
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Global route: timing repair in packer_post_grt.tcl instead of the flow's
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PACKER_SCRIPTS)/packer_post_grt.tcl
 
 # Clock tree
 # Clock buffers are LVT, as in the bank. packer_clock_tree.tcl builds the
