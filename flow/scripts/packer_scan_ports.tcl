@@ -5,7 +5,7 @@ source $::env(PACKER_SCRIPTS)/scan_stitch.tcl
 # The flow buffers the ports before the chains exist, when the top's own scan
 # inputs have no load and its scan outputs hang on tie cells. The stitch then
 # joins flops straight to those ports, so each gets its buffer here, placed at
-# its pin, for the detailed placer to legalize, and is kept from later repair.
+# its pin, for the detailed placer to legalize.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 if {$buffer_master eq "NULL"} {
@@ -48,7 +48,6 @@ foreach chain $top_chains {
     }
     [$buffer findITerm A] connect $in_net
     [$buffer findITerm Y] connect $buffered
-    $buffer setDoNotTouch 1
     puts "scan ports: buffered scan_in\[$chain\] ([llength $loads] loads)"
   }
 
@@ -74,7 +73,6 @@ foreach chain $top_chains {
     }
     [$buffer findITerm A] connect $chain_end
     [$buffer findITerm Y] connect $out_net
-    $buffer setDoNotTouch 1
     puts "scan ports: buffered scan_out\[$chain\]"
   }
 }
