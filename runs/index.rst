@@ -21,6 +21,8 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 07     bank, first sign-off run          sign-off         0 (+3.8)     0           +2.2         \-          0      IR 1.00%, 36 slew pins over
 08     bank, straps and margins, ECO     GDS, sign-off    0 (+13.8)    0           +9.1         0           0      25,262 cells, IR within 0.8%
 09     packer, first routed top          GDS, sign-off    -42.1        -115        -20.5        0           0      30,721 cells, 60.4%
+10     bank, lookup line split           GDS, sign-off    0 (+17.6)    0           +7.0         0           0      25,743 cells, SIGNOFF PASS
+11     packer trial, run 08 views        global route     \-           \-          -48.3        \-          \-     stopped in the flow's repair
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -34,3 +36,5 @@ Records:
 - `07_bank_signoff.rst`: the bank's first whole sign-off run
 - `08_bank_route_eco.rst`: the bank rebuilt with register-file straps and wider margins, then a threshold ECO
 - `09_packer_route.rst`: the top's clock tree, routing, GDS, sign-off, flat timing and clock figures
+- `10_bank_lookup_split.rst`: the bank with one lookup line register for each lookup, SIGNOFF PASS
+- `11_packer_grt_trial.rst`: the top's trial to global route on the run 08 views, and the ring clock hold

@@ -2,20 +2,20 @@ name,figure,value
 bank,bench_drain_flits_per_kcycle,1000
 bank,bench_random_elements_per_kcycle,4000
 bank,bench_spread_elements_per_kcycle,4000
-bank,bench_write_to_flit_cycles,8
-bank,cell_area_um2,3339.23
+bank,bench_write_to_flit_cycles,9
+bank,cell_area_um2,3372.05
 bank,core_area_um2,5881.46
 bank,die_area_um2,6218.31
 bank,excepted_endpoints,272
 bank,exceptions,6
-bank,hold_slack_ns,0.009127
+bank,hold_slack_ns,0.006952
 bank,max_delays_ns,0.8888
 bank,period_ns,0.8888
-bank,power_mw,26.875
-bank,setup_slack_ns,0.013815
-bank,synth_cells,19220
-bank,timed_endpoints,17884
-bank,wire_length_um,131409
+bank,power_mw,26.327
+bank,setup_slack_ns,0.017632
+bank,synth_cells,19994
+bank,timed_endpoints,17948
+bank,wire_length_um,137561
 packer,bench_drain_flits_per_kcycle,1000
 packer,bench_random_elements_per_kcycle,4000
 packer,bench_spread_elements_per_kcycle,4000
