@@ -212,21 +212,36 @@ corner. Flops and clock buffers are LVT, because an RVT tree at this span would
 take about 580 ps to bank 3. SLVT is kept for timing repair, within 28% of the
 cells.
 
-The tree as built is OpenROAD's, from LVT BUFx4 to BUFx16f, with clock wires
-estimated on M5 while it is built. The bank clock pins form a branch of their
-own, and the builder counts each bank's internal tree, which the clock tree
-path of the bank's Liberty view gives (175 to 210 ps at the slow corner),
-into the arrival at the pin. The top's registers sit in thin strips around
-the banks, most of them in the west strip, and the builder's default split,
-which weighs sink counts over distance, hung leaves of the east strip on
-branches in the west half, 300 um away. A linear clustering exponent and a
-buffer every 60 um fixed that: on the placed top every sink arrives within
-464 to 556 ps at the slow corner (a scratch run on the placed database). The
-hand-built trunk is not built in this pass, and the routed figures are in the
-README.
+The trunks are built by ``flow/scripts/packer_clock_tree.tcl`` before the
+tree builder runs, and the builder makes only the leaves. For each clock the
+script takes the sinks by query and groups them by strip: the registers, the
+clock gates and the bank clock pins. An express trunk of placed BUFx16f
+repeaters, one every 150 um, runs from the clock pin to the bank clock pins
+and to any clock gate whose registers spread over more than 150 um. A
+register trunk of BUFx12f repeaters, one every 70 um, runs along the strips
+and the spine and ends in a tap for each register group. The banks are
+crossed only on M7, the one layer free over them. Each tap is padded in steps
+of about 18 ps, so that every tap lands on one arrival at the slow corner. A
+bank counts as its pin arrival plus the midpoint of the clock tree path of its
+Liberty view (175 to 214 ps for ``clk`` and 76 to 92 ps for ``ring_clk`` at
+the slow corner). A leaf tree under a tap is estimated from its sink count,
+by a model fitted to the builder's own trees on this floorplan. The script
+then names the tap nets in the builder's ``-clk_nets``. Clock wires are
+estimated on M5 while the tree is built.
 
-``ring_clk`` has its own pin on the north edge and its own tree along the outer
-strips to the banks' outer edges, balanced to the same limits.
+The flit register's clock gate feeds registers in the north, south and east
+strips, up to 590 um apart, so the script moves it to the point nearest all of
+them and gives it its own trunk. Left beside its enable logic it set the
+common arrival to 748 ps.
+
+On run 09's placed top the builder's whole tree gave 128 ps of nominal skew
+for ``clk`` and 91 ps for ``ring_clk`` at the slow corner, with the bank
+``ring_clk`` pins 100 ps after the top's ring registers. With the trunks the
+same database gave 57 ps and 22 ps. The routed figures are in the README.
+
+``ring_clk`` has its own pin on the north edge and its own trunks along the
+outer strips. Its bank pins hang on the express trunk and are balanced like
+the taps, so that each bank's ring registers land with the top's.
 
 Resets and scan
 ===============
