@@ -27,7 +27,8 @@ bank-abstract: $(BANK_WORK)/views/bank.lef
 # Each stage starts again when the content of its inputs or hook scripts
 # changes, or when the stage before it has been rebuilt
 BANK_STAMPS = $(BANK_WORK)/stamps
-BANK_SYNTH_STAMP := $(call content_stamp,$(BANK_STAMPS)/synth,$(BANK_RTL) flow/constraints/bank.sdc $(BANK_CONFIG))
+BANK_SYNTH_STAMP := $(call content_stamp,$(BANK_STAMPS)/synth,$(BANK_RTL) flow/constraints/bank.sdc \
+  flow/constraints/bank_budgets.tcl $(BANK_CONFIG))
 BANK_FLOORPLAN_STAMP := $(call content_stamp,$(BANK_STAMPS)/floorplan,flow/scripts/scan_swap.tcl \
   flow/scripts/bank_macros.tcl flow/scripts/bank_pdn.tcl)
 BANK_PLACE_STAMP := $(call content_stamp,$(BANK_STAMPS)/place,flow/scripts/scan_stitch.tcl \

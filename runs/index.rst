@@ -23,6 +23,8 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 09     packer, first routed top          GDS, sign-off    -42.1        -115        -20.5        0           0      30,721 cells, 60.4%
 10     bank, lookup line split           GDS, sign-off    0 (+17.6)    0           +7.0         0           0      25,743 cells, SIGNOFF PASS
 11     packer trial, run 08 views        global route     \-           \-          -48.3        \-          \-     stopped in the flow's repair
+12     packer, clock trunks, make        GDS, sign-off    -126.9       -127        -16.7        0           0      31,745 cells, SIGNOFF OPEN
+13     packer trial, flit load           global route     -15.3        -15         +10.0        0           \-     not routed in detail
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -38,3 +40,5 @@ Records:
 - `09_packer_route.rst`: the top's clock tree, routing, GDS, sign-off, flat timing and clock figures
 - `10_bank_lookup_split.rst`: the bank with one lookup line register for each lookup, SIGNOFF PASS
 - `11_packer_grt_trial.rst`: the top's trial to global route on the run 08 views, and the ring clock hold
+- `12_packer_clock_trunks.rst`: the top rebuilt by make on the run 10 bank, with scripted clock trunks; sign-off, flat timing and clock figures
+- `13_packer_flit_load_trial.rst`: the flit clock gate's enable from the top's read delay line, to global route

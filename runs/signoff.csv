@@ -19,17 +19,17 @@ bank,wire_length_um,137561
 packer,bench_drain_flits_per_kcycle,1000
 packer,bench_random_elements_per_kcycle,4000
 packer,bench_spread_elements_per_kcycle,4000
-packer,bench_write_to_flit_cycles,8
-packer,cell_area_um2,3430.64
+packer,bench_write_to_flit_cycles,9
+packer,cell_area_um2,3591.04
 packer,core_area_um2,88249.8
 packer,die_area_um2,89616.8
 packer,excepted_endpoints,1036
 packer,exceptions,8
-packer,hold_slack_ns,-0.020501
+packer,hold_slack_ns,-0.016718
 packer,max_delays_ns,0.8888
 packer,period_ns,0.8888
-packer,power_mw,233.688
-packer,setup_slack_ns,-0.042143
-packer,synth_cells,15685
-packer,timed_endpoints,22716
-packer,wire_length_um,459361
+packer,power_mw,230.487
+packer,setup_slack_ns,-0.126941
+packer,synth_cells,15786
+packer,timed_endpoints,22778
+packer,wire_length_um,477688

@@ -159,12 +159,13 @@ proc packer_clock::release {inst} {
   if {$index >= 0} { dict set taken $row_y [lreplace $spans $index $index] }
 }
 
-# Add a buffer at x y (um) driven by a net; return the net it drives
+# Add a buffer at x y (um) driven by a net; return the net it drives, named
+# apart from the buffer, as a Verilog netlist needs
 proc packer_clock::buffer {name master x y input} {
   variable block
   set inst [odb::dbInst_create $block $master $name]
   place $inst $x $y
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output

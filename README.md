@@ -10,110 +10,107 @@ register ring on its own 200 MHz clock.
 
 ![Routed top level](doc/images/packer_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have had a
-whole sign-off run, and both end SIGNOFF OPEN: the bank on one slew miss, the
-top on setup in its release logic, hold at two scan inputs, slew, clock skew
-at its port registers and the bank's open item, as listed under Status. The picture is the routed top (the flow's own final report, scaled):
-ingress logic in the west strip, the lane and open broadcast in the spine,
-the ring and the return words in the outer strips, and the flit register at
-the east end.
+The design is **not signed off**. The bank passes its whole sign-off run
+(SIGNOFF PASS, run 10). The top, rebuilt by `make` on that bank, ends SIGNOFF
+OPEN on one setup path into the flit clock gate, hold on scan inputs, slew on
+the scan enable net and the skew of the flit data registers among the port
+registers, as listed under Status. The picture is the routed top (the flow's
+own final report, scaled): ingress logic in the west strip, the lane and open
+broadcast in the spine, the ring and the return words in the outer strips,
+and the flit register along the east end and the outer strips.
 
 ## Targets and results
 
-Figures come from the sign-off runs of the bank (run 08) and of the top (run
-09), and from the project's flat scripts on their netlists and parasitics.
-Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast
-corner for hold, with 5% derates and the uncertainty. Figures that rest on
-the abstract register-file model are estimates. Run records are in `runs/`.
+Figures come from the sign-off runs of the bank (run 10, commit 1d6c7bb's
+RTL, built from 5a3c93f and proven equivalent) and of the top (run 12, built
+at ce6d8df with the finish stage of 59587bd), and from the project's flat
+scripts on their netlists and parasitics. Timing is at the slow corner (SS,
+0.63 V, 100 C) for setup and at the fast corner for hold, with 5% derates and
+the uncertainty. Figures that rest on the abstract register-file model are
+estimates. Run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, bank | 888.8 ps | setup +13.8 ps, hold +9.1 ps (sign-off) | `runs/08_bank_route_eco.rst` |
-| core clock, top | 888.8 ps | setup -42.1 ps (5 endpoints, release decision), hold -20.5 ps at `scan_in[3]` | `runs/09_packer_route.rst` |
-| flat setup and hold | clean | setup -42.1 ps (SS, the top's release path), hold -20.2 ps (FF, top ring node to bank 0); every bank boundary met at SS and TT | `make flat-timing`, `runs/09_packer_route.rst` |
-| insertion delay, `clk` | at most 595 ps | 555.1 ps (SS), bank 3 504.0 ps, bank 7 524.7 ps | `make clock-insertion` |
-| skew, `clk` | at most 100 ps | 113.0 ps (SS), 99.6 ps (TT), 94.5 ps (FF) | `make clock-insertion` |
-| insertion delay and skew, `ring_clk` | 595 ps, 100 ps | 465.9 ps, skew 184.4 ps (SS) | `make clock-insertion` |
+| core clock, bank | 888.8 ps | setup +17.6 ps, hold +7.0 ps (sign-off) | `runs/10_bank_lookup_split.rst` |
+| core clock, top | 888.8 ps | setup -126.9 ps (1 endpoint, flit clock gate enable), hold -16.7 ps (SS) and -10.9 ps (FF) on scan inputs | `runs/12_packer_clock_trunks.rst` |
+| flat setup and hold | clean | setup met at SS, TT and FF (+16.9 ps at SS); hold -16.7 ps (SS) and -10.1 ps (TT) on a top scan path, -9.7 ps (FF, bank 4 ring output); every other bank boundary met; shift mode not run | `make flat-timing`, `runs/12_packer_clock_trunks.rst` |
+| insertion delay, `clk` | at most 595 ps | 587.2 ps (SS), 448.3 ps (TT), 377.6 ps (FF) | `make clock-insertion` |
+| skew, `clk` | at most 100 ps | 78.6 ps (SS), 51.6 ps (TT), 47.8 ps (FF) | `make clock-insertion` |
+| insertion delay and skew, `ring_clk` | 595 ps, 100 ps | 482.2 ps and 53.4 ps (SS), 385.0 ps and 63.5 ps (TT), 331.9 ps and 70.4 ps (FF) | `make clock-insertion` |
 | spread throughput | at least 4,000 elements per kcycle | 4,000 | bench `test=workload` |
 | random throughput | at least 3,000 elements per kcycle | 4,000 | bench `test=workload` |
 | drain | at least 1,000 flits per kcycle | 1,000 | bench `test=workload` |
-| write to flit | at most 10 cycles | 8 | bench `test=workload` |
-| bank size | about 20,000 cells | 19,220 synthesized, 25,262 routed with taps and hold buffers | `runs/08_bank_route_eco.rst` |
-| top size | about 16,000 cells | 15,685 synthesized, 30,721 routed with taps and hold buffers | `runs/09_packer_route.rst` |
+| write to flit | at most 10 cycles | 9 | bench `test=workload` |
+| bank size | about 20,000 cells | 19,994 synthesized, 25,743 routed with taps and hold buffers | `runs/10_bank_lookup_split.rst` |
+| top size | about 16,000 cells | 15,786 synthesized, 31,745 routed with taps and hold buffers | `runs/12_packer_clock_trunks.rst` |
 | bank starting utilization | 53% | 53.5% of the 82.51 x 71.28 um core | `runs/04_bank_place_depth7.rst` |
 | outline | 2:1 | die 423.36 x 211.68 um, bank 84.672 x 73.44 um | `runs/05_packer_place_depth7.rst` |
 | plain channels | at most 12 um | 10.368 um | `runs/05_packer_place_depth7.rst` |
-| SLVT share | at most 28% | bank 9.4%, top 12.6% (routed) | `make slvt-share` |
-| static IR drop | 0.8% bank, 2.2% top | bank 0.56%, top 2.12% (VSS), 1.60% (VDD); estimates | sign-off `ir` |
-| scan chains | at most 1,200 flops, one clock each | every chain of both routed levels shifts (19 and 112 checks) | `make scan-shift-bank scan-shift-packer` |
+| SLVT share | at most 28% | bank 9.4%, top 12.6% (run 09's databases; not measured on runs 10 and 12) | `make slvt-share` |
+| static IR drop | 0.8% bank, 2.2% top | bank 0.64% (VDD), top 1.74% (VSS) and 1.56% (VDD), 2.33% summed on VSS; estimates | sign-off `ir` |
+| scan chains | at most 1,200 flops, one clock each | every chain of run 09's routed levels shifts (19 and 112 checks); not run on runs 10 and 12 | `make scan-shift-bank scan-shift-packer` |
 | coverage | 90% lines and branches | top run 99.7% lines, 99.6% branches; bank run 100% and 100% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 control | top run 29 of 30, 19 of 20 control; bank run 28 of 30, 20 of 20 | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 control | top run 29 of 30, 19 of 20 control; bank run 29 of 30, 20 of 20 | sign-off `mutants` |
 
 ## Status
 
-The RTL is frozen as of this release: coverage is 99.7% of lines and 99.6%
-of branches in the top's sign-off run and 100% in the bank's, and CI runs
-coverage from now on. An RTL
-change from here needs a reason from a report, a review or a failing test,
-named in its commit. The two known reasons are listed below.
+The RTL is frozen: a change needs a reason from a report, a review or a
+failing test, named in its commit. Coverage is 99.7% of lines and 99.6% of
+branches in the top's run and 100% in the bank's, and CI runs it.
 
 Closed: specification (`doc/`), protocol models (`make model`), RTL of both
 levels, the self-checking testbench with its twelve runs, coverage and
-mutants, constraints for both modes, both levels routed to GDS, a whole
-sign-off run of each level, the flat timing and clock insertion scripts, the
-scan shift, four-state and SLVT checks on the routed databases, and the
-landing checks.
+mutants, constraints for both modes, the bank signed off (run 10), the top
+rebuilt by `make` on the signed-off bank with its clock trunks built by
+script (run 12), the flat timing, clock insertion, bank budget, hold buffer
+and bridge scripts, the hand-off views and pin order, and the landing checks.
+Insertion delay and skew now meet their limits at SS and FF on both clocks,
+and the top's release decision meets setup.
 
 Open, in `signoff/pending` with their figures:
-- Bank slew: one placement buffer drives the 98 loads of the W2 line lookup,
-  and 42 pins see up to 0.355 ns at SS against 0.32 ns. The fix is a
-  transition limit for the flow's repair and a split of that fan-out in the
-  RTL (a duplicated lookup line register).
-- Top setup: the release decision misses by 42.1 ps. It needs fewer logic
-  levels (a registered, pre-ANDed window) and the release logic kept in the
-  east strip.
-- Top hold at two scan inputs, slew on 50 pins, and a scan input and output
-  joined to logic with no port buffer.
-- Skew: 113 ps for `clk` and 184 ps for `ring_clk`. The ring clock's bank
-  pins are clocked about 100 ps after the top's ring registers.
-- The top was built by direct calls of the flow on the run 06 bank's views
-  (the same abstract as run 08's, other timing views), and merged with the
-  ECO bank's GDS. `make packer-final` rebuilds it from the ECO bank's views;
-  that rebuild was not completed in this pass.
+- Top setup: bank 4's `word_valid` into the flit clock gate's enable misses
+  by 126.9 ps, because the trunk clocks the gate 140 ps before the banks.
+  Taking the enable from the top's own read delay line left -15.3 ps at
+  global route (run 13, reviewed); it is the first change of the next build.
+- Top hold on 10 to 31 scan inputs (up to -16.7 ps), left by detailed
+  routing; the fix is a hold ECO on the routed top.
+- Top slew on 70 pins, on the scan enable net and the status counters.
+- Port register skew: the flit data registers, clocked under their gate,
+  arrive 46 ps before the mean (limit 44.4 ps).
+- Flat hold: the same top scan path at SS, and bank 4's ring output into the
+  top's ring node at FF (-9.7 ps), which the top's run on the bank's view
+  does not show.
+- The bank port budgets are written once (`flow/constraints/bank_budgets.tcl`)
+  and the flat budget check reads them, but the bank SDC still carries its
+  own copy of the same numbers until the bank's next build.
+- The bank was built from commit 5a3c93f; its later source edits were proven
+  equivalent on the synthesized netlists (run 10), and its build stamps were
+  marked current. A fresh `make` rebuilds it.
 
-Known weaknesses, found by the mutant check and by reasoning:
+Known weaknesses, found by the mutant check, a review or reasoning:
 - The bank's FULL_CYCLES counter cannot count in normal operation (a lane's
   credit limit never exceeds its queue depth), so its clear cannot be seen at
-  the ports and its mutants survive.
-- Two mutants of the bank's sign-off run survive: bit 1 of the arbiter's
-  held last winner stuck at 0 (`rtl/bank_arbiter.sv`), and the
-  bridge's synchronized acknowledge inverted in the down data load
-  (`rtl/lib/ring_bridge.sv`). The second makes the core copy the ring's hold
-  register in every cycle of the wait for the acknowledge instead of once
-  after it. The ring side loads that register before it raises the
-  acknowledge, so in a zero-delay simulation the core still ends with the
-  right value; the fault is an unsafe crossing, which no bench run can show.
-  The first changes the held winner only in a cycle with no request, so it
-  only changes which queue goes first after an idle cycle, and every waiting
-  queue is still served within four cycles. A bench phase that drives all
-  four lanes into one bank (workload run, FULL_CYCLES checked at 0) was added
-  for it and passes on the RTL, but the mutant survives it, as this reasoning
-  expects.
-- The `port_empty` terms of the idle test for a load point never decide idle,
-  because every port has drained long before a new configuration can arrive
-  through the bridge. Their mutants survive.
+  the ports and its mutant survives (top run, survivor 91).
+- The `port_empty` terms of the idle test for a load point never decide idle:
+  enable changes at most once per bridge round (33 clk cycles or more), and
+  every port drains within about 20. Survivor 16 of the top run.
+- The bank bridge's acknowledge inverted in the down data load makes no
+  difference at the bank's ports in a zero-delay simulation. The bridge's own
+  bench (`make bridge-bench`) checks that the core loads the hold register
+  once per acknowledge and kills it; sign-off's bench rules keep that check
+  out of the top's bench.
 - A stale duplicate that arrives after its line was released and opened again
   is written as the new line's data. This is a protocol limit of the
   specification (Interface specification, Protocol limits), not tested as an
   error.
-- The line-memory assertion is not gated by reset, so a four-state simulation
-  reports it on unknown inputs in the first two clock edges. Verilator, which
-  has two states, does not.
-- The release pipeline model runs at three lines and two egress credits, so
-  it never has more than two reads in flight.
+- The release pipeline model runs at three lines and two egress credits, and
+  its egress receiver returns each credit in the cycle after the flit.
 - The flat timing script leaves paths from and to the top's ports to the
   top's sign-off run, because their budgets count from the mean clock arrival
   of the top's own registers.
+- The bench's model counts a timeout only when halves are missing; a line
+  with an empty mask and TIMEOUT under 4 would disagree with the RTL, and no
+  run does that.
 
 ## Using the repository
 
