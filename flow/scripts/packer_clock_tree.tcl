@@ -337,7 +337,11 @@ proc packer_clock::tap {clock name node pins kind leaf_net} {
   set inst [[ord::get_db_block] findInst $name]
   dict set taps $name [dict create clock $clock kind $kind node $node pins $pins net $net \
     input [$inst findITerm A] from [dict get $node net] x $x y $y stages {}]
-  if {$leaf_net ne ""} { lappend tap_nets $leaf_net }
+  if {$leaf_net eq $name} {
+    lappend tap_nets [$net getName]
+  } elseif {$leaf_net ne ""} {
+    lappend tap_nets $leaf_net
+  }
 }
 
 # Pin location in um
