@@ -132,17 +132,17 @@ uncertainty.
 At the southwest corner you must match three things. The constraints drive
 ``clk`` from a BUFx8 (RVT), so your driver must be at least as strong. The
 top's port budgets count from the register nearest the mean clock arrival of
-the top's registers, which run 09's sign-off puts 444.7 ps after the edge at
+the top's registers, which run 12's sign-off puts 518.5 ps after the edge at
 the pin at the slow corner. Your registers on the packer's ports must be
 clocked at that arrival, or you must take the difference out of the port
 budgets. Balance your tree to the ``clk`` and ``ring_clk`` pins only, with the
-packer's own insertion delay taken from the clock tree path of its Liberty
-view.
+packer's own insertion delay taken from this section.
 
-The insertion delay and skew below come from the flat routed design of run 09
-(both levels' netlists and extracted parasitics, latest rising edge at every
-flop and register-file clock pin). The limits are 595 ps of insertion and
-100 ps of skew across both levels.
+The insertion delay and skew below come from the flat routed design of run 12
+(both levels' sign-off netlists and extracted parasitics, latest rising edge
+at every flop and register-file clock pin, ``make clock-insertion``). The
+limits are 595 ps of insertion and 100 ps of skew across both levels, and
+every figure meets them.
 
 .. list-table::
    :header-rows: 1
@@ -154,42 +154,38 @@ flop and register-file clock pin). The limits are 595 ps of insertion and
      - Top registers
      - Bank registers
    * - ``clk``, SS
-     - 442.1 to 555.1 ps
-     - 113.0 ps
-     - 442.1 to 555.1 ps
-     - 446.7 to 524.7 ps, bank 3 at 472.0 to 504.0 ps, bank 7 at 492.8 to
-       524.7 ps
+     - 508.6 to 587.2 ps
+     - 78.6 ps
+     - 508.6 to 587.2 ps
+     - 539.0 to 585.9 ps, banks 3 and 7 earliest
    * - ``clk``, TT
-     - 348.2 to 447.8 ps
-     - 99.6 ps
-     - not recorded
-     - not recorded
+     - 396.7 to 448.3 ps
+     - 51.6 ps
+     - 396.7 to 448.3 ps
+     - 416.9 to 447.3 ps
    * - ``clk``, FF
-     - 295.6 to 390.1 ps
-     - 94.5 ps
-     - not recorded
-     - bank 3 at 318.1 to 337.9 ps, bank 7 at 332.3 to 352.2 ps, the others
-       not recorded
+     - 329.7 to 377.6 ps
+     - 47.8 ps
+     - 329.7 to 377.6 ps
+     - 342.4 to 367.9 ps
    * - ``ring_clk``, SS
-     - 281.5 to 465.9 ps
-     - 184.4 ps
-     - not recorded
-     - bank 3 at 405.2 to 412.5 ps, bank 7 at 409.1 to 416.4 ps, the others
-       not recorded
-   * - ``ring_clk``, TT and FF
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
-
-Run 09 records the earliest sink at SS only for ``clk``, and the other
-earliest figures are the latest sink less the skew. The skew of both clocks
-at SS is over the limit. On ``ring_clk`` the banks' ring pins are
-clocked about 100 ps after the top's ring registers. These figures will change
-in the next release.
+     - 428.8 to 482.2 ps
+     - 53.4 ps
+     - 428.8 to 482.2 ps
+     - 441.0 to 480.2 ps, bank 0 earliest
+   * - ``ring_clk``, TT
+     - 321.5 to 385.0 ps
+     - 63.5 ps
+     - 321.5 to 379.8 ps
+     - 335.0 to 385.0 ps, bank 7 latest
+   * - ``ring_clk``, FF
+     - 261.5 to 331.9 ps
+     - 70.4 ps
+     - 261.5 to 321.2 ps
+     - 275.1 to 331.9 ps, bank 7 latest
 
 Each bank clock pin carries the bank's own tree as the clock tree path of the
-bank's Liberty views of run 08 (``bank_slow.lib``, ``bank_typ.lib`` and
+bank's Liberty views of run 10 (``bank_slow.lib``, ``bank_typ.lib`` and
 ``bank_fast.lib`` from ``make bank-abstract``). The figures are the rising
 edges of the minimum and maximum clock tree paths.
 
@@ -201,22 +197,22 @@ edges of the minimum and maximum clock tree paths.
      - ``clk``
      - ``ring_clk``
    * - ``bank_slow.lib`` (SS)
-     - 174.9 to 214.2 ps
-     - 76.3 to 92.2 ps
+     - 174.8 to 208.9 ps
+     - 79.4 to 94.3 ps
    * - ``bank_typ.lib`` (TT)
-     - 130.4 to 158.2 ps
-     - 56.2 to 68.4 ps
+     - 130.2 to 156.6 ps
+     - 59.5 to 70.3 ps
    * - ``bank_fast.lib`` (FF)
-     - 104.0 to 126.4 ps
-     - 45.2 to 55.7 ps
+     - 103.8 to 126.5 ps
+     - 48.2 to 56.9 ps
 
 The registers on the port paths of each level should share one arrival within
 20 ps at every corner (Packer Design Plan, section Clocking). The bank's
-sign-off of run 08 measured 12.2 ps. The top's sign-off of run 09 measured
-75.1 ps on ``clk`` at SS, where the flit line register is clocked at 519.8 ps
-against the mean of 444.7 ps, and so misses sign-off's limit of 44.4 ps. The
-top's figures on ``ring_clk`` and at the other corners are not recorded in run
-09.
+sign-off of run 10 measured 11.3 ps on ``clk`` at SS. The top's sign-off of
+run 12 measured 45.9 ps on ``clk`` at SS, where the flit data registers,
+clocked under their gate, arrive at 472.6 ps against the mean of 518.5 ps, and
+so miss sign-off's limit of 44.4 ps by 1.5 ps; on ``ring_clk`` it measured
+43.4 ps against a limit of 250 ps.
 
 Every clock figure in this section is an estimate, because the register-file
 clock pins are timed by the abstract macro model (typical timing only,
@@ -244,20 +240,17 @@ any drop ahead of them outside the packer.
    :widths: 16 28 28 28
 
    * - Rail
-     - Top, from the bumps (run 09)
-     - Bank (run 08)
+     - Top, from the bumps (run 12)
+     - Bank (run 10)
      - Sum, against 3%
    * - VDD
-     - 1.60%, at bank 4
-     - 0.56%
-     - 2.16%
+     - 1.56%, at bank 4
+     - 0.64%
+     - 2.20%
    * - VSS
-     - 2.12%
-     - 0.56%
-     - 2.68%
-
-Run 08 records one static drop for the bank, 0.56% (3.9 mV), and it is
-counted on both rails here.
+     - 1.74%
+     - 0.59%
+     - 2.33%
 
 .. list-table::
    :header-rows: 1
@@ -267,16 +260,16 @@ counted on both rails here.
      - Power, workload, TT
      - Run
    * - each bank
-     - 26.9 mW
-     - run 08, the bank on its own
+     - 26.3 mW
+     - run 10, the bank on its own
    * - packer with its eight banks
-     - 233.8 mW
-     - run 09
+     - 230.5 mW
+     - run 12
    * - top level without the banks
-     - about 19 mW
-     - run 09, 233.8 mW less eight times 26.87 mW
+     - about 20 mW
+     - run 12, 230.5 mW less eight times 26.3 mW
 
-The top's figure counts every bank with the bank's own 26.9 mW, so the power
+The top's figure counts every bank with the bank's own 26.3 mW, so the power
 of each bank at its placement in the top's workload is not yet measured. All
 power and IR figures are estimates, because each register-file macro is taken
 at 2.5 mW from the abstract model, which has no layout.
