@@ -112,5 +112,20 @@ ring output into the top's ring node misses hold by 9.7 ps, a path that the
 top's own run, on the bank's Liberty view, does not report; the views and
 flat timing still disagree there.
 
-Not run here: flat timing in shift mode, and the project's scan shift and
-SLVT scripts on this database.
+Other project scripts on the run 10 bank and run 12 top: scan shift through
+every chain (bank 19 checks, top 112 checks) and the SLVT share (bank 6.0%,
+top 12.0%, limit 28%) pass. `make views` wrote the 22 hand-off files from
+these results. `make budget-check-func-SS` fails on 26 of the bank port
+groups across the eight placements::
+
+    FAIL bank7 word: top side 796.7 ps at word_valid, over the 533.3 ps budget by 263.4 ps
+    FAIL bank1 scan_in: top side 586.6 ps at scan_in[0], over the 444.4 ps budget by 142.2 ps
+    FAIL bank3 lanes: top side 561.2 ps at lane0_data[25], over the 533.3 ps budget by 27.9 ps
+
+The word group is the flit gate's enable path again. The scan ports spend the
+top's own 400 ps scan budget before they reach a bank, and the lanes of banks
+3 and 7, the farthest from the west strip, run 28 ps over. Flat setup still
+meets at those pins, because the bank side of each path is shorter than its
+40% share.
+
+Not run here: flat timing in shift mode.

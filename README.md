@@ -46,9 +46,9 @@ estimates. Run records are in `runs/`.
 | bank starting utilization | 53% | 53.5% of the 82.51 x 71.28 um core | `runs/04_bank_place_depth7.rst` |
 | outline | 2:1 | die 423.36 x 211.68 um, bank 84.672 x 73.44 um | `runs/05_packer_place_depth7.rst` |
 | plain channels | at most 12 um | 10.368 um | `runs/05_packer_place_depth7.rst` |
-| SLVT share | at most 28% | bank 9.4%, top 12.6% (run 09's databases; not measured on runs 10 and 12) | `make slvt-share` |
+| SLVT share | at most 28% | bank 6.0%, top 12.0% | `make slvt-share` |
 | static IR drop | 0.8% bank, 2.2% top | bank 0.64% (VDD), top 1.74% (VSS) and 1.56% (VDD), 2.33% summed on VSS; estimates | sign-off `ir` |
-| scan chains | at most 1,200 flops, one clock each | every chain of run 09's routed levels shifts (19 and 112 checks); not run on runs 10 and 12 | `make scan-shift-bank scan-shift-packer` |
+| scan chains | at most 1,200 flops, one clock each | every chain of both routed levels shifts (19 and 112 checks) | `make scan-shift-bank scan-shift-packer` |
 | coverage | 90% lines and branches | top run 99.7% lines, 99.6% branches; bank run 100% and 100% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 control | top run 29 of 30, 19 of 20 control; bank run 29 of 30, 20 of 20 | sign-off `mutants` |
 
@@ -64,7 +64,7 @@ mutants, constraints for both modes, the bank signed off (run 10), the top
 rebuilt by `make` on the signed-off bank with its clock trunks built by
 script (run 12), the flat timing, clock insertion, bank budget, hold buffer
 and bridge scripts, the hand-off views and pin order, and the landing checks.
-Insertion delay and skew now meet their limits at SS and FF on both clocks,
+Insertion delay and skew now meet their limits at SS, TT and FF on both clocks,
 and the top's release decision meets setup.
 
 Open, in `signoff/pending` with their figures:
@@ -80,9 +80,12 @@ Open, in `signoff/pending` with their figures:
 - Flat hold: the same top scan path at SS, and bank 4's ring output into the
   top's ring node at FF (-9.7 ps), which the top's run on the bank's view
   does not show.
-- The bank port budgets are written once (`flow/constraints/bank_budgets.tcl`)
-  and the flat budget check reads them, but the bank SDC still carries its
-  own copy of the same numbers until the bank's next build.
+- Bank port budgets: written once (`flow/constraints/bank_budgets.tcl`), read
+  by the bank SDC and by `make budget-check`, which finds the top side over
+  budget on 26 port groups in func mode (the flit gate's enable path, the
+  scan ports, and the lanes of banks 3 and 7 by 28 ps). The bank was built
+  before its SDC sourced the file; the commands are the same, checked byte
+  for byte.
 - The bank was built from commit 5a3c93f; its later source edits were proven
   equivalent on the synthesized netlists (run 10), and its build stamps were
   marked current. A fresh `make` rebuilds it.
@@ -123,6 +126,9 @@ Known weaknesses, found by the mutant check, a review or reasoning:
 | `make bank-final`, `make packer-final` | each level to GDS, the bank with its threshold ECO; every stage reruns when the content of its inputs changes |
 | `make checks` | scan shift simulation of both levels, four-state reset simulation, SLVT share, flat timing, clock insertion and the bank port budgets in the flat design (after both sign-off runs) |
 | `make views` | the hand-off views of both levels in `build/views` (after both sign-off runs) |
+| `make bridge-bench` | the ring bridge's own bench (also in `make ci` and `make checks`) |
+| `make budget-check` | the top side of every bank port group in all eight placements against the bank's budgets, on the flat design |
+| `make hold-buffers HOLD_ODB=...` | the top's hold buffers counted by path class |
 | `make pin-order` | `doc/pins.rst` from both final databases |
 | `make signoff` | every level to GDS, the sign-off runs, `make views`, then `make checks` |
 
