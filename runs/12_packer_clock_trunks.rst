@@ -128,4 +128,6 @@ top's own 400 ps scan budget before they reach a bank, and the lanes of banks
 meets at those pins, because the bank side of each path is shorter than its
 40% share.
 
-Not run here: flat timing in shift mode.
+Flat timing in shift mode (SS and FF) gives the same two hold misses and
+meets setup, and the budget check in shift mode passes every group of every
+placement.

@@ -33,7 +33,7 @@ estimates. Run records are in `runs/`.
 |---|---|---|---|
 | core clock, bank | 888.8 ps | setup +17.6 ps, hold +7.0 ps (sign-off) | `runs/10_bank_lookup_split.rst` |
 | core clock, top | 888.8 ps | setup -126.9 ps (1 endpoint, flit clock gate enable), hold -16.7 ps (SS) and -10.9 ps (FF) on scan inputs | `runs/12_packer_clock_trunks.rst` |
-| flat setup and hold | clean | setup met at SS, TT and FF (+16.9 ps at SS); hold -16.7 ps (SS) and -10.1 ps (TT) on a top scan path, -9.7 ps (FF, bank 4 ring output); every other bank boundary met; shift mode not run | `make flat-timing`, `runs/12_packer_clock_trunks.rst` |
+| flat setup and hold | clean | setup met at SS, TT and FF (+16.9 ps at SS); hold -16.7 ps (SS) and -10.1 ps (TT) on a top scan path, -9.7 ps (FF, bank 4 ring output); every other bank boundary met; the same in shift mode | `make flat-timing`, `runs/12_packer_clock_trunks.rst` |
 | insertion delay, `clk` | at most 595 ps | 587.2 ps (SS), 448.3 ps (TT), 377.6 ps (FF) | `make clock-insertion` |
 | skew, `clk` | at most 100 ps | 78.6 ps (SS), 51.6 ps (TT), 47.8 ps (FF) | `make clock-insertion` |
 | insertion delay and skew, `ring_clk` | 595 ps, 100 ps | 482.2 ps and 53.4 ps (SS), 385.0 ps and 63.5 ps (TT), 331.9 ps and 70.4 ps (FF) | `make clock-insertion` |
