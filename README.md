@@ -21,8 +21,9 @@ and the flit register along the east end and the outer strips.
 
 ## Targets and results
 
-Figures come from the sign-off runs of the bank (run 10, commit 1d6c7bb's
-RTL, built from 5a3c93f and proven equivalent) and of the top (run 12, built
+Figures come from the sign-off runs of the bank (run 10, built from commit
+5a3c93f, signed off on the RTL and testbench of 428cdc7, which are unchanged
+since and proven equivalent to what was built) and of the top (run 12, built
 at ce6d8df with the finish stage of 59587bd), and from the project's flat
 scripts on their netlists and parasitics. Timing is at the slow corner (SS,
 0.63 V, 100 C) for setup and at the fast corner for hold, with 5% derates and
