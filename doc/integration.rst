@@ -356,11 +356,10 @@ over budget, where it matches no bank pin, or where a pin that is neither
 constant nor unused has no timed path. The early budgets are left to the
 bank boundary hold check of the flat timing.
 
-On the layouts of run 09 (top) and run 08 (bank), every group of every
-placement is within budget in shift mode at SS, the nearest being bank 5's
-``scan_in[5]`` with 2,679.7 ps to spare. In functional mode at SS four groups
-are over budget and the others are within it. ``scan_en`` is constant in both
-modes and is not timed.
+On the layouts of run 12 (top) and run 10 (bank), every group of every
+placement is within budget in shift mode at SS. In functional mode at SS four
+groups are over budget in some placements and the others are within it.
+``scan_en`` is constant in both modes and is not timed.
 
 .. list-table::
    :header-rows: 1
@@ -371,39 +370,44 @@ modes and is not timed.
      - Worst pin
      - Placements over budget
    * - ``word_*``
-     - -153.6 ps
-     - bank 7 ``word_valid``
-     - banks 4 to 7, all on ``word_valid``
+     - -263.9 ps
+     - bank 4 ``word_valid``
+     - all eight, on ``word_valid``
    * - ``scan_in``, chains 0 to 4
-     - -147.5 ps
-     - bank 1 ``scan_in[2]``
+     - -142.2 ps
+     - bank 1 ``scan_in[0]``
      - all eight
    * - ``scan_out``, chains 0 to 4
-     - -144.5 ps
-     - bank 2 ``scan_out[0]``
+     - -130.3 ps
+     - bank 4 ``scan_out[2]``
      - all eight
-   * - ``read_*``
-     - -36.1 ps
-     - bank 3 ``read_valid``
-     - banks 2, 3, 6 and 7
    * - ``lane*`` inputs
-     - +52.7 ps
-     - bank 3 ``lane0_data[28]``
+     - -27.9 ps
+     - bank 3 ``lane0_data[25]``
+     - banks 3 and 7
+   * - ``open_*``
+     - +15.7 ps
+     - ``open_line[4]``
+     - none
+   * - ``read_*``
+     - +23.6 ps
+     - ``read_line[7]``
      - none
    * - ``done_window``
-     - +92.3 ps
-     - bank 7 ``done_window[0]``
+     - +100.4 ps
+     - ``done_window[4]``
      - none
 
-``word_valid`` enables the clock gate of the top's flit register, whose clock
-arrives 157.7 ps before that of bank 7's word register, and the check counts
-the difference against the top. The top gives its own scan ports 400 ps in
+``word_valid`` enables the clock gate of the top's flit register, which the
+clock trunk clocks about 140 ps before the banks, and the check counts the
+difference against the top. The top gives its own scan ports 400 ps in
 functional mode, which leaves too little of the bank's 444.4 ps for the wire
-between the south edge and the bank. The word and read paths meet setup in
-the flat timing of run 09, because the bank's side of each is shorter than its
-share. The scan paths start or end at the top's ports, which that timing
-leaves out. The bank's own sign-off assumes the budgets, so the misses stand
-until the budgets or the top change.
+between the south edge and the bank. The lanes of banks 3 and 7, the farthest
+from the west strip, run 28 ps over. Apart from the flit gate's enable, these
+paths meet setup in the flat timing of run 12, because the bank's side of
+each is shorter than its share, and the scan paths start or end at the top's
+ports, which that timing leaves out. The bank's own sign-off assumes the
+budgets, so the misses stand until the budgets or the top change.
 
 SRAM model
 ==========
