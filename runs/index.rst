@@ -42,3 +42,4 @@ Records:
 - `11_packer_grt_trial.rst`: the top's trial to global route on the run 08 views, and the ring clock hold
 - `12_packer_clock_trunks.rst`: the top rebuilt by make on the run 10 bank, with scripted clock trunks; sign-off, flat timing and clock figures
 - `13_packer_flit_load_trial.rst`: the flit clock gate's enable from the top's read delay line, to global route
+- `14_bank_view_flat.rst`: each bank pin group's slack in the top's view and in flat timing, compared

@@ -8,7 +8,7 @@ FOUR_STATE_BANK_NETLIST ?= build/bank/results/asap7/bank/base/1_2_yosys.v
 SLVT_DATABASES ?= $(CHECK_BANK_RESULTS)/6_final.odb $(CHECK_PACKER_RESULTS)/6_final.odb
 
 .PHONY: checks scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion hold-buffers bridge-bench \
-  budget-check
+  budget-check view-flat
 
 checks: bridge-bench scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion budget-check
 
@@ -82,3 +82,18 @@ bridge-bench:
 	  tests/ring_bridge_tb.sv rtl/lib/ring_bridge.sv rtl/lib/sync_2ff.sv > build/bridge/build.log 2>&1
 	build/bridge/Vring_bridge_tb | tee build/bridge/run.log
 	grep -q '^ring bridge: [1-9][0-9]* passed, 0 failed' build/bridge/run.log
+
+# Compare the top's view of each bank pin group with the flat design, setup
+# at SS and hold at FF; the table stage needs all four sessions
+VIEW_FLAT_RUNS = top-SS flat-SS top-FF flat-FF
+view_lib = build/bank/views/bank_$(if $(filter SS,$(1)),slow,fast).lib
+
+view-flat: $(addprefix view-flat-,$(VIEW_FLAT_RUNS))
+	VIEW_STAGE=table VIEW_WORK=build/flat/view sta -no_splash -threads 1 -exit scripts/view_flat.tcl
+
+view-flat-%:
+	mkdir -p build/flat/view
+	$(call flat_setting,func-$(word 2,$(subst -, ,$*))) VIEW_STAGE=$(word 1,$(subst -, ,$*)) \
+	  VIEW_CORNER=$(word 2,$(subst -, ,$*)) VIEW_WORK=build/flat/view \
+	  VIEW_BANK_LIB=$(call view_lib,$(word 2,$(subst -, ,$*))) \
+	  sta -no_splash -threads 1 -exit scripts/view_flat.tcl > build/flat/view-$*.log 2>&1

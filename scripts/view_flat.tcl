@@ -1,0 +1,155 @@
+# Bank boundary, top view against flat
+
+source scripts/check_common.tcl
+
+set stage $::env(VIEW_STAGE)
+set work [file normalize $::env(VIEW_WORK)]
+set groups {
+  lanes       {^lane[0-3]_(?!credit)}
+  open        {^open_}
+  read        {^read_}
+  credits     {^lane[0-3]_credit$}
+  done_window {^done_window}
+  word        {^word_}
+  ring_in     {^ring_in_}
+  ring_out    {^ring_out_}
+  scan        {^scan_(in|out)}
+}
+
+# Print the table from the four sessions
+if {$stage eq "table"} {
+  foreach {view corner} {top SS flat SS top FF flat FF} {
+    set path $work/slack_${view}_$corner.tsv
+    if {![file readable $path]} {
+      puts "FAIL table: $path is missing"
+      exit 1
+    }
+    set channel [open $path]
+    foreach line [split [string trim [read $channel]] "\n"] {
+      lassign [split $line "\t"] bank group value
+      set slack($view,$corner,$bank,$group) $value
+    }
+    close $channel
+  }
+  proc difference {flat top} {
+    if {$flat eq "none" || $top eq "none"} {
+      return "n/a"
+    }
+    return [format %.1f [expr {$flat - $top}]]
+  }
+  puts [format "%-6s %-12s %10s %10s %8s %10s %10s %8s" bank group \
+    setup_top setup_flat diff hold_top hold_flat diff]
+  set banks [lsort -unique [lmap key [array names slack top,SS,*] {lindex [split $key ,] 2}]]
+  set rows {}
+  foreach bank $banks {
+    foreach {group -} $groups {
+      set row [list $bank $group]
+      foreach corner {SS FF} {
+        set top $slack(top,$corner,$bank,$group)
+        set flat $slack(flat,$corner,$bank,$group)
+        lappend row $top $flat [difference $flat $top]
+      }
+      puts [format "%-6s %-12s %10s %10s %8s %10s %10s %8s" {*}$row]
+      lappend rows $row
+    }
+  }
+
+  # Write the list-table rows for the notes
+  set channel [open $work/table_rows.rst w]
+  foreach row $rows {
+    puts $channel "   * - [join $row "\n     - "]"
+  }
+  close $channel
+  exit 0
+}
+
+set corner $::env(VIEW_CORNER)
+puts "view_flat: $stage view at $corner, func mode"
+
+# Load the flat design the way the flat checks do
+if {$stage eq "flat"} {
+  set ::env(FLAT_CORNER) $corner
+  set ::env(FLAT_MODE) func
+  set ::env(FLAT_WORK) $work/flat_$corner
+  source scripts/flat_design.tcl
+}
+
+# Load the top with the bank's Liberty view
+# The standard cell list and the clock gate copy match the flat loader, so
+# only the bank's model differs between the two sessions.
+if {$stage eq "top"} {
+  set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  set libraries {}
+  foreach vt {LVT RVT SLVT} {
+    foreach family {AO INVBUF OA SIMPLE} {
+      lappend libraries {*}[glob $library_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib.gz]
+    }
+    set source [glob $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+    file mkdir $work/top_$corner
+    set copy $work/top_$corner/[file tail $source]
+    set text [read [set channel [open $source]]]
+    close $channel
+    if {[regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text] == 0} {
+      puts "FAIL inputs: no clock gate condition found in $source"
+      exit 1
+    }
+    set channel [open $copy w]
+    puts -nonewline $channel $text
+    close $channel
+    lappend libraries $copy
+  }
+  lappend libraries $library_dir/fakeregfile_128x64.lib
+  lappend libraries [required_file VIEW_BANK_LIB]
+  foreach library $libraries {
+    read_liberty $library
+  }
+  read_verilog [required_file FLAT_PACKER_NETLIST]
+  link_design packer
+  read_spef [required_file FLAT_PACKER_SPEF]
+  set banks [lsort [lmap cell [get_cells -filter "ref_name == bank" *] {get_full_name $cell}]]
+  set ::clock_tree_built 1
+  set packer_mode func
+  source flow/constraints/packer_func.sdc
+  set_propagated_clock [all_clocks]
+}
+
+if {[llength $banks] != 8} {
+  puts "FAIL inputs: found [llength $banks] bank instances, not 8"
+  exit 1
+}
+
+# Take the worst path through each pin group of each placement
+# The check is picked only here because the constraints use a global "side".
+set check [dict get {SS max FF min} $corner]
+set output [open $::env(VIEW_WORK)/slack_${stage}_$corner.tsv w]
+foreach bank $banks {
+  set pins [get_pins $bank/*]
+  foreach {group pattern} $groups {
+    set members {}
+    foreach pin $pins {
+      set name [string range [get_full_name $pin] [string length $bank/] end]
+      if {[regexp $pattern $name]} {
+        lappend members $pin
+      }
+    }
+    if {$members eq {}} {
+      puts "FAIL pins: no $group pins on $bank"
+      exit 1
+    }
+    set paths [find_timing_paths -path_delay $check -sort_by_slack -group_path_count 1 -through $members]
+    if {[llength $paths] == 0} {
+      set slack none
+      set detail "no constrained path"
+    } else {
+      set path [lindex $paths 0]
+      set slack [format %.1f [get_property $path slack]]
+      set detail "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+    }
+    puts "view_flat: $bank $group [llength $members] pins, $check slack $slack ps ($detail)"
+    puts $output [join [list $bank $group $slack $detail] "\t"]
+    flush $output
+  }
+}
+close $output
+puts "view_flat: done"
+exit 0
