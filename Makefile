@@ -37,7 +37,11 @@ signoff: signoff-bank signoff-packer
 signoff-bank: bank-final
 	signoff run signoff/bank.toml --out build/signoff/bank
 
-signoff-packer: packer-final
+# The top's stamps hash the bank's views, so the top is made by a make of
+# its own once the views exist. Hashed before, they would change after the
+# bank is built, and the next make would build the top again.
+signoff-packer: bank-abstract
+	$(MAKE) packer-final
 	signoff run signoff/packer.toml --out build/signoff/packer
 
 # Hold the placed bank and both levels' settings to the floorplan and scan targets

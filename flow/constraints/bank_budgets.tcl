@@ -5,14 +5,17 @@
 # one sets clk_period and ring_clk_period first, so the shift mode's 10 ns
 # periods scale every budget.
 
-# Leave 60% of the core period outside, for the top's wire of up to 470 um
-set core_budget [expr {0.60 * $clk_period}]
+# Leave 65% of the core period outside, for the top's wire of up to 470 um
+# and the logic around the top's port registers
+set core_budget [expr {0.65 * $clk_period}]
 
 # Split the ring period evenly between the hop and the bank
 set ring_budget [expr {0.50 * $ring_clk_period}]
 
-# Split the period evenly on the scan ports, each on its chain's clock
-set core_scan_budget [expr {0.50 * $clk_period}]
+# Leave 70% of the period outside on the scan ports, each on its chain's
+# clock, since a path from the top's scan port or another bank's chain meets
+# only the first or last scan flop inside the bank
+set core_scan_budget [expr {0.70 * $clk_period}]
 set ring_scan_budget [expr {0.50 * $ring_clk_period}]
 
 # Drive every input from a BUFx4 and load every output with 4 fF
