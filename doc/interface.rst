@@ -175,7 +175,8 @@ lanes 1, 2 and 3.
    * - ``word_valid``, ``word_data``
      - out
      - 1, 64
-     - the word of the line read
+     - the word of the line read (``word_valid`` is checked in simulation
+       and unused at the top)
    * - ``ring_in_valid``, ``ring_in_data``
      - in
      - 1, 44
@@ -415,7 +416,9 @@ arbiter order after idle cycles).
      - R1, read data masked by the captured halves
    * - 8
      - bank word register, ``word_valid`` at the top inputs. The flit register
-       loads at the end of the cycle when all eight ``word_valid`` are high.
+       loads at the end of the cycle in which the top's read delay line
+       shows the read arriving, which is the cycle of the eight
+       ``word_valid``.
    * - 9
      - top flit register, ``egress_valid`` and ``release_valid``
 
@@ -440,10 +443,14 @@ flight in cycles *t*\ +1 to *t*\ +5 (READ_TO_WINDOW = 5). The bank's
 in *t*\ +5 and the combined window from *t*\ +6. The top finds the head line
 in combined window bit *n*, where *n* is the number of decisions in the last
 five cycles. Since *n* is at most 5, the top uses window bits 5 to 0 only. All eight banks receive the read command
-through the same number of stages. ``egress_valid`` is the AND of the eight
-``word_valid`` inputs, and an assertion checks each of them against the top's
-delay line of the read. ``release_valid`` and ``release_line`` are the same
-registers as ``egress_valid`` and ``egress_line``.
+through the same number of stages. ``egress_valid`` and the flit register's
+load come from the last stage of the top's read delay line. ``word_valid``
+drives no logic at the top. It is kept as a check output: a simulation
+assertion at the top compares each of the eight ``word_valid`` inputs with the
+delay line in every cycle, except while the top's core reset has not yet been
+held for eight cycles and while ``scan_en`` is high, and a mismatch fails the
+run. ``release_valid`` and ``release_line`` are the same registers as
+``egress_valid`` and ``egress_line``.
 
 Credits
 -------
@@ -966,9 +973,12 @@ then.
   node 0's ``ring_out`` register one cycle later. Node 0 must be in reset for
   4 cycles, 5 at the pin. With 3 cycles the frame leaves ``ring_out`` after
   the reset.
-* For ``rst_n``, the same holds for the words, credits and windows that the
-  banks send, which needs 4 cycles at the top. With 3 cycles the flit register
-  takes a word with no read behind it. The bridge needs more. Its ring side
+* For ``rst_n``, the same holds for the credits and windows that the banks
+  send, which needs 4 cycles at the top. With 3 cycles a credit that a bank
+  returns in its last cycle is counted after the top's reset, so the lane's
+  credit count exceeds its limit and the packer never becomes idle for a
+  load. The words need nothing, because the flit register loads only from the
+  top's read delay line, which the reset clears. The bridge needs more. Its ring side
   sees the core's request fall up to two ``ring_clk`` cycles (10 ns) after the
   reset reaches the core, and until then it can still answer the old request
   and take the core's holding register. The core loads that register and

@@ -65,7 +65,8 @@ Blocks
        egress credit counter
    * - Flit
      - top, east strip
-     - line delay, flit register behind a clock gate, release register
+     - line delay, flit register behind a clock gate whose enable is the
+       line delay's last stage, release register
    * - Ring node 0 and bridge
      - top, west strip
      - ring pin and output registers, configuration registers, counter shadows
@@ -234,6 +235,17 @@ strips, up to 590 um apart, so the script moves it to the point nearest all of
 them and gives it its own trunk. Left beside its enable logic it set the
 common arrival to 748 ps.
 
+The gate's clock pin is on the express trunk, about 140 ps ahead of the
+common arrival, so its enable has about 750 ps of the period. The enable is
+the last stage of the top's read delay line, which is clocked at the common
+arrival. That leaves about 80 ps of clock-to-output, 27 ps of uncertainty and
+40 ps of gate setup, and about 460 ps for up to 300 um of buffered wire from
+the east strip to the moved gate, so no placement of the register is needed.
+Run 12 took the enable from the AND of the eight banks' ``word_valid``, which
+arrive at the end of a bank hop, and missed setup by 127 ps at the slow
+corner. Run 13 took it from the delay line and left 15 ps at global route,
+before the timing repair after it.
+
 On run 09's placed top the builder's whole tree gave 128 ps of nominal skew
 for ``clk`` and 91 ps for ``ring_clk`` at the slow corner, with the bank
 ``ring_clk`` pins 100 ps after the top's ring registers. With the trunks the
@@ -333,7 +345,11 @@ the slow corner. It adds one cycle to the read round trip as the top counts
 it, so the top tracks the decisions of the last five cycles
 (READ_TO_WINDOW = 5) and reads window bits 5 to 0. One cycle is left for a
 repeater stage. Each such stage changes a package constant and the release
-model.
+model. A stage on the word return path must also lengthen the top's read
+delay line, whose last stage loads the flit register. The ``word_valid``
+assertion compares the delay line with the bank outputs, not with the words
+at the flit register, so it would not see a missing stage. The flit data
+compare of run ``workload`` would.
 
 Sizing
 ======

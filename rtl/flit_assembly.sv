@@ -38,8 +38,10 @@ module flit_assembly import packer_pkg::*; (
   // Tell the open control two cycles ahead of release_valid
   assign free_early = stage_valid[READ_TO_WORD-2];
 
-  // Load the flit
-  assign flit_load = &word_valid;
+  // Load the flit from the read delay line's last stage. The words arrive
+  // from the banks in the same cycle, as the assertion below checks, but
+  // their valids reach the early-clocked gate too late for its enable.
+  assign flit_load = stage_valid[READ_TO_WORD-1];
 
   clock_gate u_flit_gate (
     .clk(clk),
@@ -67,9 +69,9 @@ module flit_assembly import packer_pkg::*; (
   end
 
   // Check the words against the read delay line once the reset has been low
-  // for eight cycles. A netlist simulation starts every flop at a random
-  // value, the reset synchronizers' too, so the reset can pulse before the
-  // real one arrives.
+  // for eight cycles, outside scan shift. A netlist simulation starts every
+  // flop at a random value, the reset synchronizers' too, so the reset can
+  // pulse before the real one arrives.
 `ifndef SYNTHESIS
   logic reset_seen = 1'b0;
   int unsigned reset_cycles = 0;
@@ -83,7 +85,7 @@ module flit_assembly import packer_pkg::*; (
     if (!rst_n && reset_cycles >= 7) begin
       reset_seen <= 1'b1;
     end
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_seen && !scan_en) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (word_valid[b] == stage_valid[READ_TO_WORD-1]);
       end
