@@ -9,8 +9,10 @@ the same way, which gave S1 to S3. The protocol models of the line slots and of
 the release pipeline found M1 and M2. The combined window register that the
 first routed top called for (a registered AND of the bank windows ahead of the
 release decision) was reviewed the same way against the requirements and the
-changed plan, which gave C1 to C3. Each row gives the failing case, the fix or
-the reason for none, and the test or run that covers it.
+changed plan, which gave C1 to C3. Taking the flit register's load from the
+top's read delay line, which the routed top of run 12 called for, was
+reviewed the same way and gave F1 to F5. Each row gives the failing case, the
+fix or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +232,58 @@ the reason for none, and the test or run that covers it.
        open and two opens in back-to-back cycles) and "line done next to its
        timeout" (last W2 four and three cycles before the decision).
      - fixed
+   * - F1
+     - With ``rst_n`` held for 3 cycles at the top, the interface
+       specification said that the flit register takes a word with no read
+       behind it. With the load from the delay line, which the reset clears,
+       that no longer happens, so the stated reason for the minimum was wrong.
+       A credit that a bank returns in its last cycle before its reset is
+       still counted after the top's reset.
+     - minor
+     - The minimum lengths section now derives the 4 cycles from the credits
+       and windows. The 11-cycle minimum, set by the bridge, is unchanged.
+     - Run ``core_reset``, phases core reset at its minimum in a release
+       burst and one cycle short of its minimum.
+     - fixed
+   * - F2
+     - The ``word_valid`` assertion had no stated window. Banks keep
+       returning words for three cycles after the top enters reset, and in
+       scan shift both sides carry chain data, so an unconditional check
+       fails. ``word_valid`` now drives no logic, so a bank that drops or
+       delays it is seen only by the assertion.
+     - minor
+     - The assertion skips the first eight cycles of the top's reset and
+       every cycle with ``scan_en`` high, and the interface specification
+       states that window. A failed assertion fails the run.
+     - Runs ``core_reset``, ``both_resets`` and ``random`` with the
+       assertion on. No mutant of the bank's ``word_valid`` is run at the
+       top, which is listed as a weakness.
+     - fixed
+   * - F3
+     - A repeater stage on the word return path would delay the words by a
+       cycle while the delay line still loads the flit register at the old
+       cycle, so each flit would carry the previous line's words, and the
+       assertion, which compares at the bank outputs, would not see it.
+     - minor
+     - The plan's latency section states that a return stage must lengthen
+       the delay line. No stage is used in this release.
+     - Run ``workload``, whose flit data compare would fail.
+     - accepted
+   * - F4
+     - The plan did not describe the enable's source or its budget, while
+       the clock tree script moves the gate away from the delay line.
+     - minor
+     - The plan gives the enable path and its budget (about 460 ps for up
+       to 300 um of wire from the east strip to the gate).
+     - The top's sign-off timing at SS, which reports the path to the
+       gate's enable.
+     - fixed
+   * - F5
+     - ``word_valid`` has no load at the top, so its eight nets serve only
+       the simulation check.
+     - minor
+     - The interface specification names it a check-only output. The top
+       leaves the bank pins unconnected, and the bank's outline and pins are
+       frozen, so the port stays.
+     - Top synthesis and the flat netlist, where the pins have no net.
+     - accepted

@@ -322,20 +322,20 @@ and every output loaded with 4 fF.
      - In shift (10 ns)
    * - ``lane*`` inputs, ``open_*``, ``read_*``, ``rst_n``
      - ``clk``
-     - 0.60 T = 533.3 ps
-     - 6 ns
+     - 0.65 T = 577.7 ps
+     - 6.5 ns
    * - ``lane*_credit``, ``done_window``, ``word_*``
      - ``clk``
-     - 0.60 T = 533.3 ps
-     - 6 ns
+     - 0.65 T = 577.7 ps
+     - 6.5 ns
    * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``
      - ``ring_clk``
      - 2.5 ns
      - 5 ns
    * - ``scan_in``, ``scan_out`` of chains 0 to 4
      - ``clk``
-     - 0.50 T = 444.4 ps
-     - 5 ns
+     - 0.70 T = 622.2 ps
+     - 7 ns
    * - ``scan_in[5]``, ``scan_out[5]``
      - ``ring_clk``
      - 2.5 ns
@@ -356,8 +356,9 @@ over budget, where it matches no bank pin, or where a pin that is neither
 constant nor unused has no timed path. The early budgets are left to the
 bank boundary hold check of the flat timing.
 
-On the layouts of run 12 (top) and run 10 (bank), every group of every
-placement is within budget in shift mode at SS. In functional mode at SS four
+On the layouts of run 12 (top) and run 10 (bank), measured against the first
+split of 0.60 T for the core ports and 0.50 T for the scan ports, every group
+of every placement is within budget in shift mode at SS. In functional mode at SS four
 groups are over budget in some placements and the others are within it.
 ``scan_en`` is constant in both modes and is not timed.
 

@@ -302,34 +302,51 @@ they must hold for the farthest placement.
      - Output delay
    * - ``lane*``, ``open_*``, ``read_*``, ``rst_n``
      - ``clk``
-     - 0.60 T = 533 ps
+     - 0.65 T = 578 ps
      -
    * - ``lane*_credit``, ``done_window``, ``word_*``
      - ``clk``
      -
-     - 0.60 T = 533 ps
+     - 0.65 T = 578 ps
    * - ``ring_in_*``, ``ring_rst_n``, ``ring_out_*``
      - ``ring_clk``
      - 2.5 ns
      - 2.5 ns
-   * - ``scan_in``, ``scan_out`` (shift mode)
-     - both at 10 ns
-     - 5 ns
-     - 5 ns
+   * - ``scan_in``, ``scan_out`` of chains 0 to 4
+     - ``clk``
+     - 0.70 T = 622 ps
+     - 0.70 T = 622 ps
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``ring_clk``
+     - 2.5 ns
+     - 2.5 ns
 
 T is the 888.8 ps period, and delays count from the clock edge at the port
 registers. The minimum delays are 0, so each level meets hold on its own.
 ``scan_en`` is constant in each mode and set by case analysis.
+
+In shift mode the periods are 10 ns and the budgets scale with them.
 
 The top takes the larger share because it carries the wire. The longest top
 wire runs from bank 0 or 4's window pins along the outer strip and down the
 east strip to the release logic, about 470 um. A buffered M4 or M6 wire costs
 about 70 ps per 100 um at the slow corner (BUFx4 driving 100 um of wire), so
 the top's part of that path is about 80 ps of clock-to-output, 330 ps of wire,
-27 ps of uncertainty and 20 ps of arrival spread, 457 ps against 533 ps. The
-lane, credit and read paths are about 380 um long and have more slack. Inside
-the bank, a pin buffer and the register's setup or clock-to-output take about
-110 ps of the 355 ps share.
+27 ps of uncertainty and 20 ps of arrival spread, 457 ps. Inside the bank, a
+pin buffer and the register's setup or clock-to-output take about 110 ps.
+The first split was 0.60 T. On the routed top of run 12 the lane inputs of
+banks 3 and 7, the farthest from the west strip, took 561 ps outside the
+bank, because the lane registers' fan-out adds logic ahead of the wire, while
+the bank's own run 10 left 95 ps of its 355 ps unused on the same inputs. The
+split is therefore 0.65 T, which leaves the bank 311 ps, about three times
+what it needs.
+
+A scan port meets only the first or last flop of a chain inside the bank,
+but on the top's side it can start at the top's scan input port, whose own
+budget is 400 ps in functional mode, or at another bank's chain. Run 12 gave
+up to 587 ps outside against the first split of 0.50 T, and the bank's side
+left 244 ps unused. The scan ports of the ``clk`` chains therefore give the
+top 0.70 T.
 
 Latency
 =======
