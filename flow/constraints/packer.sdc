@@ -23,10 +23,14 @@ set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
 # Repair targets
 # Give the flow's repair a transition target under sign-off's 320 ps, since
 # the slow library's own limit lies far above it, and a clock pin target under
-# the 60 ps clock slew limit. Sign-off reads its own limits, not these.
+# the 60 ps clock slew limit. Sign-off reads its own limits, not these. In run
+# 12 the global routes made long nets up to 47% slower than the placement
+# estimate that repair works on, so the target is 220 ps. A 114-load select
+# net in a lane register reached 348 ps, so fan-out is bounded too.
 if {$packer_mode eq "flow"} {
-  set_max_transition 270 [current_design]
+  set_max_transition 220 [current_design]
   set_max_transition -clock_path 50 [all_clocks]
+  set_max_fanout 40 [current_design]
 }
 
 # Scan enable

@@ -8,6 +8,10 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -include_internal_latency
 
+# Repair slew again, because the clock tree script moves the flit clock gate
+# away from the scan_en branch that drives its test enable
+repair_design
+
 # Repair setup and hold against the propagated clocks, then legalize
 # Inputs with a minimum delay of 0 ps, timed from the register nearest the
 # mean arrival, miss hold by the 5% OCV on both clock paths and by the skew to

@@ -11,6 +11,171 @@ report_worst_slack -min
 
 global_route -start_incremental
 repair_timing_helper -max_buffer_percent 50
+
+# Pad hold at two kinds of endpoint to a wider margin
+# Detailed routing took up to 27 ps of hold from scan paths in run 12 where
+# the launching and capturing flops sit under different clock gates, or the
+# chain starts at a port, since the global routes' estimate of the two clock
+# branches was off. The bank's timing views read hold up to 16 ps better than
+# flat timing at the bank's outputs (run 14). Such scan inputs keep 30 ps and
+# endpoints behind a bank output keep 25 ps. Each gets a buffer beside it, if
+# it has setup slack to spare, and the round repeats on new estimates.
+set scan_hold_margin 30
+set bank_hold_margin 25
+set pad_setup_floor 60
+set block [ord::get_db_block]
+
+# Name the clock gate above a clock pin, or root for the clock port
+proc clock_source {iterm} {
+  global clock_sources
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return none
+  }
+  if {[info exists clock_sources($net)]} {
+    return $clock_sources($net)
+  }
+  set source root
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      set source [$inst getName]
+    } else {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set source [clock_source $input]
+          break
+        }
+      }
+    }
+  }
+  set clock_sources($net) $source
+  return $source
+}
+
+# Find the flop or port that drives a data pin, through buffers
+proc data_source {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return port
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return port
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+  }
+  return port
+}
+
+set scan_inputs {}
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL" || ![regexp {^SDF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set launch [data_source $si]
+  if {$launch ne "port"} {
+    set launch_clock [$launch findITerm CLK]
+    if {$launch_clock ne "NULL" && [clock_source $launch_clock] eq [clock_source [$inst findITerm CLK]]} {
+      continue
+    }
+  }
+  lappend scan_inputs [get_pins [string map {[ \[ ] \]} [$inst getName]/SI]]
+}
+
+# Trace each bank output through the top's logic to the register inputs
+set bank_loads {}
+set frontier {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bank"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+}
+set seen {}
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      if {[dict exists $seen $name] || $master eq "bank"} {
+        continue
+      }
+      dict set seen $name 1
+      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} {
+        if {[[$iterm getMTerm] getName] ni {SI SE CLK}} {
+          lappend bank_loads [get_pins [string map {[ \[ ] \]} $name]]
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+puts "hold padding: [llength $scan_inputs] scan inputs across clock gates or from ports, [llength $bank_loads] endpoints behind bank outputs"
+
+set pad_count 0
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -global_routing
+  set pads {}
+  set skipped 0
+  foreach {pins margin} [list $scan_inputs $scan_hold_margin $bank_loads $bank_hold_margin] {
+    foreach pin $pins {
+      if {[get_property $pin slack_min] >= $margin} {
+        continue
+      }
+      if {[get_property $pin slack_max] < $pad_setup_floor} {
+        incr skipped
+        continue
+      }
+      lappend pads $pin
+    }
+  }
+  puts "hold padding: round $round, [llength $pads] endpoints under their margin, $skipped without setup slack"
+  if {[llength $pads] == 0} {
+    break
+  }
+  foreach pin $pads {
+    while {[$block findInst hold_pad_$pad_count] ne "NULL"} {
+      incr pad_count
+    }
+    set location [[sta::sta_to_db_pin $pin] getAvgXY]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -buffer_name hold_pad_$pad_count -net_name hold_pad_${pad_count}_net \
+      -location [list [ord::dbu_to_microns [lindex $location 1]] [ord::dbu_to_microns [lindex $location 2]]]
+    incr pad_count
+  }
+}
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
