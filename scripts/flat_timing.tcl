@@ -31,11 +31,14 @@ report annotation [expr {$unannotated == 0}] \
 # Paths from and to the top's ports are left to the top's sign-off run. Their
 # budgets count from the register nearest the mean clock arrival, and here
 # that mean would take in every bank register as well as the top's.
+# Clock gates count as endpoints, for the checks on their enables.
 set registers [all_registers]
+set endpoints [concat $registers [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]]
+puts "flat: [llength $registers] registers, [expr {[llength $endpoints] - [llength $registers]}] clock gates"
 proc slack_ps {side args} {
-  global registers
+  global registers endpoints
   set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 \
-    -from $registers -to $registers {*}$args]
+    -from $registers -to $endpoints {*}$args]
   if {[llength $paths] == 0} {
     return ""
   }
@@ -72,11 +75,11 @@ foreach bank $banks {
 # Keep the worst paths, and the worst boundary paths of each failing bank
 set report $work/flat_${mode}_${corner}.rpt
 sta::redirect_file_begin $report
-report_checks -path_delay max -from $registers -to $registers -group_path_count 5 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -from $registers -to $registers -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -from $registers -to $endpoints -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -from $registers -to $endpoints -group_path_count 5 -fields {slew cap fanout} -digits 1
 foreach bank $failing {
   foreach side {max min} {
-    report_checks -path_delay $side -from $registers -to $registers -through [get_pins $bank/*] \
+    report_checks -path_delay $side -from $registers -to $endpoints -through [get_pins $bank/*] \
       -fields {slew cap fanout} -digits 1
   }
 }
