@@ -34,15 +34,18 @@ signoff: signoff-bank signoff-packer
 	$(MAKE) views
 	$(MAKE) -k checks
 
+# Sign-off runs write their figures to runs/signoff.csv
+SIGNOFF_CORES ?= 10
+
 signoff-bank: bank-final
-	signoff run signoff/bank.toml --out build/signoff/bank
+	signoff run signoff/bank.toml -j $(SIGNOFF_CORES) --record --out build/signoff/bank
 
 # The top's stamps hash the bank's views, so the top is made by a make of
 # its own once the views exist. Hashed before, they would change after the
 # bank is built, and the next make would build the top again.
 signoff-packer: bank-abstract
 	$(MAKE) packer-final
-	signoff run signoff/packer.toml --out build/signoff/packer
+	signoff run signoff/packer.toml -j $(SIGNOFF_CORES) --record --out build/signoff/packer
 
 # Hold the placed bank and both levels' settings to the floorplan and scan targets
 bank-check:
