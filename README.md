@@ -112,9 +112,9 @@ Known weaknesses, found by the mutant check, a review or reasoning:
 - The flat timing script leaves paths from and to the top's ports to the
   top's sign-off run, because their budgets count from the mean clock arrival
   of the top's own registers.
-- The flat timing script times only paths that end at registers, so it
-  reports the flit clock gate's enable from banks 4 to 7 as met, where the
-  top's sign-off and `make view-flat` find it failing (run 14).
+- `word_valid` drives no logic at the top, and no mutant of the bank's
+  `word_valid` is run there, so a fault on it is seen only by the
+  simulation assertion in `flit_assembly` (design review F2).
 - The bank's timing views hold one fixed setup and hold figure for each input
   and so ignore its slew; flat setup at the bank inputs is up to 78 ps lower
   than the top's view (run 14).
