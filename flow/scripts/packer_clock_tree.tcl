@@ -26,6 +26,12 @@ namespace eval packer_clock {
   # Clock gate delay at the slow corner, ps
   variable gate_delay 55.0
 
+  # Extra padding stages ahead of a wide gate. In run 12 the flit data
+  # registers under the wide gate came 46 ps before the mean at SS and 24 ps
+  # after it at FF, against the model's zero, so one stage (about 18 ps at
+  # SS and 10 ps at FF) centres them in the 44.4 ps port skew limit.
+  variable wide_gate_extra 1
+
   variable nodes {}
   variable taps {}
   variable slots {}
@@ -692,6 +698,7 @@ namespace eval packer_clock {
           } else {
             set stages [expr {round(($late - $time) / $stage_delay)}]
             if {[dict get $taps $name node trunk] eq "${clock}_register"} { incr stages -$shared }
+            if {[lindex $kind 0] eq "gate" && [dict exists $wide [lindex $kind 1]]} { incr stages $wide_gate_extra }
           }
           if {$stages > 0} { pad $name $stages; incr changed }
         }
