@@ -36,9 +36,10 @@ signoff: signoff-bank signoff-packer
 
 # Sign-off runs write their figures to runs/signoff.csv
 SIGNOFF_CORES ?= 10
+SIGNOFF_BANK_CORES ?= $(SIGNOFF_CORES)
 
 signoff-bank: bank-final
-	signoff run signoff/bank.toml -j $(SIGNOFF_CORES) --record --out build/signoff/bank
+	signoff run signoff/bank.toml -j $(SIGNOFF_BANK_CORES) --record --out build/signoff/bank
 
 # The top's stamps hash the bank's views, so the top is made by a make of
 # its own once the views exist. Hashed before, they would change after the
