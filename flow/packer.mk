@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PACKER_CONFIG = $(CURDIR)/flow/packer/config.mk
 PACKER_WORK = $(CURDIR)/build/packer
 PACKER_RESULTS = $(PACKER_WORK)/results/asap7/packer/base
+PACKER_ECO_RESULTS = $(PACKER_WORK)/results/asap7/packer/eco
 PACKER_CORES ?= 6
 
 # DFFHQx4 has no scan twin, so keep it out on the command line, where the
@@ -61,6 +62,17 @@ $(PACKER_RESULTS)/6_final.gds: $(PACKER_RESULTS)/5_route.odb $(PACKER_FINAL_STAM
 	$(PACKER_MAKE) do-finish
 	$(PACKER_MAKE) do-gds
 
+# Repair the last slew misses on the routed database, as the eco variant of
+# the flow, whose finish and GDS stages then run as usual
+PACKER_ECO_STAMP := $(call content_stamp,$(PACKER_STAMPS)/eco,flow/scripts/packer_eco.tcl)
+
+$(PACKER_ECO_RESULTS)/6_final.gds: $(PACKER_RESULTS)/6_final.gds $(PACKER_ECO_STAMP)
+	mkdir -p $(PACKER_ECO_RESULTS)
+	$(PACKER_MAKE) FLOW_VARIANT=eco PACKER_ECO_SOURCE=$(PACKER_RESULTS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/packer_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(PACKER_MAKE) FLOW_VARIANT=eco do-finish
+	$(PACKER_MAKE) FLOW_VARIANT=eco do-gds
+
 # Synthesize with the banks as black boxes
 packer-synth: $(PACKER_RESULTS)/1_synth.odb
 
@@ -79,11 +91,11 @@ packer-cts: $(PACKER_RESULTS)/4_cts.odb
 packer-route: $(PACKER_RESULTS)/5_route.odb
 
 # Fill, final report, merged GDS
-packer-final: $(PACKER_RESULTS)/6_final.gds
+packer-final: $(PACKER_ECO_RESULTS)/6_final.gds
 
 # Draw the routed top
-packer-image: $(PACKER_RESULTS)/6_final.gds
-	IMAGE_ODB=$(PACKER_RESULTS)/6_final.odb IMAGE_PNG=$(PACKER_WORK)/routed.png QT_QPA_PLATFORM=offscreen \
+packer-image: $(PACKER_ECO_RESULTS)/6_final.gds
+	IMAGE_ODB=$(PACKER_ECO_RESULTS)/6_final.odb IMAGE_PNG=$(PACKER_WORK)/routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -no_init -exit flow/scripts/layout_image.tcl
 
 # Hold the placed top to the floorplan and scan targets
@@ -94,7 +106,7 @@ packer-check:
 
 # Write the bump feed points for sign-off
 packer-bumps:
-	BUMPS_ODB=$(PACKER_RESULTS)/6_final.odb openroad -no_splash -no_init -exit scripts/bump_sources.tcl
+	BUMPS_ODB=$(PACKER_ECO_RESULTS)/6_final.odb openroad -no_splash -no_init -exit scripts/bump_sources.tcl
 
 # Constraints and taps of the placed top
 packer-early:

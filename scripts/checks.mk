@@ -1,7 +1,7 @@
 # Scan, reset and threshold checks
 
 CHECK_BANK_RESULTS ?= build/bank/results/asap7/bank/eco
-CHECK_PACKER_RESULTS ?= build/packer/results/asap7/packer/base
+CHECK_PACKER_RESULTS ?= build/packer/results/asap7/packer/eco
 SCAN_BANK_DB ?= $(CHECK_BANK_RESULTS)/6_final.odb
 SCAN_PACKER_DB ?= $(CHECK_PACKER_RESULTS)/6_final.odb
 FOUR_STATE_BANK_NETLIST ?= build/bank/results/asap7/bank/base/1_2_yosys.v

@@ -8,8 +8,8 @@ bank_views = "build/bank/results/asap7/bank/eco"
 
 [files]
 synth = "build/packer/results/asap7/packer/base/1_2_yosys.v"
-odb = "build/packer/results/asap7/packer/base/6_final.odb"
-gds = "build/packer/results/asap7/packer/base/6_final.gds"
+odb = "build/packer/results/asap7/packer/eco/6_final.odb"
+gds = "build/packer/results/asap7/packer/eco/6_final.gds"
 
 [[mode]]
 name = "func"
