@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR ?= /tmp
 
-.PHONY: ci test bench signoff signoff-bank signoff-packer model help
+.PHONY: ci test bench signoff signoff-bank signoff-packer packer-build model help
 
 help:
 	@echo "make ci          landing checks (function, early constraints, bank through placement)"
@@ -44,8 +44,12 @@ signoff-bank: bank-final
 # The top's stamps hash the bank's views, so the top is made by a make of
 # its own once the views exist. Hashed before, they would change after the
 # bank is built, and the next make would build the top again.
-signoff-packer: bank-abstract
+packer-build: bank-abstract
 	$(MAKE) packer-final
+
+# The top's run needs the bank's run on record for the bank's GDS (its levels
+# check), so the two sign-off runs never overlap.
+signoff-packer: packer-build signoff-bank
 	signoff run signoff/packer.toml -j $(SIGNOFF_CORES) --record --out build/signoff/packer
 
 # Hold the placed bank and both levels' settings to the floorplan and scan targets

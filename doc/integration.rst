@@ -356,59 +356,56 @@ over budget, where it matches no bank pin, or where a pin that is neither
 constant nor unused has no timed path. The early budgets are left to the
 bank boundary hold check of the flat timing.
 
-On the layouts of run 12 (top) and run 10 (bank), measured against the first
-split of 0.60 T for the core ports and 0.50 T for the scan ports, every group
-of every placement is within budget in shift mode at SS. In functional mode at SS four
-groups are over budget in some placements and the others are within it.
+On the layouts of run 15, every group of every placement is within its
+budget in functional mode at SS. The least slack of each group is below.
+``word_valid`` drives no logic at the top, so it counts as unused.
 ``scan_en`` is constant in both modes and is not timed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 22 46
+   :widths: 22 16 20 42
 
    * - Group
      - Least slack
+     - Placement
      - Worst pin
-     - Placements over budget
-   * - ``word_*``
-     - -263.9 ps
-     - bank 4 ``word_valid``
-     - all eight, on ``word_valid``
-   * - ``scan_in``, chains 0 to 4
-     - -142.2 ps
-     - bank 1 ``scan_in[0]``
-     - all eight
    * - ``scan_out``, chains 0 to 4
-     - -130.3 ps
-     - bank 4 ``scan_out[2]``
-     - all eight
+     - +8.1 ps
+     - bank 3
+     - ``scan_out[0]``
    * - ``lane*`` inputs
-     - -27.9 ps
-     - bank 3 ``lane0_data[25]``
-     - banks 3 and 7
-   * - ``open_*``
-     - +15.7 ps
-     - ``open_line[4]``
-     - none
+     - +33.9 ps
+     - bank 3
+     - ``lane1_data[14]``
+   * - ``scan_in``, chains 0 to 4
+     - +34.7 ps
+     - bank 1
+     - ``scan_in[2]``
    * - ``read_*``
-     - +23.6 ps
-     - ``read_line[7]``
-     - none
+     - +43.1 ps
+     - bank 3
+     - ``read_line[6]``
    * - ``done_window``
-     - +100.4 ps
-     - ``done_window[4]``
-     - none
+     - +66.4 ps
+     - bank 7
+     - ``done_window[2]``
+   * - ``open_*``
+     - +114.1 ps
+     - bank 3
+     - ``open_line[6]``
+   * - ``word_*``
+     - +192.4 ps
+     - bank 0
+     - ``word_data[3]``
+   * - ``lane*_credit``
+     - +233.2 ps
+     - bank 3
+     - ``lane0_credit``
 
-``word_valid`` enables the clock gate of the top's flit register, which the
-clock trunk clocks about 140 ps before the banks, and the check counts the
-difference against the top. The top gives its own scan ports 400 ps in
-functional mode, which leaves too little of the bank's 444.4 ps for the wire
-between the south edge and the bank. The lanes of banks 3 and 7, the farthest
-from the west strip, run 28 ps over. Apart from the flit gate's enable, these
-paths meet setup in the flat timing of run 12, because the bank's side of
-each is shorter than its share, and the scan paths start or end at the top's
-ports, which that timing leaves out. The bank's own sign-off assumes the
-budgets, so the misses stand until the budgets or the top change.
+The ring, ring scan and reset groups keep more than 300 ps. Run 12 measured
+against the first split (0.60 T for the core ports, 0.50 T for the scan
+ports) and found four groups over budget, with the flit clock gate's enable
+as the worst path, which the top no longer takes from ``word_valid``.
 
 SRAM model
 ==========
