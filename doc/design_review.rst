@@ -216,7 +216,7 @@ fix or the reason for none, and the test or run that covers it.
        and bit 7 has no use.
      - minor
      - None in this release. The bank's port list fixes ``done_window`` at
-       eight bits, and the bank's outline and pins are frozen. The top
+       eight bits, and the bank's outline and port list are frozen. The top
        leaves bits 7 and 6 unconnected.
      - The package asserts that the window holds READ_TO_WINDOW + 1 bits
        (``release_control`` assertion).
@@ -283,7 +283,7 @@ fix or the reason for none, and the test or run that covers it.
        the simulation check.
      - minor
      - The interface specification names it a check-only output. The top
-       leaves the bank pins unconnected, and the bank's outline and pins are
-       frozen, so the port stays.
+       leaves the bank pins unconnected, and the bank's outline and port list
+       are frozen, so the port stays.
      - Top synthesis and the flat netlist, where the pins have no net.
      - accepted

@@ -132,7 +132,7 @@ uncertainty.
 At the southwest corner you must match three things. The constraints drive
 ``clk`` from a BUFx8 (RVT), so your driver must be at least as strong. The
 top's port budgets count from the register nearest the mean clock arrival of
-the top's registers, which run 12's sign-off puts 518.5 ps after the edge at
+the top's registers, which run 15's sign-off puts 520.5 ps after the edge at
 the pin at the slow corner. Your registers on the packer's ports must be
 clocked at that arrival, or you must take the difference out of the port
 budgets. Balance your tree to the ``clk`` and ``ring_clk`` pins only, with the
@@ -208,11 +208,11 @@ edges of the minimum and maximum clock tree paths.
 
 The registers on the port paths of each level should share one arrival within
 20 ps at every corner (Packer Design Plan, section Clocking). The bank's
-sign-off of run 10 measured 11.3 ps on ``clk`` at SS. The top's sign-off of
-run 12 measured 45.9 ps on ``clk`` at SS, where the flit data registers,
-clocked under their gate, arrive at 472.6 ps against the mean of 518.5 ps, and
-so miss sign-off's limit of 44.4 ps by 1.5 ps; on ``ring_clk`` it measured
-43.4 ps against a limit of 250 ps.
+sign-off of run 15 measured 12.2 ps on ``clk`` at SS. The top's sign-off of
+run 15 measured 24.2 ps on ``clk`` at SS, 37.6 ps at TT and 43.9 ps at FF,
+each at the flit data registers under their clock gate, against sign-off's
+limit of 44.4 ps; on ``ring_clk`` it measured at most 25.2 ps against a limit
+of 250 ps.
 
 Every clock figure in this section is an estimate, because the register-file
 clock pins are timed by the abstract macro model (typical timing only,
@@ -240,17 +240,17 @@ any drop ahead of them outside the packer.
    :widths: 16 28 28 28
 
    * - Rail
-     - Top, from the bumps (run 12)
-     - Bank (run 10)
+     - Top, from the bumps (run 15)
+     - Bank (run 15)
      - Sum, against 3%
    * - VDD
-     - 1.56%, at bank 4
-     - 0.64%
-     - 2.20%
+     - 0.82%
+     - 0.67%
+     - 1.49%
    * - VSS
-     - 1.74%
-     - 0.59%
-     - 2.33%
+     - 1.24%
+     - 0.67%
+     - 1.91%
 
 .. list-table::
    :header-rows: 1
@@ -260,17 +260,17 @@ any drop ahead of them outside the packer.
      - Power, workload, TT
      - Run
    * - each bank
-     - 26.3 mW
-     - run 10, the bank on its own
-   * - packer with its eight banks
-     - 230.5 mW
-     - run 12
+     - 26.7 mW
+     - run 15, the bank on its own
    * - top level without the banks
-     - about 20 mW
-     - run 12, 230.5 mW less eight times 26.3 mW
+     - 20.6 mW
+     - run 15
+   * - packer with its eight banks
+     - about 234 mW
+     - run 15, 20.6 mW plus eight times 26.7 mW
 
-The top's figure counts every bank with the bank's own 26.3 mW, so the power
-of each bank at its placement in the top's workload is not yet measured. All
+The packer's figure counts every bank with the bank's own 26.7 mW, so the power
+of each bank at its placement in the top's workload is not measured. All
 power and IR figures are estimates, because each register-file macro is taken
 at 2.5 mW from the abstract model, which has no layout.
 

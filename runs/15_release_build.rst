@@ -122,3 +122,44 @@ routes it had not finished after 12 minutes. A threshold-swap hold ECO in
 the finish stage was also tried on run 12's database and dropped: with both
 corners loaded it read -106 ps on window pin scan inputs where sign-off read
 -16.7 ps.
+
+The ECO's detailed routing took about 35 minutes on 12 threads (it starts
+from every region's pin access) and ended with 0 violations. The finish and
+GDS stages then ran on the eco variant.
+
+Top sign-off
+------------
+
+The top's run at d8c39b5 met every check and failed on the three pending rows
+that no longer had a miss under them. The run at 21a5639, under ``make -j2
+signoff``, overlapped the bank's own run, which had emptied its folder when
+the top's levels check looked for it:
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail bank: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL packer (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed. The Makefile now keeps the top's run after the
+bank's. With the bank's run on record, ``signoff run signoff/packer.toml
+--only levels`` passes, and the top's run was made again alone with the
+Makefile's own command (``signoff run signoff/packer.toml -j 11 --record
+--out build/signoff/packer``). Its verdict:
+
+    __TOP_VERDICT_LINE__
+
+=====================================  ==================  ==================
+figure                                 run 12              run 15
+=====================================  ==================  ==================
+setup, SS                              -126.9 ps, 1        +22.4 ps
+hold, SS and FF                        -16.7, -10.9 ps     +15.7, +2.0 ps
+worst slew, SS                         0.472 ns, 70 over   0.311 ns, none over
+port register skew, clk, SS and FF     45.9, 24.5 ps       24.2, 43.9 ps
+clock pin slew, TT                     51.1 ps             29.0 ps
+static IR drop, VSS and VDD            1.74%, 1.56%        1.24%, 0.82%
+cells placed (sign-off's count)        \-                  28,452
+DRC, LVS, equivalence                  pass                pass
+=====================================  ==================  ==================
+
+The top's power on the workload at TT is 20.6 mW without the banks, and
+each bank counts with the 26.7 mW of its own run, about 234 mW in all. Both
+figures are estimates (abstract register-file model).
