@@ -138,11 +138,12 @@ clocked at that arrival, or you must take the difference out of the port
 budgets. Balance your tree to the ``clk`` and ``ring_clk`` pins only, with the
 packer's own insertion delay taken from this section.
 
-The insertion delay and skew below come from the flat routed design of run 12
+The insertion delay and skew below come from the flat routed design of run 15
 (both levels' sign-off netlists and extracted parasitics, latest rising edge
 at every flop and register-file clock pin, ``make clock-insertion``). The
 limits are 595 ps of insertion and 100 ps of skew across both levels, and
-every figure meets them.
+every figure meets them. The ``clk`` insertion at SS is 0.1 ps inside its
+limit, at bank 7.
 
 .. list-table::
    :header-rows: 1
@@ -154,38 +155,38 @@ every figure meets them.
      - Top registers
      - Bank registers
    * - ``clk``, SS
-     - 508.6 to 587.2 ps
-     - 78.6 ps
-     - 508.6 to 587.2 ps
-     - 539.0 to 585.9 ps, banks 3 and 7 earliest
+     - 542.5 to 594.9 ps
+     - 52.4 ps
+     - 542.5 to 584.9 ps
+     - 543.7 to 594.9 ps, banks 3 and 7 latest
    * - ``clk``, TT
-     - 396.7 to 448.3 ps
-     - 51.6 ps
-     - 396.7 to 448.3 ps
-     - 416.9 to 447.3 ps
+     - 409.8 to 466.1 ps
+     - 56.3 ps
+     - 409.8 to 466.1 ps
+     - 417.0 to 462.1 ps, banks 3 and 7 latest
    * - ``clk``, FF
-     - 329.7 to 377.6 ps
-     - 47.8 ps
-     - 329.7 to 377.6 ps
-     - 342.4 to 367.9 ps
+     - 335.1 to 398.0 ps
+     - 63.0 ps
+     - 335.1 to 398.0 ps
+     - 342.7 to 385.1 ps, banks 3 and 7 latest
    * - ``ring_clk``, SS
-     - 428.8 to 482.2 ps
-     - 53.4 ps
-     - 428.8 to 482.2 ps
-     - 441.0 to 480.2 ps, bank 0 earliest
+     - 442.6 to 481.2 ps
+     - 38.6 ps
+     - 442.6 to 462.9 ps
+     - 447.4 to 481.2 ps, bank 4 latest
    * - ``ring_clk``, TT
-     - 321.5 to 385.0 ps
-     - 63.5 ps
-     - 321.5 to 379.8 ps
-     - 335.0 to 385.0 ps, bank 7 latest
+     - 331.2 to 389.8 ps
+     - 58.7 ps
+     - 331.2 to 361.8 ps
+     - 340.2 to 389.8 ps, bank 7 latest
    * - ``ring_clk``, FF
-     - 261.5 to 331.9 ps
-     - 70.4 ps
-     - 261.5 to 321.2 ps
-     - 275.1 to 331.9 ps, bank 7 latest
+     - 268.8 to 337.4 ps
+     - 68.6 ps
+     - 268.8 to 304.1 ps
+     - 279.4 to 337.4 ps, bank 7 latest
 
 Each bank clock pin carries the bank's own tree as the clock tree path of the
-bank's Liberty views of run 10 (``bank_slow.lib``, ``bank_typ.lib`` and
+bank's Liberty views of run 15 (``bank_slow.lib``, ``bank_typ.lib`` and
 ``bank_fast.lib`` from ``make bank-abstract``). The figures are the rising
 edges of the minimum and maximum clock tree paths.
 
@@ -197,14 +198,14 @@ edges of the minimum and maximum clock tree paths.
      - ``clk``
      - ``ring_clk``
    * - ``bank_slow.lib`` (SS)
-     - 174.8 to 208.9 ps
-     - 79.4 to 94.3 ps
+     - 178.1 to 218.8 ps
+     - 82.4 to 94.6 ps
    * - ``bank_typ.lib`` (TT)
-     - 130.2 to 156.6 ps
-     - 59.5 to 70.3 ps
+     - 131.7 to 161.4 ps
+     - 61.5 to 70.8 ps
    * - ``bank_fast.lib`` (FF)
-     - 103.8 to 126.5 ps
-     - 48.2 to 56.9 ps
+     - 105.3 to 128.5 ps
+     - 49.8 to 57.6 ps
 
 The registers on the port paths of each level should share one arrival within
 20 ps at every corner (Packer Design Plan, section Clocking). The bank's

@@ -145,7 +145,7 @@ bank's. With the bank's run on record, ``signoff run signoff/packer.toml
 Makefile's own command (``signoff run signoff/packer.toml -j 11 --record
 --out build/signoff/packer``). Its verdict:
 
-    __TOP_VERDICT_LINE__
+    SIGNOFF PASS packer: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 =====================================  ==================  ==================
 figure                                 run 12              run 15
@@ -163,3 +163,35 @@ DRC, LVS, equivalence                  pass                pass
 The top's power on the workload at TT is 20.6 mW without the banks, and
 each bank counts with the 26.7 mW of its own run, about 234 mW in all. Both
 figures are estimates (abstract register-file model).
+
+Checks
+------
+
+``make views`` and ``make -k checks`` ran on a copy of both sign-off
+folders, kept while the top's run was made again; the copy holds the same
+netlists and parasitics. The make ran the bridge bench, scan shift, four-state
+reset, SLVT share, flat timing in func mode at SS, TT and FF and in shift mode
+at SS, clock insertion at SS and the func-mode budget check. The other five
+flat runs (shift mode at TT and FF, clock insertion at TT and FF, the
+shift-mode budget check) were started by hand with the Makefile's settings
+beside it, to finish before the session's landing, and the make was stopped
+once they had passed, before it wrote the top's SS timing view. ``make views``
+then wrote that file, 22 files in all.
+
+=====================================  ==========================================
+check                                  run 15
+=====================================  ==========================================
+flat timing, func                      setup +21.0 / +230.7 / +321.2 ps, hold +15.9 / +12.9 / +2.0 ps (SS / TT / FF), 11 passed each
+flat timing, shift                     setup +689.0 / +748.6 / +780.9 ps, hold +15.9 / +12.9 / +2.0 ps, 11 passed each
+clock insertion, clk                   594.9 / 466.1 / 398.0 ps, skew 52.4 / 56.3 / 63.0 ps
+clock insertion, ring_clk              481.2 / 389.8 / 337.4 ps, skew 38.6 / 58.7 / 68.6 ps
+bank budgets, func and shift, SS       8 passed, 0 failed in each mode; least slack +8.1 ps (bank 3 scan_out)
+scan shift, bank and top               19 and 112 checks passed
+four-state reset                       10, 8 and 8 passed, 0 failed (top, bank, bank synthesis)
+SLVT share                             bank 7.7%, top 11.1%
+ring bridge bench                      5 passed, 0 failed
+=====================================  ==========================================
+
+The flat timing now counts the 229 clock gates as endpoints, so the flit
+gate's enable is among the paths above. The views-against-flat table of run
+14 was not repeated on these layouts.

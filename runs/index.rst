@@ -25,6 +25,9 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 11     packer trial, run 08 views        global route     \-           \-          -48.3        \-          \-     stopped in the flow's repair
 12     packer, clock trunks, make        GDS, sign-off    -126.9       -127        -16.7        0           0      31,745 cells, SIGNOFF OPEN
 13     packer trial, flit load           global route     -15.3        -15         +10.0        0           \-     not routed in detail
+15a    bank, release build, budgets      GDS, sign-off    0 (+21.0)    0           +9.2         0           0      24,773 cells, SIGNOFF PASS
+15b    packer, release build, base       GDS, sign-off    0 (+22.6)    0           +1.3         0           0      8 slew pins over 0.32 ns
+15     packer, slew ECO on 15b           GDS, sign-off    0 (+22.4)    0           +2.0         0           0      28,452 cells, SIGNOFF PASS
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -43,3 +46,4 @@ Records:
 - `12_packer_clock_trunks.rst`: the top rebuilt by make on the run 10 bank, with scripted clock trunks; sign-off, flat timing and clock figures
 - `13_packer_flit_load_trial.rst`: the flit clock gate's enable from the top's read delay line, to global route
 - `14_bank_view_flat.rst`: each bank pin group's slack in the top's view and in flat timing, compared
+- `15_release_build.rst`: both levels from an empty build folder by `make signoff`, the top's hold padding and slew ECO; release 1.0

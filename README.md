@@ -10,48 +10,52 @@ register ring on its own 200 MHz clock.
 
 ![Routed top level](doc/images/packer_routed.png)
 
-The design is **not signed off**. The bank passes its whole sign-off run
-(SIGNOFF PASS, run 10). The top, rebuilt by `make` on that bank, ends SIGNOFF
-OPEN on one setup path into the flit clock gate, hold on scan inputs, slew on
-the scan enable net and the skew of the flit data registers among the port
-registers, as listed under Status. The picture is the routed top (the flow's
-own final report, scaled): ingress logic in the west strip, the lane and open
-broadcast in the spine, the ring and the return words in the outer strips,
-and the flit register along the east end and the outer strips.
+Release 1.0 takes its figures from run 15, built in one build folder that
+started empty, and signed off at commit 21a5639. Both levels are signed off by
+the machine's `signoff` command, the bank with SIGNOFF PASS (28 passed) and
+the top with SIGNOFF PASS (29 passed). The build was not one uninterrupted
+`make signoff`: the bank was made first, the top's slew ECO was added between
+invocations, the top's sign-off was made again by the Makefile's own command
+after a run that overlapped the bank's, and five flat checks were started by
+hand beside `make checks`. `runs/15_release_build.rst` gives each step.
+The picture is the routed top (the flow's own final report, scaled): ingress
+logic in the west strip, the lane and open broadcast in the spine, the ring and
+the return words in the outer strips, and the flit register along the east end
+and the outer strips.
 
 ## Targets and results
 
-Figures come from the sign-off runs of the bank (run 10, built from commit
-5a3c93f, signed off on the RTL and testbench of 428cdc7, which are unchanged
-since and proven equivalent to what was built) and of the top (run 12, built
-at ce6d8df with the finish stage of 59587bd), and from the project's flat
-scripts on their netlists and parasitics. Timing is at the slow corner (SS,
-0.63 V, 100 C) for setup and at the fast corner for hold, with 5% derates and
-the uncertainty. Figures that rest on the abstract register-file model are
-estimates. Run records are in `runs/`.
+Figures come from the sign-off runs of run 15 (bank built at 50686ec, whose
+bank inputs are unchanged at 21a5639; top built at 6398c97 and d8c39b5 and
+signed off at 21a5639) and from the project's flat scripts on their netlists
+and parasitics. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and
+at the fast corner (FF) for hold, with 5% derates and the uncertainty. Figures
+that rest on the abstract register-file model are estimates. Run records are
+in `runs/`, run 15 in `runs/15_release_build.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, bank | 888.8 ps | setup +17.6 ps, hold +7.0 ps (sign-off) | `runs/10_bank_lookup_split.rst` |
-| core clock, top | 888.8 ps | setup -126.9 ps (1 endpoint, flit clock gate enable), hold -16.7 ps (SS) and -10.9 ps (FF) on scan inputs | `runs/12_packer_clock_trunks.rst` |
-| flat setup and hold | clean | setup met at SS, TT and FF (+16.9 ps at SS); hold -16.7 ps (SS) and -10.1 ps (TT) on a top scan path, -9.7 ps (FF, bank 4 ring output); every other bank boundary met; the same in shift mode | `make flat-timing`, `runs/12_packer_clock_trunks.rst` |
-| insertion delay, `clk` | at most 595 ps | 587.2 ps (SS), 448.3 ps (TT), 377.6 ps (FF) | `make clock-insertion` |
-| skew, `clk` | at most 100 ps | 78.6 ps (SS), 51.6 ps (TT), 47.8 ps (FF) | `make clock-insertion` |
-| insertion delay and skew, `ring_clk` | 595 ps, 100 ps | 482.2 ps and 53.4 ps (SS), 385.0 ps and 63.5 ps (TT), 331.9 ps and 70.4 ps (FF) | `make clock-insertion` |
+| core clock, bank | 888.8 ps | setup +21.0 ps, hold +9.2 ps (sign-off) | run 15 |
+| core clock, top | 888.8 ps | setup +22.4 ps, hold +2.0 ps (sign-off) | run 15 |
+| flat setup and hold | clean | setup +21.0 ps (SS), +230.7 ps (TT), +321.2 ps (FF); hold +15.9 ps (SS), +12.9 ps (TT), +2.0 ps (FF); every bank boundary met; the same in shift mode | `make flat-timing`, run 15 |
+| insertion delay, `clk` | at most 595 ps | 594.9 ps (SS), 466.1 ps (TT), 398.0 ps (FF) | `make clock-insertion`, run 15 |
+| skew, `clk` | at most 100 ps | 52.4 ps (SS), 56.3 ps (TT), 63.0 ps (FF) | `make clock-insertion`, run 15 |
+| insertion delay and skew, `ring_clk` | 595 ps, 100 ps | 481.2 ps and 38.6 ps (SS), 389.8 ps and 58.7 ps (TT), 337.4 ps and 68.6 ps (FF) | `make clock-insertion`, run 15 |
 | spread throughput | at least 4,000 elements per kcycle | 4,000 | bench `test=workload` |
 | random throughput | at least 3,000 elements per kcycle | 4,000 | bench `test=workload` |
 | drain | at least 1,000 flits per kcycle | 1,000 | bench `test=workload` |
 | write to flit | at most 10 cycles | 9 | bench `test=workload` |
-| bank size | about 20,000 cells | 19,994 synthesized, 25,743 routed with taps and hold buffers | `runs/10_bank_lookup_split.rst` |
-| top size | about 16,000 cells | 15,786 synthesized, 31,745 routed with taps and hold buffers | `runs/12_packer_clock_trunks.rst` |
+| bank size | about 20,000 cells | 19,922 synthesized, 24,773 placed (sign-off's count) | run 15 |
+| top size | about 16,000 cells | 15,786 synthesized, 28,452 placed (sign-off's count) | run 15 |
+| total placed cells | about 176,000 | 175,162 synthesized (eight banks and the top), 226,636 placed | run 15 |
 | bank starting utilization | 53% | 53.5% of the 82.51 x 71.28 um core | `runs/04_bank_place_depth7.rst` |
-| outline | 2:1 | die 423.36 x 211.68 um, bank 84.672 x 73.44 um | `runs/05_packer_place_depth7.rst` |
+| outline | 2:1, die at most 89,620 and 6,220 um2 | die 423.36 x 211.68 um (89,617 um2), bank 84.672 x 73.44 um (6,218 um2) | run 15 |
 | plain channels | at most 12 um | 10.368 um | `runs/05_packer_place_depth7.rst` |
-| SLVT share | at most 28% | bank 6.0%, top 12.0% | `make slvt-share` |
-| static IR drop | 0.8% bank, 2.2% top | bank 0.64% (VDD), top 1.74% (VSS) and 1.56% (VDD), 2.33% summed on VSS; estimates | sign-off `ir` |
-| scan chains | at most 1,200 flops, one clock each | every chain of both routed levels shifts (19 and 112 checks) | `make scan-shift-bank scan-shift-packer` |
-| coverage | 90% lines and branches | top run 99.7% lines, 99.6% branches; bank run 100% and 100% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 control | top run 29 of 30, 19 of 20 control; bank run 29 of 30, 20 of 20 | sign-off `mutants` |
+| SLVT share | at most 28% | bank 7.7%, top 11.1% | `make slvt-share`, run 15 |
+| static IR drop | 0.8% bank, 2.2% top | bank 0.67% (VDD), top 1.24% (VSS) and 0.82% (VDD), 1.91% summed on VSS; estimates | sign-off `ir`, run 15 |
+| scan chains | at most 1,200 flops, one clock each | every chain of both routed levels shifts (19 and 112 checks) | `make scan-shift-bank scan-shift-packer`, run 15 |
+| coverage | 90% lines and branches | top run 99.7% lines, 99.6% branches; bank run 100% and 100% | sign-off `coverage`, run 15 |
+| mutants | 26 of 30, 14 of 20 control | top run 29 of 30, 19 of 20 control; bank run 29 of 30, 20 of 20 | sign-off `mutants`, run 15 |
 
 ## Status
 
@@ -61,35 +65,27 @@ branches in the top's run and 100% in the bank's, and CI runs it.
 
 Closed: specification (`doc/`), protocol models (`make model`), RTL of both
 levels, the self-checking testbench with its twelve runs, coverage and
-mutants, constraints for both modes, the bank signed off (run 10), the top
-rebuilt by `make` on the signed-off bank with its clock trunks built by
-script (run 12), the flat timing, clock insertion, bank budget, hold buffer
-and bridge scripts, the hand-off views and pin order, and the landing checks.
-Insertion delay and skew now meet their limits at SS, TT and FF on both clocks,
-and the top's release decision meets setup.
+mutants, constraints for both modes, both levels signed off from one build
+folder (run 15), the clock trunks built by script, the top's hold padding
+after global routing and its slew ECO on the routed database, the flat
+timing, clock insertion, bank budget, hold buffer and bridge scripts, the
+hand-off views and pin order, and the landing checks.
 
-Open, in `signoff/pending` with their figures:
-- Top setup: bank 4's `word_valid` into the flit clock gate's enable misses
-  by 126.9 ps, because the trunk clocks the gate 140 ps before the banks.
-  Taking the enable from the top's own read delay line left -15.3 ps at
-  global route (run 13, reviewed); it is the first change of the next build.
-- Top hold on 10 to 31 scan inputs (up to -16.7 ps), left by detailed
-  routing; the fix is a hold ECO on the routed top.
-- Top slew on 70 pins, on the scan enable net and the status counters.
-- Port register skew: the flit data registers, clocked under their gate,
-  arrive 46 ps before the mean (limit 44.4 ps).
-- Flat hold: the same top scan path at SS, and bank 4's ring output into the
-  top's ring node at FF (-9.7 ps), which the top's run on the bank's view
-  does not show.
-- Bank port budgets: written once (`flow/constraints/bank_budgets.tcl`), read
-  by the bank SDC and by `make budget-check`, which finds the top side over
-  budget on 26 port groups in func mode (the flit gate's enable path, the
-  scan ports, and the lanes of banks 3 and 7 by 28 ps). The bank was built
-  before its SDC sourced the file; the commands are the same, checked byte
-  for byte.
-- The bank was built from commit 5a3c93f; its later source edits were proven
-  equivalent on the synthesized netlists (run 10), and its build stamps were
-  marked current. A fresh `make` rebuilds it.
+Open: nothing at either level's sign-off, and `signoff/pending` is empty.
+Every project check of `make checks` passed on run 15 (flat timing, clock
+insertion and budgets in both modes, scan shift, four-state reset, SLVT share
+and the ring bridge bench). Not yet done: one uninterrupted `make signoff`
+from an empty build folder at the final commit, to confirm run 15.
+
+Weaknesses of the closure, found by reasoning:
+- The port register skew of the top is 43.9 ps at FF against 44.4 ps, the
+  flit data registers under their gate being late there and early at SS;
+  the extra padding stage of the wide gate (run 15) centres SS only.
+- `clk` insertion is 594.9 ps at SS against 595 ps, at bank 7.
+- Hold at FF is +2.0 ps inside the top (a lane's skid register into its lane
+  register), repaired to the flow's 10 ps margin at global route and reduced
+  by detailed routing.
+- The views-against-flat table of run 14 was not repeated on run 15.
 
 Known weaknesses, found by the mutant check, a review or reasoning:
 - The bank's FULL_CYCLES counter cannot count in normal operation (a lane's
@@ -130,7 +126,7 @@ Known weaknesses, found by the mutant check, a review or reasoning:
 | `make bench` | the testbench on the RTL |
 | `make model` | both Murphi models and the throughput table (needs the Debian package `rumur`) |
 | `make bank-place`, `make packer-place` | each level through placement |
-| `make bank-final`, `make packer-final` | each level to GDS, the bank with its threshold ECO; every stage reruns when the content of its inputs changes |
+| `make bank-final`, `make packer-final` | each level to GDS, the bank with its threshold ECO and the top with its slew ECO; every stage reruns when the content of its inputs changes |
 | `make checks` | scan shift simulation of both levels, four-state reset simulation, SLVT share, flat timing, clock insertion and the bank port budgets in the flat design (after both sign-off runs) |
 | `make views` | the hand-off views of both levels in `build/views` (after both sign-off runs) |
 | `make bridge-bench` | the ring bridge's own bench (also in `make ci` and `make checks`) |
