@@ -10,7 +10,9 @@ BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/bank/eco
 # DFFHQx4 has no scan twin and must never be mapped. SDFH stays free, so
 # that repair can size the scan flops that the swap brings in, in LVT only.
 BANK_CORES ?= 8
-BANK_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK) \
+# The flow's own make runs serially: under a parallel make its synthesis rule,
+# which names two targets, runs Yosys twice at once on one memory dump file.
+BANK_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK) \
   NUM_CORES=$(BANK_CORES) FLOW_HOME=$(FLOW_HOME) 'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL ICG* DFFHQx4*'
 
 BANK_RTL = rtl/packer_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/bank*.sv)

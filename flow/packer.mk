@@ -10,7 +10,8 @@ PACKER_CORES ?= 6
 # DFFHQx4 has no scan twin, so keep it out on the command line, where the
 # platform's own list cannot overwrite it.
 PACKER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-PACKER_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Serial for the reason given in flow/bank.mk
+PACKER_MAKE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PACKER_CONFIG) WORK_HOME=$(PACKER_WORK) \
   NUM_CORES=$(PACKER_CORES) DONT_USE_CELLS="$(PACKER_DONT_USE)"
 
