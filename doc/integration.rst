@@ -132,13 +132,13 @@ uncertainty.
 At the southwest corner you must match three things. The constraints drive
 ``clk`` from a BUFx8 (RVT), so your driver must be at least as strong. The
 top's port budgets count from the register nearest the mean clock arrival of
-the top's registers, which run 15's sign-off puts 520.5 ps after the edge at
+the top's registers, which run 16's sign-off puts 520.5 ps after the edge at
 the pin at the slow corner. Your registers on the packer's ports must be
 clocked at that arrival, or you must take the difference out of the port
 budgets. Balance your tree to the ``clk`` and ``ring_clk`` pins only, with the
 packer's own insertion delay taken from this section.
 
-The insertion delay and skew below come from the flat routed design of run 15
+The insertion delay and skew below come from the flat routed design of run 16
 (both levels' sign-off netlists and extracted parasitics, latest rising edge
 at every flop and register-file clock pin, ``make clock-insertion``). The
 limits are 595 ps of insertion and 100 ps of skew across both levels, and
@@ -186,7 +186,7 @@ limit, at bank 7.
      - 279.4 to 337.4 ps, bank 7 latest
 
 Each bank clock pin carries the bank's own tree as the clock tree path of the
-bank's Liberty views of run 15 (``bank_slow.lib``, ``bank_typ.lib`` and
+bank's Liberty views of run 16 (``bank_slow.lib``, ``bank_typ.lib`` and
 ``bank_fast.lib`` from ``make bank-abstract``). The figures are the rising
 edges of the minimum and maximum clock tree paths.
 
@@ -209,8 +209,8 @@ edges of the minimum and maximum clock tree paths.
 
 The registers on the port paths of each level should share one arrival within
 20 ps at every corner (Packer Design Plan, section Clocking). The bank's
-sign-off of run 15 measured 12.2 ps on ``clk`` at SS. The top's sign-off of
-run 15 measured 24.2 ps on ``clk`` at SS, 37.6 ps at TT and 43.9 ps at FF,
+sign-off of run 16 measured 12.2 ps on ``clk`` at SS. The top's sign-off of
+run 16 measured 24.2 ps on ``clk`` at SS, 37.6 ps at TT and 43.9 ps at FF,
 each at the flit data registers under their clock gate, against sign-off's
 limit of 44.4 ps; on ``ring_clk`` it measured at most 25.2 ps against a limit
 of 250 ps.
@@ -241,8 +241,8 @@ any drop ahead of them outside the packer.
    :widths: 16 28 28 28
 
    * - Rail
-     - Top, from the bumps (run 15)
-     - Bank (run 15)
+     - Top, from the bumps (run 16)
+     - Bank (run 16)
      - Sum, against 3%
    * - VDD
      - 0.82%
@@ -262,13 +262,13 @@ any drop ahead of them outside the packer.
      - Run
    * - each bank
      - 26.7 mW
-     - run 15, the bank on its own
+     - run 16, the bank on its own
    * - top level without the banks
      - 20.6 mW
-     - run 15
+     - run 16
    * - packer with its eight banks
      - about 234 mW
-     - run 15, 20.6 mW plus eight times 26.7 mW
+     - run 16, 20.6 mW plus eight times 26.7 mW
 
 The packer's figure counts every bank with the bank's own 26.7 mW, so the power
 of each bank at its placement in the top's workload is not measured. All
@@ -357,7 +357,7 @@ over budget, where it matches no bank pin, or where a pin that is neither
 constant nor unused has no timed path. The early budgets are left to the
 bank boundary hold check of the flat timing.
 
-On the layouts of run 15, every group of every placement is within its
+On the layouts of run 16, every group of every placement is within its
 budget in functional mode at SS. The least slack of each group is below.
 ``word_valid`` drives no logic at the top, so it counts as unused.
 ``scan_en`` is constant in both modes and is not timed.

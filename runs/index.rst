@@ -28,6 +28,9 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 15a    bank, release build, budgets      GDS, sign-off    0 (+21.0)    0           +9.2         0           0      24,773 cells, SIGNOFF PASS
 15b    packer, release build, base       GDS, sign-off    0 (+22.6)    0           +1.3         0           0      8 slew pins over 0.32 ns
 15     packer, slew ECO on 15b           GDS, sign-off    0 (+22.4)    0           +2.0         0           0      28,452 cells, SIGNOFF PASS
+16x    clean make signoff, 6454e96       bank synthesis   \-           \-          \-           \-          \-     stopped: Yosys run twice
+16a    bank, one make signoff            GDS, sign-off    0 (+21.0)    0           +9.2         0           0      24,773 cells, SIGNOFF PASS
+16     packer, one make signoff          GDS, sign-off    0 (+22.4)    0           +2.0         0           0      28,452 cells, SIGNOFF PASS
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -46,4 +49,5 @@ Records:
 - `12_packer_clock_trunks.rst`: the top rebuilt by make on the run 10 bank, with scripted clock trunks; sign-off, flat timing and clock figures
 - `13_packer_flit_load_trial.rst`: the flit clock gate's enable from the top's read delay line, to global route
 - `14_bank_view_flat.rst`: each bank pin group's slack in the top's view and in flat timing, compared
-- `15_release_build.rst`: both levels from an empty build folder by `make signoff`, the top's hold padding and slew ECO; release 1.0
+- `15_release_build.rst`: both levels from an empty build folder by `make signoff`, the top's hold padding and slew ECO
+- `16_release_make_signoff.rst`: one uninterrupted `make signoff` at c96118b from an empty build folder, checks and views against flat timing; release 1.0

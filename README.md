@@ -10,14 +10,14 @@ register ring on its own 200 MHz clock.
 
 ![Routed top level](doc/images/packer_routed.png)
 
-Release 1.0 takes its figures from run 15, built in one build folder that
-started empty, and signed off at commit 21a5639. Both levels are signed off by
-the machine's `signoff` command, the bank with SIGNOFF PASS (28 passed) and
-the top with SIGNOFF PASS (29 passed). The build was not one uninterrupted
-`make signoff`: the bank was made first, the top's slew ECO was added between
-invocations, the top's sign-off was made again by the Makefile's own command
-after a run that overlapped the bank's, and five flat checks were started by
-hand beside `make checks`. `runs/15_release_build.rst` gives each step.
+Release 1.0 takes its figures from run 16, one uninterrupted `make signoff`
+at commit c96118b in a clean clone with an empty build folder, which built
+both levels, ran both sign-off runs, `make views` and `make checks`. Both
+levels are signed off by the machine's `signoff` command, the bank with SIGNOFF PASS (28 passed) and the top with
+SIGNOFF PASS (29 passed), and every project check passes on that build.
+Commits after c96118b change records and documents only. Run 16 repeated run
+15, the first build from an empty folder, figure for figure.
+`runs/16_release_make_signoff.rst` gives the run.
 The picture is the routed top (the flow's own final report, scaled): ingress
 logic in the west strip, the lane and open broadcast in the spine, the ring and
 the return words in the outer strips, and the flit register along the east end
@@ -25,37 +25,36 @@ and the outer strips.
 
 ## Targets and results
 
-Figures come from the sign-off runs of run 15 (bank built at 50686ec, whose
-bank inputs are unchanged at 21a5639; top built at 6398c97 and d8c39b5 and
-signed off at 21a5639) and from the project's flat scripts on their netlists
-and parasitics. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and
-at the fast corner (FF) for hold, with 5% derates and the uncertainty. Figures
+Figures come from the sign-off runs of run 16 (one `make signoff` at
+c96118b) and from the project's flat scripts on their netlists and
+parasitics, which that make ran. Timing is at the slow corner (SS, 0.63 V,
+100 C) for setup and at the fast corner (FF) for hold, with 5% derates and the uncertainty. Figures
 that rest on the abstract register-file model are estimates. Run records are
-in `runs/`, run 15 in `runs/15_release_build.rst`.
+in `runs/`, run 16 in `runs/16_release_make_signoff.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, bank | 888.8 ps | setup +21.0 ps, hold +9.2 ps (sign-off) | run 15 |
-| core clock, top | 888.8 ps | setup +22.4 ps, hold +2.0 ps (sign-off) | run 15 |
-| flat setup and hold | clean | setup +21.0 ps (SS), +230.7 ps (TT), +321.2 ps (FF); hold +15.9 ps (SS), +12.9 ps (TT), +2.0 ps (FF); every bank boundary met; the same in shift mode | `make flat-timing`, run 15 |
-| insertion delay, `clk` | at most 595 ps | 594.9 ps (SS), 466.1 ps (TT), 398.0 ps (FF) | `make clock-insertion`, run 15 |
-| skew, `clk` | at most 100 ps | 52.4 ps (SS), 56.3 ps (TT), 63.0 ps (FF) | `make clock-insertion`, run 15 |
-| insertion delay and skew, `ring_clk` | 595 ps, 100 ps | 481.2 ps and 38.6 ps (SS), 389.8 ps and 58.7 ps (TT), 337.4 ps and 68.6 ps (FF) | `make clock-insertion`, run 15 |
+| core clock, bank | 888.8 ps | setup +21.0 ps, hold +9.2 ps (sign-off) | run 16 |
+| core clock, top | 888.8 ps | setup +22.4 ps, hold +2.0 ps (sign-off) | run 16 |
+| flat setup and hold | clean | setup +21.0 ps (SS), +230.7 ps (TT), +321.2 ps (FF); hold +15.9 ps (SS), +12.9 ps (TT), +2.0 ps (FF); every bank boundary met; the same in shift mode | `make flat-timing`, run 16 |
+| insertion delay, `clk` | at most 595 ps | 594.9 ps (SS), 466.1 ps (TT), 398.0 ps (FF) | `make clock-insertion`, run 16 |
+| skew, `clk` | at most 100 ps | 52.4 ps (SS), 56.3 ps (TT), 63.0 ps (FF) | `make clock-insertion`, run 16 |
+| insertion delay and skew, `ring_clk` | 595 ps, 100 ps | 481.2 ps and 38.6 ps (SS), 389.8 ps and 58.7 ps (TT), 337.4 ps and 68.6 ps (FF) | `make clock-insertion`, run 16 |
 | spread throughput | at least 4,000 elements per kcycle | 4,000 | bench `test=workload` |
 | random throughput | at least 3,000 elements per kcycle | 4,000 | bench `test=workload` |
 | drain | at least 1,000 flits per kcycle | 1,000 | bench `test=workload` |
 | write to flit | at most 10 cycles | 9 | bench `test=workload` |
-| bank size | about 20,000 cells | 19,922 synthesized, 24,773 placed (sign-off's count) | run 15 |
-| top size | about 16,000 cells | 15,786 synthesized, 28,452 placed (sign-off's count) | run 15 |
-| total placed cells | about 176,000 | 175,162 synthesized (eight banks and the top), 226,636 placed | run 15 |
+| bank size | about 20,000 cells | 19,922 synthesized, 24,773 placed (sign-off's count) | run 16 |
+| top size | about 16,000 cells | 15,786 synthesized, 28,452 placed (sign-off's count) | run 16 |
+| total placed cells | about 176,000 | 175,162 synthesized (eight banks and the top), 226,636 placed | run 16 |
 | bank starting utilization | 53% | 53.5% of the 82.51 x 71.28 um core | `runs/04_bank_place_depth7.rst` |
-| outline | 2:1, die at most 89,620 and 6,220 um2 | die 423.36 x 211.68 um (89,617 um2), bank 84.672 x 73.44 um (6,218 um2) | run 15 |
+| outline | 2:1, die at most 89,620 and 6,220 um2 | die 423.36 x 211.68 um (89,617 um2), bank 84.672 x 73.44 um (6,218 um2) | run 16 |
 | plain channels | at most 12 um | 10.368 um | `runs/05_packer_place_depth7.rst` |
-| SLVT share | at most 28% | bank 7.7%, top 11.1% | `make slvt-share`, run 15 |
-| static IR drop | 0.8% bank, 2.2% top | bank 0.67% (VDD), top 1.24% (VSS) and 0.82% (VDD), 1.91% summed on VSS; estimates | sign-off `ir`, run 15 |
-| scan chains | at most 1,200 flops, one clock each | every chain of both routed levels shifts (19 and 112 checks) | `make scan-shift-bank scan-shift-packer`, run 15 |
-| coverage | 90% lines and branches | top run 99.7% lines, 99.6% branches; bank run 100% and 100% | sign-off `coverage`, run 15 |
-| mutants | 26 of 30, 14 of 20 control | top run 29 of 30, 19 of 20 control; bank run 29 of 30, 20 of 20 | sign-off `mutants`, run 15 |
+| SLVT share | at most 28% | bank 7.7%, top 11.1% | `make slvt-share`, run 16 |
+| static IR drop | 0.8% bank, 2.2% top | bank 0.67% (VDD), top 1.24% (VSS) and 0.82% (VDD), 1.91% summed on VSS; estimates | sign-off `ir`, run 16 |
+| scan chains | at most 1,200 flops, one clock each | every chain of both routed levels shifts (19 and 112 checks) | `make scan-shift-bank scan-shift-packer`, run 16 |
+| coverage | 90% lines and branches | top run 99.7% lines, 99.6% branches; bank run 100% and 100% | sign-off `coverage`, run 16 |
+| mutants | 26 of 30, 14 of 20 control | top run 29 of 30, 19 of 20 control; bank run 29 of 30, 20 of 20 | sign-off `mutants`, run 16 |
 
 ## Status
 
@@ -66,26 +65,32 @@ branches in the top's run and 100% in the bank's, and CI runs it.
 Closed: specification (`doc/`), protocol models (`make model`), RTL of both
 levels, the self-checking testbench with its twelve runs, coverage and
 mutants, constraints for both modes, both levels signed off from one build
-folder (run 15), the clock trunks built by script, the top's hold padding
-after global routing and its slew ECO on the routed database, the flat
+folder by one `make signoff` (run 16), the clock trunks built by script,
+the top's hold padding after global routing and its slew ECO on the routed database, the flat
 timing, clock insertion, bank budget, hold buffer and bridge scripts, the
 hand-off views and pin order, and the landing checks.
 
 Open: nothing at either level's sign-off, and `signoff/pending` is empty.
-Every project check of `make checks` passed on run 15 (flat timing, clock
+Every project check of `make checks` passed on run 16 (flat timing, clock
 insertion and budgets in both modes, scan shift, four-state reset, SLVT share
-and the ring bridge bench). Not yet done: one uninterrupted `make signoff`
-from an empty build folder at the final commit, to confirm run 15.
+and the ring bridge bench), and `make views` wrote every hand-off view.
 
 Weaknesses of the closure, found by reasoning:
 - The port register skew of the top is 43.9 ps at FF against 44.4 ps, the
   flit data registers under their gate being late there and early at SS;
-  the extra padding stage of the wide gate (run 15) centres SS only.
+  the extra padding stage of the wide gate (runs 15 and 16) centres SS only.
 - `clk` insertion is 594.9 ps at SS against 595 ps, at bank 7.
 - Hold at FF is +2.0 ps inside the top (a lane's skid register into its lane
   register), repaired to the flow's 10 ps margin at global route and reduced
   by detailed routing.
-- The views-against-flat table of run 14 was not repeated on run 15.
+- The bank's Liberty views read the boundary better than flat timing: on
+  run 16's layouts (`make view-flat`, 72 pin groups) hold at FF by up to
+  11.8 ps (the open group of banks 2 and 3) and setup at SS by up to 57.6 ps
+  on `clk` groups (the scan ports of bank 7) and 65.0 ps on the ring. The
+  least flat slack of any group is 15.2 ps of hold and 62.2 ps of setup, so
+  the top's 25 ps hold padding behind bank outputs covers the difference,
+  where a top repaired on the views alone to the flow's 10 ps margin would
+  not.
 
 Known weaknesses, found by the mutant check, a review or reasoning:
 - The bank's FULL_CYCLES counter cannot count in normal operation (a lane's
@@ -112,8 +117,8 @@ Known weaknesses, found by the mutant check, a review or reasoning:
   `word_valid` is run there, so a fault on it is seen only by the
   simulation assertion in `flit_assembly` (design review F2).
 - The bank's timing views hold one fixed setup and hold figure for each input
-  and so ignore its slew; flat setup at the bank inputs is up to 78 ps lower
-  than the top's view (run 14).
+  and so ignore its slew; flat setup at the bank boundary is up to 65.0 ps
+  lower than the top's view (run 16; 78 ps in run 14).
 - The bench's model counts a timeout only when halves are missing; a line
   with an empty mask and TIMEOUT under 4 would disagree with the RTL, and no
   run does that.
@@ -131,6 +136,7 @@ Known weaknesses, found by the mutant check, a review or reasoning:
 | `make views` | the hand-off views of both levels in `build/views` (after both sign-off runs) |
 | `make bridge-bench` | the ring bridge's own bench (also in `make ci` and `make checks`) |
 | `make budget-check` | the top side of every bank port group in all eight placements against the bank's budgets, on the flat design |
+| `make view-flat` | each bank pin group's slack in the top's view against flat timing, setup at SS and hold at FF (after both sign-off runs) |
 | `make hold-buffers HOLD_ODB=...` | the top's hold buffers counted by path class |
 | `make pin-order` | `doc/pins.rst` from both final databases |
 | `make signoff` | every level to GDS, the sign-off runs, `make views`, then `make checks` |
