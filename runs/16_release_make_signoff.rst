@@ -10,11 +10,12 @@ which built the bank to its views, the top to GDS with its slew ECO, ran
 both sign-off runs with ``--record``, then ``make views`` and ``make -k
 checks``. No stage was run by hand and no file was copied between folders.
 It started at 20:29 and ended at 01:09 (UTC), exit status 0, 4 hours 40
-minutes in all. Beside its checks, ``make -j4
-view-flat`` compared the bank views with flat timing in the same folder
-(read only).
+minutes in all. Once the top's sign-off had ended, ``make -j4 view-flat``,
+started by a script that waited for that verdict, compared the bank views
+with flat timing in the same folder beside the make (it reads the sign-off
+folders and writes only to ``build/flat/view``).
 
-A first attempt at 6454e96 stopped in the bank's synthesis after two
+A first attempt at 6454e96 stopped in the bank's synthesis, in its first
 minutes:
 
     json.decoder.JSONDecodeError: Expecting value: line 1 column 1 (char 0)
@@ -25,7 +26,7 @@ in one rule, so under the parallel make that the top make passed down it
 started Yosys twice at once, and both wrote and read the same memory dump
 file. The flow's own make now runs with ``-j1`` at both levels (c96118b);
 the two levels and the sign-off runs still run side by side. Run 15 had
-passed through the same rule by chance.
+passed through the same rule without the clash.
 
 Bank
 ----
