@@ -30,13 +30,17 @@ bench:
 	signoff run signoff/packer.toml --only lock,design,bench --out build/signoff/bench
 
 # Full sign-off of both levels
-signoff: signoff-bank signoff-packer
-	$(MAKE) views
-	$(MAKE) -k checks
+# Two jobs let the bank's sign-off run beside the top's flow, 3 and 12
+# threads on the 15 cores. Placement and routing depend on the thread count,
+# so these defaults are the release's and a plain make signoff repeats it.
+signoff:
+	$(MAKE) -j2 signoff-packer
+	$(MAKE) -j2 views
+	$(MAKE) -j2 -k checks
 
 # Sign-off runs write their figures to runs/signoff.csv
 SIGNOFF_CORES ?= 10
-SIGNOFF_BANK_CORES ?= $(SIGNOFF_CORES)
+SIGNOFF_BANK_CORES ?= 3
 
 signoff-bank: bank-final
 	signoff run signoff/bank.toml -j $(SIGNOFF_BANK_CORES) --record --out build/signoff/bank

@@ -9,7 +9,7 @@ BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/bank/eco
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 has no scan twin and must never be mapped. SDFH stays free, so
 # that repair can size the scan flops that the swap brings in, in LVT only.
-BANK_CORES ?= 8
+BANK_CORES ?= 12
 # The flow's own make runs serially: under a parallel make its synthesis rule,
 # which names two targets, runs Yosys twice at once on one memory dump file.
 BANK_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK) \

@@ -5,7 +5,7 @@ PACKER_CONFIG = $(CURDIR)/flow/packer/config.mk
 PACKER_WORK = $(CURDIR)/build/packer
 PACKER_RESULTS = $(PACKER_WORK)/results/asap7/packer/base
 PACKER_ECO_RESULTS = $(PACKER_WORK)/results/asap7/packer/eco
-PACKER_CORES ?= 6
+PACKER_CORES ?= 12
 
 # DFFHQx4 has no scan twin, so keep it out on the command line, where the
 # platform's own list cannot overwrite it.

@@ -10,6 +10,11 @@ register ring on its own 200 MHz clock.
 
 ![Routed top level](doc/images/packer_routed.png)
 
+Every figure in this README is release 1.0's, from commit c96118b, until
+release 1.1 is signed off. Release 1.1 reworks the top's clock structure,
+hold repair and the bank's timing views; its work is recorded in `runs/`
+from run 17 on.
+
 Release 1.0 takes its figures from run 16, one uninterrupted `make signoff`
 at commit c96118b in a clean clone with an empty build folder, which built
 both levels, ran both sign-off runs, `make views` and `make checks`. Both
@@ -140,6 +145,17 @@ Known weaknesses, found by the mutant check, a review or reasoning:
 | `make hold-buffers HOLD_ODB=...` | the top's hold buffers counted by path class |
 | `make pin-order` | `doc/pins.rst` from both final databases |
 | `make signoff` | every level to GDS, the sign-off runs, `make views`, then `make checks` |
+
+`make signoff`, typed as it stands in a clean clone with an empty `build/`,
+repeats the release build. Its defaults are the release's thread counts:
+12 threads for each level's flow (`BANK_CORES`, `PACKER_CORES`), 3 for the
+bank's sign-off run (`SIGNOFF_BANK_CORES`), which overlaps the top's flow,
+and 10 for the top's (`SIGNOFF_CORES`), with two make jobs. Placement and
+routing depend on the thread count, so other counts give other layouts.
+Run 16 took 4 h 40 min on 15 cores, with these counts given on the command
+line (`make -j2 BANK_CORES=12 PACKER_CORES=12 SIGNOFF_BANK_CORES=3
+SIGNOFF_CORES=10 signoff`). To rebuild release 1.0 itself, check out commit
+c96118b and run that command there, since its defaults were 8 and 6 threads.
 
 The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME`,
 Yosys with its SystemVerilog reader, OpenROAD, Verilator, KLayout and the
