@@ -8,7 +8,7 @@ FOUR_STATE_BANK_NETLIST ?= build/bank/results/asap7/bank/base/1_2_yosys.v
 SLVT_DATABASES ?= $(CHECK_BANK_RESULTS)/6_final.odb $(CHECK_PACKER_RESULTS)/6_final.odb
 
 .PHONY: checks scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion hold-buffers bridge-bench \
-  budget-check view-flat
+  budget-check view-flat clock-stages power-groups
 
 checks: bridge-bench scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion budget-check
 
@@ -68,7 +68,25 @@ budget-check-%:
 	$(call flat_setting,$*) sta -no_splash -threads 2 -exit scripts/budget_check.tcl > build/flat/budget-$*.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|budget: )|^  |passed, ' build/flat/budget-$*.log; exit $$status
 
+# Split the clock insertion by stage, placing the top's sinks from the sign-off DEF
+clock-stages: $(addprefix clock-stages-,$(FLAT_CLOCK_RUNS))
+
+clock-stages-%:
+	mkdir -p build/flat
+	$(call flat_setting,$*) FLAT_PACKER_DEF=$(FLAT_PACKER)/layout/final.def \
+	  FLAT_BANK_DEF=$(FLAT_BANK)/layout/final.def \
+	  sta -no_splash -threads 2 -exit scripts/clock_stages.tcl > build/flat/stages-$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|table: )|passed, ' build/flat/stages-$*.log; exit $$status
+
+# Split the top's own power by group, from its sign-off run
+POWER_SIGNOFF ?= build/signoff/packer
+
+power-groups:
+	POWER_ODB=$(POWER_SIGNOFF)/layout/final.odb POWER_TABLE=$(POWER_SIGNOFF)/power/instances.tsv \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/power_groups.tcl
+
 # Count the top's hold buffers by path class, after the tree or after routing
+# With HOLD_SPEF, also time each class at FF and split the input ports' need by cause
 HOLD_ODB ?= $(CHECK_PACKER_RESULTS)/6_final.odb
 
 hold-buffers:

@@ -142,7 +142,9 @@ Known weaknesses, found by the mutant check, a review or reasoning:
 | `make bridge-bench` | the ring bridge's own bench (also in `make ci` and `make checks`) |
 | `make budget-check` | the top side of every bank port group in all eight placements against the bank's budgets, on the flat design |
 | `make view-flat` | each bank pin group's slack in the top's view against flat timing, setup at SS and hold at FF (after both sign-off runs) |
-| `make hold-buffers HOLD_ODB=...` | the top's hold buffers counted by path class |
+| `make hold-buffers HOLD_ODB=...` | the top's hold buffers counted by path class; with `HOLD_SPEF=...` (the top's FF parasitics) also the hold that each class meets at FF and the input ports' need split by cause |
+| `make clock-stages` | the clock latency of the flat design by stage (root, trunks, taps, padding, gates, leaves, bank tree) to the earliest and latest sink of each strip and bank, at SS, TT and FF (after both sign-off runs) |
+| `make power-groups` | the top's own power at TT on the workload by group (clock network, registers, logic, hold buffers, port buffers), from its sign-off run |
 | `make pin-order` | `doc/pins.rst` from both final databases |
 | `make signoff` | every level to GDS, the sign-off runs, `make views`, then `make checks` |
 
