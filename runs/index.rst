@@ -31,6 +31,7 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 16x    clean make signoff, 6454e96       bank synthesis   \-           \-          \-           \-          \-     stopped: Yosys run twice
 16a    bank, one make signoff            GDS, sign-off    0 (+21.0)    0           +9.2         0           0      24,773 cells, SIGNOFF PASS
 16     packer, one make signoff          GDS, sign-off    0 (+22.4)    0           +2.0         0           0      28,452 cells, SIGNOFF PASS
+17     release 1.0 measured, run 16      (measurement)    \-           \-          +2.0         \-          \-     20.55 mW top, 7,312 hold buffers
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -51,3 +52,4 @@ Records:
 - `14_bank_view_flat.rst`: each bank pin group's slack in the top's view and in flat timing, compared
 - `15_release_build.rst`: both levels from an empty build folder by `make signoff`, the top's hold padding and slew ECO
 - `16_release_make_signoff.rst`: one uninterrupted `make signoff` at c96118b from an empty build folder, checks and views against flat timing; release 1.0
+- `17_release_1_0_measured.rst`: release 1.0's clock latency by stage, the top's power by group and its hold buffers by class and cause
