@@ -11,8 +11,14 @@ first routed top called for (a registered AND of the bank windows ahead of the
 release decision) was reviewed the same way against the requirements and the
 changed plan, which gave C1 to C3. Taking the flit register's load from the
 top's read delay line, which the routed top of run 12 called for, was
-reviewed the same way and gave F1 to F5. Each row gives the failing case, the
-fix or the reason for none, and the test or run that covers it.
+reviewed the same way and gave F1 to F5. The clock structure, hold repair
+and bank views of release 1.1 were reviewed the same way against the
+requirements and the changed plan, which gave K1 to K6; that draft had the
+register trunk repeated every 150 um with taps between the repeaters and the
+gate copies on the register trunk. The revised plan, with the copies on the
+express trunk, the clock nets on M6 and M7 and the delay cell for hold, was
+reviewed again and gave K7 to K11. Each row gives the failing case, the fix
+or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -287,3 +293,122 @@ fix or the reason for none, and the test or run that covers it.
        are frozen, so the port stays.
      - Top synthesis and the flat netlist, where the pins have no net.
      - accepted
+   * - K1
+     - Taps hang on a repeater's wire 70 and 140 um down it. Their loads
+       and the longer unbuffered wire slow each 150 um stage and build up
+       toward the east strip, so the far register groups land late and the
+       far taps see slow edges.
+     - serious
+     - The register trunk keeps a repeater every 70 um, as in release 1.0.
+       On the placed top of run 18 the 150 um register trunk took 74 to
+       78 ps for each 127 um stage, slower than 70 um repeats.
+     - Run 18, the trunk arrivals of both versions.
+     - fixed
+   * - K2
+     - The taps are padded to one arrival at the slow corner only. A long
+       trunk's wire delay does not scale with the cells between corners, so
+       far taps move later at FF than near ones, and the port registers at
+       both ends of the die can leave the 35 ps window there.
+     - serious
+     - Open. The plan keeps 70 um register repeats and puts the clock nets
+       on M6 and M7, which cuts the wire share. The figures at FF and TT come
+       from ``make clock-insertion`` and sign-off's clock check at every
+       corner; padding against both corners is the fix if they miss.
+     - Sign-off's clock check at SS, TT and FF and ``make clock-stages`` at
+       FF on the first routed top.
+     - open
+   * - K3
+     - The plan's trunk figures did not add up (305 ps for 450 um against
+       63 ps for each 150 um stage), and a gate copy at the north-east
+       corner, 600 um of trunk from the clock pin, would come after the far
+       banks and set the common arrival above the aim.
+     - minor
+     - The copies hang on the express trunk and the plan gives measured
+       figures. Run 18 with the copies on the register trunk predicted a
+       common arrival of 618 to 654 ps, with them on the express trunk
+       573 ps, and with the clock nets on M6 and M7 525 ps.
+     - Run 18.
+     - fixed
+   * - K4
+     - The plan's hold figure for an input bit mixed the need with the
+       buffered part (64 ps is the need before the bit's own 16 ps of path)
+       and so gave the wrong cell count.
+     - minor
+     - The plan gives the need, the bit's own path and the cells from
+       run 17's measurement.
+     - Run 17, ``make hold-buffers`` with ``HOLD_SPEF``.
+     - fixed
+   * - K5
+     - If the views' clock-to-output arcs carried the bank's derate, the
+       top would derate them a second time, about 16 ps at SS and 9 ps at
+       FF, and bring back hold padding on 616 bank output bits.
+     - minor
+     - The output arcs are written nominal, a late and an early one, and
+       only the checks carry the derates.
+     - ``make view-flat``, the credits, window and word groups.
+     - fixed
+   * - K6
+     - The changed plan gave two targets for the port registers (20 and
+       35 ps) and two for insertion (550 and 560 ps).
+     - minor
+     - The plan states 560 ps and 35 ps for this release. The port budgets
+       keep their 20 ps of arrival spread for the registers on bank port
+       paths, which the taps hold.
+     - ``make clock-insertion`` and sign-off's clock check.
+     - fixed
+   * - K7
+     - Skew taken as one sink's late derated arrival against another's early
+       one: an early west-strip register at 510 ps against bank 3's latest
+       flop at 554 ps gives 554 x 1.05 - 510 x 0.95 = 97 ps, and over 100 ps
+       with a padding step of error.
+     - minor
+     - None. The requirement's skew is taken between the late arrivals of
+       all sinks, like with like, as ``make clock-insertion`` does; the OCV
+       between two sinks is part of each path's timing check, which sign-off
+       times with the derates.
+     - ``make clock-insertion`` at SS, TT and FF.
+     - not accepted
+   * - K8
+     - The 560 ps aim would hold only without the derates: 554 ps nominal is
+       582 ps with the late derate.
+     - minor
+     - The script's arrivals are late derated arrivals already, as the
+       flow's session reads the constraints with their derates, and the
+       flat insertion figure is the late arrival. The plan says so.
+     - ``make clock-insertion`` on the routed top.
+     - fixed in the plan
+   * - K9
+     - The express trunk's stages are longer than the register trunk's,
+       so more of their delay is wire, which does not scale between corners.
+       The taps on the express trunk, the gate copies and the bank pins, land
+       later at FF than the register taps, and the flit registers can sit 24
+       to 43 ps above the mean there.
+     - serious
+     - Open until the routed top is measured. On the placed top of run 20
+       the registers on port paths sit -17.9 to +17.8 ps from the mean at SS
+       and -12.7 to +17.9 ps at FF (placement parasitics). If the routed
+       figures miss, the taps are padded against both corners.
+     - Sign-off's clock check at SS, TT and FF, and ``make clock-stages``.
+     - open
+   * - K10
+     - An unrepeated 150 um stage of the express trunk on M6 has about 47 ps
+       of RC, so the slew at the next repeater, a gate copy or a bank clock
+       pin could pass 60 ps at TT.
+     - minor
+     - Sign-off limits the slew at the flops' clock pins, which hang on the
+       leaf trees, not on the trunk. The trunk's slews are read on the routed
+       top; the express trunk repeats more often if they are out of line.
+     - Sign-off's clock check (clock-pin slew at TT) on the routed top.
+     - open
+   * - K11
+     - The plan did not say over which registers the mean arrival is taken.
+       Over the registers on port paths, two thirds of which capture from
+       inputs, the lead would move the mean 10 ps and leave no hold gain.
+     - minor
+     - The mean is sign-off's, over every register of the clock at the level
+       (about 3,470 for ``clk`` at the top, a third of them behind input
+       ports), and the port delays count from the register nearest it. The
+       plan says so.
+     - Run 17's reference register; sign-off's clock check.
+     - fixed in the plan
+

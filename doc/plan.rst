@@ -201,55 +201,105 @@ the lane pins.
 Clocking
 ========
 
+This section gives the clock structure of release 1.1, which was reviewed
+as design review K1 to K11 and is being built (run 20). The flow on the
+main branch still builds release 1.0's structure, in which one flit gate
+drove its registers through a trunk of its own, the register taps were
+padded to 572 ps and the clock nets were routed on M4 to M7 (runs 12 and
+17), until a release 1.1 build passes sign-off.
+
 ``clk`` enters at one pin at the southwest corner, where the die's clock spine
 leaves the PHY. The first plan was a trunk of LVT BUFx12 and BUFx16 north
 along the west strip on M5 and east along the spine on M6, with late branches
 to the bank clock pins and to the strips.
 
-Every flop and macro clock pin is balanced to an insertion delay of 450 to 550
-ps, below the 595 ps limit, with skew under 100 ps across both levels. At each
-level the registers on port paths share one arrival within 20 ps at every
-corner. Flops and clock buffers are LVT, because an RVT tree at this span would
+Every flop and macro clock pin gets an insertion delay of at most 560 ps at
+the slow corner, 35 ps under the 595 ps limit, with skew under 100 ps across
+both levels. At each level the registers on port paths stay within 35 ps of
+their mean arrival at every corner, and those on bank port paths within
+20 ps of one another, which the port budgets count on. Flops and clock buffers are LVT, because an RVT tree at this span would
 take about 580 ps to bank 3. SLVT is kept for timing repair, within 28% of the
 cells.
 
 The trunks are built by ``flow/scripts/packer_clock_tree.tcl`` before the
 tree builder runs, and the builder makes only the leaves. For each clock the
-script takes the sinks by query and groups them by strip: the registers, the
-clock gates and the bank clock pins. An express trunk of placed BUFx16f
-repeaters, one every 150 um, runs from the clock pin to the bank clock pins
-and to any clock gate whose registers spread over more than 150 um. A
-register trunk of BUFx12f repeaters, one every 70 um, runs along the strips
-and the spine and ends in a tap for each register group. The banks are
-crossed only on M7, the one layer free over them. Each tap is padded in steps
-of about 18 ps, so that every tap lands on one arrival at the slow corner. A
-bank counts as its pin arrival plus the midpoint of the clock tree path of its
-Liberty view (175 to 214 ps for ``clk`` and 76 to 92 ps for ``ring_clk`` at
-the slow corner). A leaf tree under a tap is estimated from its sink count,
-by a model fitted to the builder's own trees on this floorplan. The script
-then names the tap nets in the builder's ``-clk_nets``. Clock wires are
-estimated on M5 while the tree is built.
+script takes the sinks by query and sorts them into registers, clock gates and
+bank clock pins. Two trunks of placed BUFx16f repeaters run from the clock
+pin, north along the west strip and then east along the strips and the
+spine. The express trunk, with a repeater every 150 um, reaches the bank
+clock pins and the registers of any clock gate whose registers spread over
+more than 150 um. The register trunk, with a repeater every 70 um, ends in a
+tap for each group of registers and each local clock gate. The banks are
+crossed only on M7, the one layer free over them.
 
-The flit register's clock gate feeds registers in the north, south and east
-strips, up to 590 um apart, so the script moves it to the point nearest all of
-them and gives it its own trunk. Left beside its enable logic it set the
-common arrival to 748 ps.
+Every clock net of the top is routed on M6 and M7 and estimated there while
+the trunks are built. In release 1.0 the router put the trunks on M4 and M5
+at minimum width, and M6 has 58% of M4's resistance, so each 150 um stage of
+the express trunk cost about 63 ps at the slow corner. The leaf nets reach
+the flops' M1 clock pins through via stacks.
 
-The gate's clock pin is on the express trunk, about 140 ps ahead of the
-common arrival, so its enable has about 750 ps of the period. The enable is
-the last stage of the top's read delay line, which is clocked at the common
-arrival. That leaves about 80 ps of clock-to-output, 27 ps of uncertainty and
-40 ps of gate setup, and about 460 ps for up to 300 um of buffered wire from
-the east strip to the moved gate, so no placement of the register is needed.
-Run 12 took the enable from the AND of the eight banks' ``word_valid``, which
-arrive at the end of a bank hop, and missed setup by 127 ps at the slow
-corner. Run 13 took it from the delay line and left 15 ps at global route,
-before the timing repair after it.
+Each tap is padded in steps of about 18 ps, so that every tap lands on one
+arrival at the slow corner. The delay that all register taps need is placed
+once, at the root of the register trunk. A bank counts as its pin arrival
+plus the midpoint of the clock tree path of its Liberty view (178 to 236 ps
+for ``clk`` and 82 to 102 ps for ``ring_clk`` at the slow corner). A leaf tree
+under a tap is estimated from its sink count, by a model fitted to the
+builder's own trees on this floorplan. The script then names the tap nets in
+the builder's ``-clk_nets``.
 
-On run 09's placed top the builder's whole tree gave 128 ps of nominal skew
-for ``clk`` and 91 ps for ``ring_clk`` at the slow corner, with the bank
-``ring_clk`` pins 100 ps after the top's ring registers. With the trunks the
-same database gave 57 ps and 22 ps. The routed figures are in the README.
+The common arrival is set by the latest unpadded tap. In release 1.0 that
+was the flit register's clock gate. Its registers lie in the north, south
+and east strips, up to 590 um apart, and one gate drove them through a trunk
+of its own, whose far taps came 590 ps after the clock edge, so every tap
+was padded to 572 ps and the far banks' latest flops reached 594.9 ps
+(run 17). A clock gate whose registers spread over more than 150 um is
+therefore cloned, one copy for each express trunk node that its registers
+hang on. Each copy sits at the middle of its registers, takes the same
+enable, takes its test enable from the ``scan_en`` branch of its own
+registers, and is tapped from the express trunk. A copy left on the
+original gate's branch of ``scan_en`` saw a 1.7 ns slew there (run 20a). The flit
+register's gate is the one such gate and gets eight copies. Cloning a clock
+gate keeps the function, and the equivalence check proves clock gates as
+enables. With the clock nets on M6 and M7, the placed top of run 18 predicts
+a common arrival of 525 ps for ``clk`` and 399 ps for ``ring_clk``.
+
+A copy of the gate is clocked about 150 ps ahead of the common arrival (its
+tap, its own delay and its leaf tree). Its enable is the last stage of the
+top's read delay line, clocked at the common arrival, so the enable has
+about 740 ps less 80 ps of clock-to-output, 27 ps of uncertainty, 45 ps of
+derated clock spread and 40 ps of gate setup, about 550 ps, for up to 350 um
+of buffered wire from the east strip to the farthest copy. Run 12 took the
+enable from the AND of the eight banks' ``word_valid`` and missed setup by
+127 ps at the slow corner.
+
+The registers that capture straight from input ports, through buffers
+alone, land 15 ps ahead of the common arrival at the slow corner
+(``input_port_lead``), and every other register on a port path on it. A
+register behind logic keeps the common arrival, because its input path has
+setup but no hold to spare (``open_valid`` into the open control's claim
+register missed setup by 1.3 ps with the lead in run 20a). The port delays count from the register nearest the mean
+arrival of every register of the clock at the level, about 3,470 for
+``clk`` at the top, and about a third of them capture from input ports, so
+the mean moves about 5 ps earlier and the input registers sit about 10 ps
+before it, the others about 5 ps after. All arrivals here are late arrivals,
+with the 5% derate, as the flow reads the constraints. Sign-off holds the
+registers on port paths within 44.4 ps of the mean at every corner, and this
+release keeps them within 35 ps, which leaves room for gated groups, whose
+gate delay scales less between corners than a buffer chain's. The earlier
+capture lowers the hold that every input bit needs by about 7 ps at FF.
+
+An input port's delay counts from the register nearest the mean arrival, at
+the early end of its derated range, while the capturing register is taken at
+the late end. At FF in release 1.0 this spread was 41 ps, to which the
+uncertainty (8 ps), the register's hold time (about 5 ps) and the repair's
+10 ps margin add, so each input bit needed 64 ps of path, of which its own
+wire gave about 16 ps and five BUFx2 the rest (run 17). The spread shrinks
+with the tree. The hold repair uses the kit's HB4xp67 delay cell in RVT,
+which gives 45 ps at FF in 0.102 um2 where BUFx2 gives 17 ps in 0.073 um2,
+so an input bit needs one cell. The repair keeps the flow's default buffer
+limit. Detailed routing moves hold and setup by up to 15 ps from the global
+routes' estimate on the ingress and bank paths, so the ECO stage repairs the
+last misses on the extracted parasitics to a margin of 5 ps.
 
 ``ring_clk`` has its own pin on the north edge and its own trunks along the
 outer strips. Its bank pins hang on the express trunk and are balanced like
@@ -326,6 +376,20 @@ registers. The minimum delays are 0, so each level meets hold on its own.
 ``scan_en`` is constant in each mode and set by case analysis.
 
 In shift mode the periods are 10 ns and the budgets scale with them.
+
+The top reads each bank through its Liberty view. In release 1.0 every check
+in the view was one number for each pin, so the top's analysis ignored the
+slew at the bank pin and left the 5% derates off the bank's own clock tree.
+The views read hold up to 11.8 ps and setup up to 65 ps better than flat
+timing, and the top padded every path behind a bank output to 25 ps of hold
+to cover it. In release 1.1 the views hold setup and hold tables indexed by
+the clock pin's and the data pin's slew, written from the routed bank with
+its parasitics and with the derates applied inside the bank, since a check
+arc is not derated at the top. Each output has a late and an early arc,
+both nominal, because the top derates them as delays. The views must agree
+with flat timing within 5 ps of hold and 15 ps of setup for every pin group
+in all eight placements, or be pessimistic (``make view-flat``), and the top
+then repairs its bank paths to the flow's own margin.
 
 The top takes the larger share because it carries the wire. The longest top
 wire runs from bank 0 or 4's window pins along the outer strip and down the

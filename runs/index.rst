@@ -32,6 +32,10 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 16a    bank, one make signoff            GDS, sign-off    0 (+21.0)    0           +9.2         0           0      24,773 cells, SIGNOFF PASS
 16     packer, one make signoff          GDS, sign-off    0 (+22.4)    0           +2.0         0           0      28,452 cells, SIGNOFF PASS
 17     release 1.0 measured, run 16      (measurement)    \-           \-          +2.0         \-          \-     20.55 mW top, 7,312 hold buffers
+18     packer trials, clock structure   global route     0 (+9.1)     0           +8.9         0           \-     common arrival 525.4 ps predicted
+19     bank views, slew tables          (views)          \-           \-          \-           \-          \-     72 of 72 pin groups within tolerance
+20a    packer, release 1.1 changes      GDS              -1.3         -1.9        -7.1         0           0      232 slew pins, gate copies' SE
+20b    packer, fixes of 20a             global route     0 (+13.1)    0           +10.0        0           \-     2,014 hold buffers
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -53,3 +57,6 @@ Records:
 - `15_release_build.rst`: both levels from an empty build folder by `make signoff`, the top's hold padding and slew ECO
 - `16_release_make_signoff.rst`: one uninterrupted `make signoff` at c96118b from an empty build folder, checks and views against flat timing; release 1.0
 - `17_release_1_0_measured.rst`: release 1.0's clock latency by stage, the top's power by group and its hold buffers by class and cause
+- `18_packer_clock_trials.rst`: the top's clock structure for release 1.1, tried on run 16's placed top to global route
+- `19_bank_views_slew_tables.rst`: the bank's timing views with slew tables and derates, against flat timing
+- `20_packer_release_1_1_build.rst`: the first routed tops with the release 1.1 changes, their faults and fixes
