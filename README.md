@@ -82,9 +82,9 @@ and the ring bridge bench), and `make views` wrote every hand-off view.
 
 Release 1.1 is in progress. Release 1.0's clock latency by stage, the
 top's power by group and its hold buffers by class are measured (run 17).
-The bank's timing views now come with setup and hold tables over the pin
-slews and with the derates inside the bank, and agree with flat timing in
-all 72 pin groups of run 16's layouts (run 19). The top's new clock
+A new writer of the bank's timing views, with setup and hold tables over
+the pin slews and the derates inside the bank, gives views that agree with
+flat timing in all 72 pin groups of run 16's layouts (run 19). The top's new clock
 structure was tried at placement and global route (run 18) and has been
 reviewed (design review K1 to K11). Its first routed builds are recorded in
 run 20. None of these flow changes is on the main branch yet: it still
