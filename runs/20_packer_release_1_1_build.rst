@@ -63,3 +63,45 @@ with none; it turned off the non-default rule of three leaf root nets to do
 so. After its repair the global routes gave +13.1 ps of setup and +10.0 ps
 of hold, with 2,014 hold buffers (1,670 on input ports, 285 on scan paths,
 44 on the ring, 15 inside the top), against 7,312 in run 16.
+
+Detailed routing ended with no violation, and the flow's report on the
+routed database gave -3.6 ps of setup, +3.4 ps of hold and 210 pins over
+the flow's 220 ps slew target (the worst 459 ps at ``bank7/ring_in_data[38]``,
+none at a gate copy). The ECO stage sized 63 drivers for slew, then its
+repair found 3 setup and 2 hold endpoints and left +9.9 ps of setup and
++5.5 ps of hold on the flow's view, with 170 nets to route again.
+
+The project's flat checks were run on run 20b's routed database before its
+ECO, with the flow's own netlist and extraction of the top and the bank's
+sign-off netlist and parasitics (``sta`` sessions of the flat loader, the
+same scripts as ``make checks``):
+
+====================================  ======================  ======================
+check                                 run 16                  run 20b, before ECO
+====================================  ======================  ======================
+clk insertion, SS / FF                594.9 / 398.0 ps        569.4 / 364.5 ps
+clk skew, SS / FF                     52.4 / 63.0 ps          87.5 / 62.3 ps
+ring_clk insertion, SS                481.2 ps                432.6 ps
+flat setup, SS / TT                   +21.0 / +230.7 ps       +21.0 / +230.7 ps
+flat hold, SS / TT / FF               +15.9 / +12.9 / +2.0    +28.7 / +14.4 / +5.0
+shift hold, FF                        \-                      +5.0 ps
+bank budgets, func, least slack       +8.1 ps                 +27.1 ps
+====================================  ======================  ======================
+
+Insertion is 25 ps under release 1.0's at SS and 34 ps at FF, but 9.4 ps
+over the 560 ps aimed at. The top's registers sit at 481.9 to 537.8 ps at
+SS, and the banks at 524.8 to 569.4 ps, about 20 ps after the arrival that
+the clock tree script aimed their pins at. The script counts a bank as its
+pin arrival plus the midpoint of its view's clock tree paths, 198 ps, which
+are nominal and at an ideal clock edge, while the bank's flops come 199 to
+234 ps after the pin with the late derate and the pin's 25 ps slew, a
+midpoint of 217 ps (run 17). The same offset showed in release 1.0 (a
+target of 572 ps and bank 3's latest flop at 594.9 ps). Counting the bank
+at its derated midpoint would take one padding stage from each bank tap,
+about 18 ps, and bring insertion to about 551 ps and skew to about 70 ps;
+it was not run.
+
+Not run on run 20b: its ECO's detailed routing had not ended when this
+record was written, and neither the top's sign-off nor ``make checks``,
+``make views`` and ``make view-flat`` ran on it. The figures above are from
+the flow's extraction of the database before the ECO, not sign-off's.
