@@ -35,7 +35,7 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 18     packer trials, clock structure   global route     0 (+9.1)     0           +8.9         0           \-     common arrival 525.4 ps predicted
 19     bank views, slew tables          (views)          \-           \-          \-           \-          \-     72 of 72 pin groups within tolerance
 20a    packer, release 1.1 changes      GDS              -1.3         -1.9        -7.1         0           0      232 slew pins, gate copies' SE
-20b    packer, fixes of 20a             global route     0 (+13.1)    0           +10.0        0           \-     2,014 hold buffers
+20b    packer, fixes of 20a             detailed route   -3.6         \-          +3.4         0           0      2,014 hold buffers, ECO open
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
