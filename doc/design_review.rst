@@ -17,8 +17,11 @@ requirements and the changed plan, which gave K1 to K6; that draft had the
 register trunk repeated every 150 um with taps between the repeaters and the
 gate copies on the register trunk. The revised plan, with the copies on the
 express trunk, the clock nets on M6 and M7 and the delay cell for hold, was
-reviewed again and gave K7 to K11. Each row gives the failing case, the fix
-or the reason for none, and the test or run that covers it.
+reviewed again and gave K7 to K11. The bank arrival model and the BUFx3
+padding that run 20b called for were reviewed the same way against the
+requirements and the changed plan, which gave K12 to K17. Each row gives
+the failing case, the fix or the reason for none, and the test or run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -411,4 +414,69 @@ or the reason for none, and the test or run that covers it.
        plan says so.
      - Run 17's reference register; sign-off's clock check.
      - fixed in the plan
-
+   * - K12
+     - Padding is cell delay balanced at SS. Taps behind long trunk wire,
+       such as the flit register behind the gate copies, land later at FF
+       than the padded near taps, by about half the wire delay in their
+       path, and could sit 33 to 38 ps after the mean at FF, against the
+       35 ps aim, and up to 37 ps from the lane registers, against the port
+       budgets' 20 ps.
+     - serious
+     - None in the script yet. This is K9 again, for the new padding.
+       Run 20b's sign-off read the port registers at most 22.7 ps from the
+       mean at FF (29.3 ps at SS), and its bank budgets passed with +27.1 ps
+       of least slack. If a routed top misses, the taps are padded against
+       both corners.
+     - Sign-off's clock check at SS, TT and FF, ``make budget-check``.
+     - open
+   * - K13
+     - The last padding stage drives a larger load than a BUFx3, so its
+       delay and slew grow and the 20 ps step and the bank pin slew, on
+       which the bank count depends, move.
+     - minor
+     - None needed. Every padding chain ends on the input of its tap's
+       BUFx12f (or the register root's BUFx16f), and the tap, not the
+       padding, drives the bank pins, gate copies and leaf roots. The script
+       measures its step with four stages ending on a tap (19.8 ps at SS in
+       run 21).
+     - The script's measured step in the tree stage's log, sign-off's
+       clock-pin slew at TT.
+     - not accepted
+   * - K14
+     - A 20 ps step can leave two taps up to 20 ps apart before the leaf
+       model's error and the bank count's 3 ps are added, so registers on
+       bank port paths can leave the port budgets' 20 ps window at SS.
+     - serious
+     - None in the script. The bank budgets are judged on the flat routed
+       design, where a miss shows as a negative budget slack; the step was
+       18.6 ps before.
+     - ``make budget-check`` in func and shift mode.
+     - open
+   * - K15
+     - Counted at its derated midpoint, a bank's latest flop lands about
+       21 ps after the common arrival, and a tap rounded up by half a step
+       can carry it over 560 ps.
+     - minor
+     - None in the script. The insertion delay is measured on the routed
+       top.
+     - ``make clock-insertion`` at SS, TT and FF.
+     - open
+   * - K16
+     - The delay that every register tap needs sits at the register trunk's
+       root, after the split from the express trunk, so it is not common to
+       a register and a bank, and the derates count it on both sides of each
+       path between them, about 5 ps of pessimism per 100 ps.
+     - minor
+     - None. It costs margin, not function: the paths between the top and
+       the banks are timed with those derates at sign-off and in flat timing.
+     - Sign-off's timing, ``make flat-timing``.
+     - not accepted
+   * - K17
+     - The plan did not say whether the bank count includes the register
+       files' clock pins, which lie farthest from the bank's clock pin.
+     - minor
+     - The flat insertion figures count every sink of each bank, its flops
+       and its two register files' clock pins, whose arrival rests on the
+       abstract register-file model and is an estimate.
+     - ``make clock-insertion``, which lists each bank's sinks.
+     - fixed in the plan

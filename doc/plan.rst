@@ -202,11 +202,11 @@ Clocking
 ========
 
 This section gives the clock structure of release 1.1, which was reviewed
-as design review K1 to K11 and is being built (run 20). The flow on the
-main branch still builds release 1.0's structure, in which one flit gate
-drove its registers through a trunk of its own, the register taps were
-padded to 572 ps and the clock nets were routed on M4 to M7 (runs 12 and
-17), until a release 1.1 build passes sign-off.
+as design review K1 to K11, and K12 to K17 for the bank model and the
+padding cell, and is built from run 21 on. Release 1.0's structure, in
+which one flit gate drove its registers through a trunk of its own, the
+register taps were padded to 572 ps and the clock nets were routed on M4 to
+M7, is recorded in runs 12 and 17.
 
 ``clk`` enters at one pin at the southwest corner, where the die's clock spine
 leaves the PHY. The first plan was a trunk of LVT BUFx12 and BUFx16 north
@@ -238,14 +238,28 @@ at minimum width, and M6 has 58% of M4's resistance, so each 150 um stage of
 the express trunk cost about 63 ps at the slow corner. The leaf nets reach
 the flops' M1 clock pins through via stacks.
 
-Each tap is padded in steps of about 18 ps, so that every tap lands on one
-arrival at the slow corner. The delay that all register taps need is placed
-once, at the root of the register trunk. A bank counts as its pin arrival
-plus the midpoint of the clock tree path of its Liberty view (178 to 236 ps
-for ``clk`` and 82 to 102 ps for ``ring_clk`` at the slow corner). A leaf tree
-under a tap is estimated from its sink count, by a model fitted to the
-builder's own trees on this floorplan. The script then names the tap nets in
-the builder's ``-clk_nets``.
+Each tap is padded in steps of about 20 ps, so that every tap lands on one
+arrival at the slow corner. A padding stage drives only the next stage or
+the tap's input, so it is an LVT BUFx3, which gives about the delay of a
+BUFx12f for a quarter of its internal power; in run 20b the BUFx12f
+padding drew 2.2 mW of the top's 19.4 mW. The delay that all register taps
+need is placed once, at the root of the register trunk.
+
+A bank counts as its pin arrival plus the midpoint of the clock tree paths
+of its Liberty view, taken as the bank's flops see it from the top: late by
+the constraints' 5% cell derate, and shifted by the pin's own slew as the
+view's output arcs, indexed by clock slew, are shifted. The view gives 178
+to 219 ps for ``clk`` at an ideal edge (SS); with a 25 ps pin slew the
+script counts 216 ps, and flat timing of run 20b gave 202 to 237 ps, a
+midpoint of 219 ps, over every sink of a bank, its register files' clock
+pins included. Counted at the bare midpoint, 198 ps, the banks came
+about 20 ps after the arrival aimed at, and set the insertion delay (569.4
+ps against 560 ps in run 20b). For ``ring_clk`` the view gives 82 to 95 ps,
+the script counts 96 ps at a 10 ps slew, and flat timing gave 98 ps.
+
+A leaf tree under a tap is estimated from its sink count, by a model fitted
+to the builder's own trees on this floorplan. The script then names the tap
+nets in the builder's ``-clk_nets``.
 
 The common arrival is set by the latest unpadded tap. In release 1.0 that
 was the flit register's clock gate. Its registers lie in the north, south

@@ -101,7 +101,65 @@ at its derated midpoint would take one padding stage from each bank tap,
 about 18 ps, and bring insertion to about 551 ps and skew to about 70 ps;
 it was not run.
 
-Not run on run 20b: its ECO's detailed routing had not ended when this
-record was written, and neither the top's sign-off nor ``make checks``,
-``make views`` and ``make view-flat`` ran on it. The figures above are from
-the flow's extraction of the database before the ECO, not sign-off's.
+The figures above are from the flow's extraction of the database before
+the ECO, not sign-off's.
+
+Run 20b's ECO and sign-off
+--------------------------
+
+The ECO stage ended (its detailed routing of 170 nets clean) and the top's
+sign-off was run on it without ``--record``, on 10 cores, in a folder of
+its own (``signoff run signoff/packer.toml -j 10 --out
+build/signoff/packer20b``), with the bank's sign-off of run 20:
+
+    SIGNOFF FAIL packer (not signed off): 28 passed; failed: electrical, record
+
+- ``electrical``: 8 pins over the 320 ps slew limit at SS in both modes,
+  the worst ``place12270/A`` at 407.4 ps, then 375.5, 353.8, 347.8, 339.5,
+  339.3, 337.5 and 325.6 ps. Each is the input of a repeater behind a
+  BUFx12f, on a net from the north strip to the spine or from the south
+  strip to the spine. The nets cross a bank row through the strip, about
+  1 um wide, that the bank's abstract leaves open below M6 along its east
+  and west edges: ``net12261`` runs 42 um on M2 to bank 2's east edge, 91 um
+  down M3 in that strip and 42 um back on M2, 200 um on M2 and M3 for a
+  91 um span, where no driver size helps. Release 1.0's routes crossed the
+  bank rows the same way (about 250 nets with over 20 um in those strips in
+  run 16 and in run 20b); there the ECO's sizing had sufficed.
+- ``record``: cell area and wire length differ from release 1.0's recorded
+  figures, as expected of a new top; the run was not a recording one.
+
+Every other group passed: timing in both modes and all corners, clocks,
+DRC, LVS, IR, power and the rest. Sign-off's figures on run 20b:
+
+====================================  ======================  ======================
+figure (sign-off)                     release 1.0, run 16     run 20b
+====================================  ======================  ======================
+setup, SS                             +22.4 ps                +17.9 ps
+hold, FF                              +2.0 ps                 +4.7 ps
+port register skew, clk, SS/TT/FF     43.9 ps at FF           29.3 / 22.8 / 22.7 ps
+clock pin slew, TT                    \-                      24.2 ps
+placed cells (sign-off's count)       28,452                  23,165
+cell area                             3,703.8 um2             3,390.3 um2
+top's own power, TT, workload         20.55 mW                19.42 mW
+====================================  ======================  ======================
+
+``make power-groups`` on that sign-off run gave (mW, release 1.0 in
+brackets): clock network 7.446 (6.854), of it padding stages 2.197 (1.912)
+and leaf buffers 3.801 (3.727); registers 5.466 (5.469); logic 5.648
+(5.644); hold buffers 0.379 (2.095); port buffers 0.483 (0.491).
+
+Hold at FF, +4.7 ps, fell short of the +5 ps aimed at by 0.3 ps: the ECO
+had repaired hold to 5 ps on the flow's extraction. The power is 0.9 mW
+over the 18.5 mW aimed at, the padding stages being the largest share that
+serves no function but the skew.
+
+Changes for run 21, from these results:
+
+- The ECO splits each net that stays over its 280 ps limit once its driver
+  is at BUFx12f, with a BUFx12f at each end of its bank crossing, just
+  outside the bank row, as its global route's guides place the crossing.
+  On run 20b's routed database it split 30 nets, and the slews at the new
+  buffers' inputs were 19 to 61 ps on placement estimates.
+- The ECO repairs hold to 8 ps and setup to 5 ps.
+- The clock tree script counts a bank at its derated arrival (above), and
+  pads with BUFx3 (19.8 ps a stage at SS) instead of BUFx12f (18.6 ps).
