@@ -32,10 +32,11 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 16a    bank, one make signoff            GDS, sign-off    0 (+21.0)    0           +9.2         0           0      24,773 cells, SIGNOFF PASS
 16     packer, one make signoff          GDS, sign-off    0 (+22.4)    0           +2.0         0           0      28,452 cells, SIGNOFF PASS
 17     release 1.0 measured, run 16      (measurement)    \-           \-          +2.0         \-          \-     20.55 mW top, 7,312 hold buffers
-18     packer trials, clock structure   global route     0 (+9.1)     0           +8.9         0           \-     common arrival 525.4 ps predicted
-19     bank views, slew tables          (views)          \-           \-          \-           \-          \-     72 of 72 pin groups within tolerance
-20a    packer, release 1.1 changes      GDS              -1.3         -1.9        -7.1         0           0      232 slew pins, gate copies' SE
-20b    packer, fixes of 20a             detailed route   -3.6         \-          +3.4         0           0      2,014 hold buffers, ECO open
+18     packer trials, clock structure    global route     0 (+9.1)     0           +8.9         0           \-     common arrival 525.4 ps predicted
+19     bank views, slew tables           (views)          \-           \-          \-           \-          \-     72 of 72 pin groups within tolerance
+20a    packer, release 1.1 changes       GDS              -1.3         -1.9        -7.1         0           0      232 slew pins, gate copies' SE
+20b    packer, fixes of 20a              GDS, sign-off    0 (+17.9)    0           +4.7         0           0      23,165 cells, 8 slew pins over
+21     packer, bank model, ECO split     GDS, sign-off    -17.8        -22.4       -1.7         0           0      3 slew pins over, ECO full route
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -60,3 +61,4 @@ Records:
 - `18_packer_clock_trials.rst`: the top's clock structure for release 1.1, tried on run 16's placed top to global route
 - `19_bank_views_slew_tables.rst`: the bank's timing views with slew tables and derates, against flat timing
 - `20_packer_release_1_1_build.rst`: the first routed tops with the release 1.1 changes, their faults and fixes
+- `21_packer_release_1_1_signoff.rst`: the top with the derated bank model, BUFx3 padding and the ECO's net split, its ECO routes and sign-off

@@ -80,15 +80,28 @@ Every project check of `make checks` passed on run 16 (flat timing, clock
 insertion and budgets in both modes, scan shift, four-state reset, SLVT share
 and the ring bridge bench), and `make views` wrote every hand-off view.
 
-Release 1.1 is in progress. Release 1.0's clock latency by stage, the
-top's power by group and its hold buffers by class are measured (run 17).
-A new writer of the bank's timing views, with setup and hold tables over
-the pin slews and the derates inside the bank, gives views that agree with
-flat timing in all 72 pin groups of run 16's layouts (run 19). The top's new clock
-structure was tried at placement and global route (run 18) and has been
-reviewed (design review K1 to K11). Its first routed builds are recorded in
-run 20. None of these flow changes is on the main branch yet: it still
-builds release 1.0, and they land once a build with them passes sign-off.
+Release 1.1 is in progress and not yet signed off. Release 1.0's clock
+latency by stage, the top's power by group and its hold buffers by class
+are measured (run 17). A new writer of the bank's timing views, with setup
+and hold tables over the pin slews and the derates inside the bank, gives
+views that agree with flat timing in all 72 pin groups of run 16's layouts
+(run 19). The top's new clock structure was tried at placement and global
+route (run 18) and reviewed (design review K1 to K17). Two routed tops were
+built with it. Run 20b's sign-off failed two groups: `electrical`, with 8
+pins over the 320 ps slew limit on nets that cross a bank row through the
+strip that the bank's abstract leaves open at its edges, and `record`,
+since its figures differ from release 1.0's on record. It read hold +4.7 ps at FF,
+port register skew 29.3, 22.8 and 22.7 ps at SS, TT and FF, 23,165 placed
+cells and 19.42 mW of the top's own power (20.55 mW in 1.0). Run 21 added
+a split of those nets in the ECO, the bank's derated arrival in the clock
+script and BUFx3 padding. It brought `clk` insertion to 565.5 ps at SS
+(560 ps aimed at), skew to 63.2 ps, the top's own power to 17.76 mW and its
+hold buffers to 1,567. Its ECO's incremental route stopped with DRT-1231,
+and the full route that replaced it moved timing after the repairs had been
+judged, so its sign-off failed on setup (-17.8 ps at SS), hold (-1.7 ps at
+FF) and 3 slew pins. The release 1.1 flow is therefore not on the main
+branch, which builds release 1.0, and it lands once a build with it passes
+sign-off. Runs 20 and 21 give the figures.
 
 Weaknesses of the closure, found by reasoning:
 - The port register skew of the top is 43.9 ps at FF against 44.4 ps, the
