@@ -51,9 +51,13 @@ iteration of detailed routing:
 
     [ERROR DRT-1231] Pin lane\[1\].u_ingress_port/pin_tag\[13\]$_DFF_P_/D does not have access point
 
-The flop was not beside a changed cell. The router had ripped up its net
-for a violation nearby and found no access point for it, since it computes
-them only for the nets that it routes. A retry that read the failing pin
+The flop was not beside a changed cell: a replay of the ECO to its
+placement found no new, moved or resized cell within 6 um of it along its
+row or in the rows above and below, and its D net (from ``input540``) was
+untouched. The router had ripped up that net for a violation nearby and
+found no access point for the pin. The likely cause, not shown, is that an
+incremental route computes access points only for the nets that it starts
+with. A retry that read the failing pin
 from the log found the log not yet written and stopped. The third attempt
 destroys every signal net's wire and routes them all from their guides,
 with the clock nets' wires kept.
