@@ -88,6 +88,22 @@ The top's sign-off was run on the ECO's database without ``--record``, on
 The split nets no longer appear among the slew misses, which fell from 8
 pins up to 407 ps in run 20b to 3 pins up to 329 ps on other nets.
 
+The verdict was ``SIGNOFF FAIL packer (not signed off): 27 passed; failed:
+slack, electrical, record``, ``record`` failing because a new top's
+figures differ from release 1.0's on record. DRC, LVS, IR and every other
+group passed. Its figures beside run 20b's:
+
+====================================  ==============  ==============  ==============
+figure (sign-off)                     run 16 (1.0)    run 20b         run 21
+====================================  ==============  ==============  ==============
+setup, SS                             +22.4 ps        +17.9 ps        -17.8 ps
+hold, FF                              +2.0 ps         +4.7 ps         -1.7 ps
+port register skew, clk, SS/TT/FF     43.9 at FF      29.3/22.8/22.7  24.9/17.7/27.5
+clock pin slew, TT                    \-              24.2 ps         23.4 ps
+placed cells (sign-off's count)       28,452          23,165          22,799
+cell area                             3,703.8 um2     3,390.3 um2     3,309.3 um2
+====================================  ==============  ==============  ==============
+
 Clock figures
 -------------
 

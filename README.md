@@ -96,7 +96,8 @@ cells and 19.42 mW of the top's own power (20.55 mW in 1.0). Run 21 added
 a split of those nets in the ECO, the bank's derated arrival in the clock
 script and BUFx3 padding. It brought `clk` insertion to 565.5 ps at SS
 (560 ps aimed at), skew to 63.2 ps, the top's own power to 17.76 mW and its
-hold buffers to 1,567. Its ECO's incremental route stopped with DRT-1231,
+hold buffers to 1,567, with 22,799 placed cells and port register skew
+within 27.5 ps at every corner. Its ECO's incremental route stopped with DRT-1231,
 and the full route that replaced it moved timing after the repairs had been
 judged, so its sign-off failed on setup (-17.8 ps at SS), hold (-1.7 ps at
 FF) and 3 slew pins. The release 1.1 flow is therefore not on the main
