@@ -314,7 +314,17 @@ which gives 45 ps at FF in 0.102 um2 where BUFx2 gives 17 ps in 0.073 um2,
 so an input bit needs one cell. The repair keeps the flow's default buffer
 limit. Detailed routing moves hold and setup by up to 15 ps from the global
 routes' estimate on the ingress and bank paths, so the ECO stage repairs the
-last misses on the extracted parasitics to a margin of 5 ps.
+last misses on the extracted parasitics, setup to a margin of 5 ps and hold
+to 8 ps, and then routes every signal net again from its guides. That route
+moves setup and hold once more, by up to 32 ps on an input path into a
+clock gate's enable (run 21), so a last stage mends the misses that it
+leaves by threshold swaps alone: a cell on a failing path takes its own
+master in another flavor, faster for setup and slower for hold, and the
+driver of a net over 300 ps takes the fastest. In this kit the flavors of a
+cell share its size and pin shapes, so no wire changes; the stage refuses
+any other swap. A route of only the changed nets, which would keep the
+other wires, stopped with DRT-1231 on pins of untouched nets in every try
+(runs 21 and 22).
 
 ``ring_clk`` has its own pin on the north edge and its own trunks along the
 outer strips. Its bank pins hang on the express trunk and are balanced like

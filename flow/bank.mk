@@ -69,16 +69,27 @@ $(BANK_ECO_RESULTS)/6_final.gds: $(BANK_RESULTS)/6_final.gds $(BANK_ECO_STAMP)
 	$(BANK_FLOW) FLOW_VARIANT=eco do-finish
 	$(BANK_FLOW) FLOW_VARIANT=eco do-gds
 
-# Write each corner's timing view in a session of its own, from a copy of the
-# final constraints without the clock drivers, which the views would otherwise
-# count into every arc. The top reads the views from build/bank/views.
-$(BANK_WORK)/views/bank.lef: $(BANK_ECO_RESULTS)/6_final.gds
+# Write the abstract with the flow, then each corner's timing view in a
+# session of its own from the routed database and its parasitics. The flow's
+# abstract step also writes a slow timing model, which the slow view then
+# replaces. The top reads the views from build/bank/views.
+BANK_VIEWS_STAMP := $(call content_stamp,$(BANK_STAMPS)/views,flow/scripts/bank_views.tcl)
+BANK_VIEW_LOGS = $(BANK_WORK)/logs/asap7/bank/eco
+bank_view = FLOW_HOME=$(FLOW_HOME) BANK_VIEW_CORNER=$(2) BANK_VIEW_ODB=$(BANK_ECO_RESULTS)/6_final.odb \
+  BANK_VIEW_SPEF=$(BANK_ECO_RESULTS)/6_final.spef BANK_VIEW_SDC=$(BANK_ECO_RESULTS)/6_final.sdc \
+  BANK_VIEW_LIB=$(BANK_ECO_RESULTS)/bank_$(1).lib BANK_VIEW_WORK=$(BANK_WORK)/objects/asap7/bank/eco/views_$(2) \
+  openroad -no_splash -no_init -threads $(BANK_CORES) -exit flow/scripts/bank_views.tcl \
+  > $(BANK_VIEW_LOGS)/bank_views_$(2).log 2>&1 || { tail -20 $(BANK_VIEW_LOGS)/bank_views_$(2).log; exit 1; }
+
+$(BANK_WORK)/views/bank.lef: $(BANK_ECO_RESULTS)/6_final.gds $(BANK_VIEWS_STAMP)
 	cp $(BANK_ECO_RESULTS)/6_final.odb $(BANK_ECO_RESULTS)/6_views.odb
 	if [ -f $(BANK_ECO_RESULTS)/6_final.spef ]; then cp $(BANK_ECO_RESULTS)/6_final.spef $(BANK_ECO_RESULTS)/6_views.spef; fi
-	grep -v 'set_driving_cell .*get_ports {\(ring_\)\?clk}' $(BANK_ECO_RESULTS)/6_final.sdc > $(BANK_ECO_RESULTS)/6_views.sdc
+	cp $(BANK_ECO_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/6_views.sdc
 	$(BANK_FLOW) FLOW_VARIANT=eco ABSTRACT_SOURCE=6_views CORNERS=slow do-generate_abstract
-	$(BANK_FLOW) FLOW_VARIANT=eco ABSTRACT_SOURCE=6_views CORNERS=fast do-generate_abstract
-	$(BANK_FLOW) FLOW_VARIANT=eco ABSTRACT_SOURCE=6_views CORNERS=typ do-generate_abstract
+	mkdir -p $(BANK_VIEW_LOGS)
+	$(call bank_view,slow,SS)
+	$(call bank_view,fast,FF)
+	$(call bank_view,typ,TT)
 	mkdir -p $(BANK_WORK)/views
 	cp $(BANK_ECO_RESULTS)/bank.lef $(BANK_ECO_RESULTS)/bank_slow.lib $(BANK_ECO_RESULTS)/bank_fast.lib \
 	  $(BANK_ECO_RESULTS)/bank_typ.lib $(BANK_WORK)/views/

@@ -10,7 +10,7 @@ SLVT_DATABASES ?= $(CHECK_BANK_RESULTS)/6_final.odb $(CHECK_PACKER_RESULTS)/6_fi
 .PHONY: checks scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion hold-buffers bridge-bench \
   budget-check view-flat clock-stages power-groups
 
-checks: bridge-bench scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion budget-check
+checks: bridge-bench scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion budget-check view-flat
 
 # Shift every chain of a placed or routed level
 scan-shift-bank:
@@ -102,7 +102,8 @@ bridge-bench:
 	grep -q '^ring bridge: [1-9][0-9]* passed, 0 failed' build/bridge/run.log
 
 # Compare the top's view of each bank pin group with the flat design, setup
-# at SS and hold at FF; the table stage needs all four sessions
+# at SS and hold at FF; the table stage needs all four sessions and fails
+# where a view reads more than 15 ps of setup or 5 ps of hold above flat
 VIEW_FLAT_RUNS = top-SS flat-SS top-FF flat-FF
 view_lib = build/bank/views/bank_$(if $(filter SS,$(1)),slow,fast).lib
 

@@ -21,18 +21,28 @@ if {$stage eq "table"} {
   foreach {view corner} {top SS flat SS top FF flat FF} {
     set path $work/slack_${view}_$corner.tsv
     if {![file readable $path]} {
-      puts "FAIL table: $path is missing"
-      exit 1
+      report table 0 "$path is missing"
+      finish
     }
     set channel [open $path]
+    set number 0
     foreach line [split [string trim [read $channel]] "\n"] {
+      incr number
       lassign [split $line "\t"] bank group value
+      if {[llength [split $line "\t"]] != 4 || !([string is double -strict $value] || $value eq "none")} {
+        report table 0 "$path line $number is not a slack row: $line"
+        finish
+      }
       set slack($view,$corner,$bank,$group) $value
     }
     close $channel
   }
+  proc value {key} {
+    global slack
+    return [expr {[info exists slack($key)] ? $slack($key) : "missing"}]
+  }
   proc difference {flat top} {
-    if {$flat eq "none" || $top eq "none"} {
+    if {![string is double -strict $flat] || ![string is double -strict $top]} {
       return "n/a"
     }
     return [format %.1f [expr {$flat - $top}]]
@@ -45,8 +55,8 @@ if {$stage eq "table"} {
     foreach {group -} $groups {
       set row [list $bank $group]
       foreach corner {SS FF} {
-        set top $slack(top,$corner,$bank,$group)
-        set flat $slack(flat,$corner,$bank,$group)
+        set top [value top,$corner,$bank,$group]
+        set flat [value flat,$corner,$bank,$group]
         lappend row $top $flat [difference $flat $top]
       }
       puts [format "%-6s %-12s %10s %10s %8s %10s %10s %8s" {*}$row]
@@ -60,7 +70,34 @@ if {$stage eq "table"} {
     puts $channel "   * - [join $row "\n     - "]"
   }
   close $channel
-  exit 0
+
+  # Judge each group of each placement
+  # The view may read worse than flat timing, but not better by more than
+  # the tolerance, setup at SS and hold at FF.
+  set tolerance {setup 15.0 hold 5.0}
+  if {[llength $banks] != 8} {
+    report banks 0 "[llength $banks] banks in the table, not 8"
+  }
+  foreach row $rows {
+    lassign $row bank group setup_top setup_flat - hold_top hold_flat -
+    set ok 1
+    set details {}
+    foreach {check top flat} [list setup $setup_top $setup_flat hold $hold_top $hold_flat] {
+      if {![string is double -strict $top] || ![string is double -strict $flat]} {
+        set ok 0
+        lappend details "$check has no timed path (view $top, flat $flat)"
+        continue
+      }
+      set excess [expr {$top - $flat}]
+      if {$excess > [dict get $tolerance $check]} {
+        set ok 0
+      }
+      lappend details [format "%s view %.1f ps, flat %.1f ps, view less flat %+.1f ps (limit +%.0f)" \
+        $check $top $flat $excess [dict get $tolerance $check]]
+    }
+    report "$bank $group" $ok [join $details "; "]
+  }
+  finish
 }
 
 set corner $::env(VIEW_CORNER)

@@ -81,7 +81,10 @@ export SCAN_CHAIN_LIMIT = 1200
 export TNS_END_PERCENT = 100
 
 # Routing
+# Clock nets go on M6 and M7, the least resistive layers that the top may
+# use, so the trunks lose less to their wires.
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 # Global route: timing repair in packer_post_grt.tcl instead of the flow's
 export SKIP_INCREMENTAL_REPAIR = 1
@@ -104,8 +107,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PACKER_SCRIPTS)/packer_post_cts.tcl
 
 # Repair margins
-# Hold inside a bank reads a few picoseconds worse in flat timing than in the
-# bank's own run, so the top keeps a wider hold margin at its boundary.
+# Detailed routing takes a few picoseconds of setup and hold from the global
+# routes' estimate, so both are repaired to 10 ps.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 

@@ -7,6 +7,11 @@ namespace eval packer_clock {
   variable micron [$block getDbUnitsPerMicron]
   variable trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
   variable tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  # Padding stages drive only the next stage or a tap's input, so they need
+  # no tap's strength: in run 20b its 314 BUFx12f padding stages drew 2.2 mW
+  # of the top's 19.4 mW at TT. At SS BUFx3 gives about 20 ps a stage, as
+  # BUFx12f does, for about a quarter of its internal power (BUFx4: 27 ps).
+  variable pad_master [[ord::get_db] findMaster BUFx3_ASAP7_75t_L]
 
   # Repeater spacing on express trunks and on register trunks, whose nodes
   # also set the size of the register groups, and wide gate size, um
@@ -26,11 +31,10 @@ namespace eval packer_clock {
   # Clock gate delay at the slow corner, ps
   variable gate_delay 55.0
 
-  # Extra padding stages ahead of a wide gate. In run 12 the flit data
-  # registers under the wide gate came 46 ps before the mean at SS and 24 ps
-  # after it at FF, against the model's zero, so one stage (about 18 ps at
-  # SS and 10 ps at FF) centres them in the 44.4 ps port skew limit.
-  variable wide_gate_extra 1
+  # Lead of the registers behind input ports at the slow corner, ps
+  # An earlier capture lowers the hold that every input bit needs, within
+  # the port skew window.
+  variable input_port_lead 15.0
 
   variable nodes {}
   variable taps {}
@@ -357,26 +361,80 @@ proc packer_clock::where {iterm} {
   return [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
 }
 
-# Clock tree path of the bank's clock pins at the slow corner, midway between min and max, ps
-proc packer_clock::bank_tree_path {pin} {
+# Clock tree path of the bank's clock pins at the slow corner, midway between
+# its first and last flop, ps
+# The view gives the paths at an ideal clock edge and without derates. At the
+# top the bank's cells run late by the SDC's cell derate, and a clock pin's
+# slew delays the bank's first stage: the view's late output arcs of the same
+# clock, indexed by clock slew, give that shift. The midpoint alone read the
+# banks 21 ps early at SS in run 20b; with both it reads them 3 ps early.
+proc packer_clock::bank_tree_path {pin slew} {
   variable tree_paths
-  if {[info exists tree_paths] && [dict exists $tree_paths $pin]} { return [dict get $tree_paths $pin] }
+  if {![info exists tree_paths] || ![dict exists $tree_paths $pin]} {
+    dict set tree_paths $pin [bank_view_clock $pin]
+  }
+  lassign [dict get $tree_paths $pin] middle slews shifts
+  set shift [lindex $shifts end]
+  for {set i 1} {$i < [llength $slews]} {incr i} {
+    set s0 [lindex $slews [expr {$i - 1}]]
+    set s1 [lindex $slews $i]
+    if {$slew <= $s1 || $i == [llength $slews] - 1} {
+      set d0 [lindex $shifts [expr {$i - 1}]]
+      set d1 [lindex $shifts $i]
+      set shift [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
+      break
+    }
+  }
+  return [expr {[late_cell_derate] * ($middle + $shift)}]
+}
+
+# The SDC's late cell derate
+proc packer_clock::late_cell_derate {} {
+  variable late_derate
+  if {[info exists late_derate]} { return $late_derate }
+  set handle [open $::env(PACKER_SDC)]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^\s*set_timing_derate\s+-late\s+-cell_delay\s+([0-9.]+)\s*$} $text -> late_derate]} {
+    error "no late cell derate in $::env(PACKER_SDC)"
+  }
+  return $late_derate
+}
+
+# From the bank's slow view: the midpoint of a clock pin's tree paths, the
+# clock slews of the output arcs, and each slew's shift of the late arc of
+# the lightest load over its shift at the first slew
+proc packer_clock::bank_view_clock {pin} {
   foreach file $::env(SLOW_LIB_FILES) {
     if {[string match *.gz $file]} continue
     set handle [open $file]
     set text [read $handle]
     close $handle
     if {![regexp {cell\s*\(\s*"?bank"?\s*\)} $text]} continue
-    regexp -indices "pin\\s*\\(\\s*\"?$pin\"?\\s*\\)" $text start
+    if {![regexp -indices "pin\\s*\\(\\s*\"?$pin\"?\\s*\\)" $text start]} { error "no pin $pin in the bank's view" }
     set end [string first "pin(" $text [expr {[lindex $start 1] + 1}]]
     set section [string range $text [lindex $start 1] $end]
     set values {}
     foreach type {min_clock_tree_path max_clock_tree_path} {
-      regexp "timing_type : $type;.*?cell_rise.*?values\\(\"(\[0-9.\]+)\"\\)" $section -> value
+      if {![regexp "timing_type : $type;.*?cell_rise.*?values\\(\"(\[0-9.\]+)\"\\)" $section -> value]} {
+        error "no $type at $pin in the bank's view"
+      }
       lappend values $value
     }
-    dict set tree_paths $pin [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-    return [dict get $tree_paths $pin]
+    set middle [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+    if {![regexp {lu_table_template\(delay_template\)\s*\{[^\}]*?variable_1 : input_net_transition;[^\}]*?index_1\("([^"]+)"\)} $text -> index]} {
+      error "no clock slew index in the bank's view"
+    }
+    set slews [lmap value [::split $index ,] {string trim $value}]
+    set arc "related_pin : \"$pin\";\\s*timing_type : rising_edge;\\s*when : \"$pin\";\\s*cell_rise\\(delay_template\\)\\s*\\S\\s*values\\((\[^;\]+)\\);"
+    if {![regexp $arc $text -> rows]} { error "no late output arc of $pin in the bank's view" }
+    set firsts {}
+    foreach row [regexp -all -inline {"[^"]+"} $rows] {
+      lappend firsts [string trim [lindex [::split [string trim $row \"] ,] 0]]
+    }
+    if {[llength $firsts] != [llength $slews]} { error "output arc of $pin does not match the clock slew index" }
+    set shifts [lmap value $firsts {expr {$value - [lindex $firsts 0]}}]
+    return [list $middle $slews $shifts]
   }
   error "no slow Liberty view of the bank"
 }
@@ -441,10 +499,7 @@ proc packer_clock::spread {pins} {
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# Move each wide gate to the middle of its registers, measured along the
-# strips and the spine, where the trunk behind it is shortest. A gate left
-# beside its enable logic in one strip needs hundreds of microns to reach the
-# far strips, and its clock then has to start that much earlier.
+# Find the wide gates, whose registers spread over more than a trunk step
 namespace eval packer_clock {
   variable wide {}
   foreach clock {clk ring_clk} {
@@ -454,33 +509,18 @@ namespace eval packer_clock {
       set inst [$iterm getInst]
       set gated_pins [lindex [gated $inst] 1]
       if {[spread $gated_pins] <= $wide_gate} continue
-      set points [lmap pin $gated_pins {where $pin}]
-      dict set wide [$inst getName] $clock
-      set best ""
-      set best_reach 1e12
-      foreach name {spine north south} {
-        set line_y [dict get $line $name]
-        for {set x [expr {$bank_west / $micron}]} {$x <= $bank_east / $micron} {set x [expr {$x + 5.0}]} {
-          set reach 0.0
-          foreach point $points {
-            set reach [expr {max($reach, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $line_y))}]
-          }
-          if {$reach < $best_reach - 1.0} { set best [list $x $line_y]; set best_reach $reach }
-        }
-      }
-      set old [where $iterm]
-      place $inst {*}$best
-      $inst setPlacementStatus PLACED
-      puts [format "Clock gate %s moved from %.1f %.1f to %.1f %.1f, %.0f um from its farthest register" \
-        [$inst getName] {*}$old {*}$best $best_reach]
+      dict set wide [$inst getName] [list $clock $iterm $gated_pins]
+      puts [format "Clock gate %s is wide: %d registers over %.0f um" [$inst getName] \
+        [llength $gated_pins] [spread $gated_pins]]
     }
   }
 }
 
 # Build the trunks of each clock
-# Bank pins and wide clock gates, which need the earliest clock, take an
-# express trunk. Registers and local gates take a register trunk, whose root
-# carries the delay that they share.
+# Bank pins and the registers of wide gates, which need the earliest clock,
+# take an express trunk. Registers and local gates take a register trunk,
+# whose root carries the delay that they share. A wide gate is cloned beside
+# its registers, so they are the express trunk's targets.
 namespace eval packer_clock {
   foreach clock {clk ring_clk} {
     set port [$block findBTerm $clock]
@@ -494,10 +534,11 @@ namespace eval packer_clock {
     set registers {}
     foreach entry [dict get $sinks $clock] {
       lassign $entry kind iterm
+      set name [[$iterm getInst] getName]
       if {$kind eq "macro"} {
         lappend express [where $iterm]
-      } elseif {[dict exists $wide [[$iterm getInst] getName]]} {
-        lappend express [where $iterm]
+      } elseif {[dict exists $wide $name]} {
+        lappend express {*}[lmap pin [lindex [dict get $wide $name] 2] {where $pin}]
       } else {
         lappend registers [where $iterm]
       }
@@ -514,9 +555,109 @@ namespace eval packer_clock {
   }
 }
 
+# Clone each wide gate once for each express trunk node that its registers
+# hang on, beside those registers, with the same enable and test enable
+# The first group keeps the original gate.
+namespace eval packer_clock {
+  variable copies {}
+  dict for {name entry} $wide {
+    lassign $entry clock clock_iterm pins
+    set inst [$block findInst $name]
+    set groups {}
+    foreach pin $pins {
+      set node [nearest ${clock}_express {*}[where $pin]]
+      dict lappend groups [list [dict get $node x] [dict get $node y]] $pin
+    }
+    set gated_net [lindex [gated $inst] 0]
+    set copy 0
+    dict for {key group} $groups {
+      set points [lmap pin $group {where $pin}]
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+
+      # Take the test enable from a scan_en branch of the group's own flops,
+      # which lies beside the copy, not from the original gate's branch
+      set local_scan_enable NULL
+      foreach pin $group {
+        set enable [[$pin getInst] findITerm SE]
+        if {$enable ne "NULL" && [$enable getNet] ne "NULL"} { set local_scan_enable [$enable getNet]; break }
+      }
+      if {$copy == 0} {
+        place $inst $x $y
+        $inst setPlacementStatus PLACED
+        if {$local_scan_enable ne "NULL"} { [$inst findITerm SE] connect $local_scan_enable }
+        incr copy
+        continue
+      }
+      set copy_name [string map {/ _ [ _ ] _ \\ {}} $name]_copy_$copy
+      set clone [odb::dbInst_create $block [$inst getMaster] $copy_name]
+      place $clone $x $y
+      $clone setPlacementStatus PLACED
+      set output_net [odb::dbNet_create $block ${copy_name}_gated]
+      $output_net setSigType CLOCK
+      foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        set other [$clone findITerm $pin_name]
+        if {[$iterm isOutputSignal]} {
+          $other connect $output_net
+        } elseif {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $gated_net} {
+          $other connect [$iterm getNet]
+        }
+      }
+      if {$local_scan_enable ne "NULL"} { [$clone findITerm SE] connect $local_scan_enable }
+      foreach pin $group { $pin connect $output_net }
+      dict lappend sinks $clock [list gate [$clone findITerm [[$clock_iterm getMTerm] getName]]]
+      dict set copies $copy_name $clock
+      incr copy
+    }
+    dict set copies $name $clock
+    puts [format "Clock gate %s: %d copies" $name $copy]
+  }
+}
+
+# Find the registers that capture straight from input ports
+# Walk from the data ports through buffers and inverters to the first flops.
+# A register behind logic keeps the common arrival, since its input path has
+# no hold to spare and its setup pays for a lead. The clock, reset, scan
+# enable and scan ports are left out: they reach every flop or only a
+# synchronizer.
+namespace eval packer_clock {
+  variable input_registers {}
+  set frontier {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    if {![regexp {^(ingress\d+_(valid|data|tag)|open_(valid|line|mask)|egress_credit|ring_in_(valid|data))} [$bterm getName]]} continue
+    lappend frontier [$bterm getNet]
+  }
+  set seen {}
+  for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+          dict set input_registers [$inst getName] 1
+          continue
+        }
+        if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set frontier $next
+  }
+  puts "Clock: [dict size $input_registers] registers capture from input ports"
+}
+
 # Hang the sinks on their trunk nodes
-# Registers share a tap for each node, and so do the two bank pins of a
-# column; every gate has its own. A wide gate gets a trunk of its own behind it.
+# Registers share a tap for each node, those behind input ports one of their
+# own, and so do the two bank pins of a column; every gate has its own.
 namespace eval packer_clock {
   foreach clock {clk ring_clk} {
     set groups {}
@@ -524,53 +665,37 @@ namespace eval packer_clock {
       lassign $entry kind iterm
       lassign [where $iterm] x y
       set name [[$iterm getInst] getName]
-      if {$kind eq "macro" || [dict exists $wide $name]} {
+      if {$kind eq "macro" || [dict exists $copies $name]} {
         set node [nearest ${clock}_express $x $y]
       } else {
         set node [nearest ${clock}_register $x $y]
       }
-      set key [list [dict get $node net] [expr {$kind eq "gate" ? "gate $name" : $kind}] [expr {$kind eq "macro" ? round($x) : ""}]]
+      if {$kind eq "register" && [dict exists $input_registers $name]} { set kind input }
+      set place [list [dict get $node x] [dict get $node y]]
+      set key [list $place [expr {$kind eq "gate" ? "gate $name" : $kind}] [expr {$kind eq "macro" ? round($x) : ""}]]
       dict lappend groups $key $iterm
       dict set group_node $key $node
     }
     set index 0
     dict for {key pins} $groups {
-      lassign $key net kind
+      lassign $key place kind
       set name ${clock}_tap_[incr index]
       set leaf ""
-      if {$kind eq "register"} {
+      set lead 0
+      if {$kind in {register input}} {
         set leaf $name
-      } elseif {[lindex $kind 0] eq "gate" && ![dict exists $wide [lindex $kind 1]]} {
+        set lead [expr {$kind eq "input"}]
+      } elseif {[lindex $kind 0] eq "gate"} {
         lassign [gated [[lindex $pins 0] getInst]] gated_net loads
         set leaf [$gated_net getName]
+        set lead 1
+        foreach load $loads {
+          if {![dict exists $input_registers [[$load getInst] getName]]} { set lead 0; break }
+        }
       }
       tap $clock $name [dict get $group_node $key] $pins $kind $leaf
+      dict set taps $name lead [expr {$lead ? $input_port_lead : 0.0}]
       if {$leaf ne "" && $leaf ne $name} { dict set taps $name loads $loads }
-    }
-  }
-
-  # Trunks behind the wide gates
-  dict for {name clock} $wide {
-    set inst [$block findInst $name]
-    lassign [gated $inst] gated_net pins
-    set output ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} { set output $iterm }
-    }
-    foreach pin $pins { $pin disconnect }
-    lassign [where $output] x y
-    set trunk_name [string map {/ _ [ _ ] _ \\ {} . _} $name]_gated
-    trunk $trunk_name $gated_net $x $y [lmap pin $pins {where $pin}] $express_step 1
-    set groups {}
-    foreach pin $pins {
-      set node [nearest $trunk_name {*}[where $pin]]
-      dict lappend groups [dict get $node net] $pin
-      dict set group_node [dict get $node net] $node
-    }
-    set index 0
-    dict for {net group} $groups {
-      set tap_name ${trunk_name}_tap_[incr index]
-      tap $clock $tap_name [dict get $group_node $net] $group [list gated $name] $tap_name
     }
   }
 }
@@ -593,7 +718,7 @@ proc packer_clock::pad {slot_name count} {
   set stages {}
   for {set i 1} {$i <= $count} {incr i} {
     set name ${slot_name}_delay_$i
-    set net [buffer $name $::packer_clock::tap_master [dict get $slot x] [dict get $slot y] $net]
+    set net [buffer $name $::packer_clock::pad_master [dict get $slot x] [dict get $slot y] $net]
     lappend stages [$block findInst $name]
   }
   $input connect $net
@@ -614,7 +739,8 @@ proc packer_clock::arrival {name} {
     set worst 0.0
     foreach pin $pins {
       set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-      set time [expr {[get_property [get_pins $pin_name] arrival_max_rise] + [bank_tree_path [[$pin getMTerm] getName]]}]
+      set time [expr {[get_property [get_pins $pin_name] arrival_max_rise]
+        + [bank_tree_path [[$pin getMTerm] getName] [get_property [get_pins $pin_name] slew_max_rise]]}]
       set worst [expr {max($worst, $time)}]
     }
     return $worst
@@ -655,7 +781,7 @@ namespace eval packer_clock {
   puts [format "Clock padding: %.1f ps a stage" $stage_delay]
 
   # The first pass sets the target from the unpadded taps; later passes only
-  # correct each tap towards it.
+  # correct each tap towards it. A tap with a lead aims that much earlier.
   variable target {}
   for {set pass 1} {$pass <= 4} {incr pass} {
     estimate_parasitics -placement
@@ -666,48 +792,29 @@ namespace eval packer_clock {
       }
       set changed 0
       if {$pass == 1} {
-        # Level the taps behind each wide gate with their latest
-        set gate_late {}
-        dict for {name time} $times {
-          set kind [dict get $taps $name kind]
-          if {[lindex $kind 0] ne "gated"} continue
-          set gate [lindex $kind 1]
-          if {![dict exists $gate_late $gate] || $time > [dict get $gate_late $gate]} { dict set gate_late $gate $time }
-        }
         set late 0.0
         dict for {name time} $times {
-          set kind [dict get $taps $name kind]
-          if {[lindex $kind 0] eq "gated"} continue
-          if {[lindex $kind 0] eq "gate" && [dict exists $gate_late [lindex $kind 1]]} { set time [dict get $gate_late [lindex $kind 1]] }
-          dict set times $name $time
-          set late [expr {max($late, $time)}]
+          set late [expr {max($late, $time + [dict get $taps $name lead])}]
         }
         dict set target $clock $late
 
         # Share what every register tap needs at the register trunk's root
         set shared 1e9
         dict for {name time} $times {
-          if {[dict get $taps $name node trunk] eq "${clock}_register"} { set shared [expr {min($shared, $late - $time)}] }
+          if {[dict get $taps $name node trunk] ne "${clock}_register"} continue
+          set shared [expr {min($shared, $late - [dict get $taps $name lead] - $time)}]
         }
-        set shared [expr {$shared == 1e9 ? 0 : int(floor($shared / $stage_delay))}]
+        set shared [expr {$shared == 1e9 ? 0 : max(0, int(floor($shared / $stage_delay)))}]
         pad ${clock}_register $shared
         dict for {name time} $times {
-          set kind [dict get $taps $name kind]
-          if {[lindex $kind 0] eq "gated"} {
-            set stages [expr {round(([dict get $gate_late [lindex $kind 1]] - $time) / $stage_delay)}]
-          } else {
-            set stages [expr {round(($late - $time) / $stage_delay)}]
-            if {[dict get $taps $name node trunk] eq "${clock}_register"} { incr stages -$shared }
-            if {[lindex $kind 0] eq "gate" && [dict exists $wide [lindex $kind 1]]} { incr stages $wide_gate_extra }
-          }
+          set stages [expr {round(($late - [dict get $taps $name lead] - $time) / $stage_delay)}]
+          if {[dict get $taps $name node trunk] eq "${clock}_register"} { incr stages -$shared }
           if {$stages > 0} { pad $name $stages; incr changed }
         }
       } else {
         dict for {name time} $times {
-          set kind [dict get $taps $name kind]
-          if {[lindex $kind 0] eq "gate" && [dict exists $wide [lindex $kind 1]]} continue
           set stages [llength [dict get $taps $name stages]]
-          set more [expr {round(([dict get $target $clock] - $time) / $stage_delay)}]
+          set more [expr {round(([dict get $target $clock] - [dict get $taps $name lead] - $time) / $stage_delay)}]
           if {$more != 0 && $stages + $more >= 0} { pad $name [expr {$stages + $more}]; incr changed }
         }
       }

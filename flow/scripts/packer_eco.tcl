@@ -1,11 +1,14 @@
-# Packer slew ECO on the routed database
+# Packer slew and timing ECO on the routed database
 
 # Nets from the north strip to the spine cross a bank row, and their routes
 # there run longer than the global routes promised, so a few drivers reach
 # over sign-off's 320 ps (run 15: 8 pins at SS, up to 363 ps). The ECO
 # sizes up the drivers of every pin over 280 ps on the extracted parasitics,
-# routes the changed nets again and writes the routed database of the eco
-# variant, whose finish and GDS stages then run as usual.
+# splits the nets that stay over at their bank crossings, repairs the setup
+# and hold that detailed routing moved and routes every signal net again.
+# packer_eco_vt.tcl then mends what that route moved by threshold swaps and
+# writes the routed database of the eco variant, whose finish and GDS stages
+# run as usual.
 source $::env(SCRIPTS_DIR)/load.tcl
 set source_dir $::env(PACKER_ECO_SOURCE)
 read_db $source_dir/5_route.odb
@@ -73,6 +76,122 @@ puts "packer eco: [dict size $sized] drivers sized up to BUFx12f"
 dict for {name master} $sized {
   puts "  $name was $master"
 }
+
+# Split the nets that stay over the limit with their driver at BUFx12f
+# Each bank's abstract leaves a strip about 1 um wide open below M6 along its
+# east and west edges, and the global router takes most nets that cross a
+# bank row through such strips on M3 or M5. Some run 40 um sideways to reach
+# one, 200 um in all on M2 and M3, where no driver size helps (run 20b: 8 pins
+# at 325 to 407 ps in sign-off). Such a net gets a BUFx12f at each end of its
+# crossing, just outside the bank row, so that no piece of it is longer than
+# the crossing itself. Nets on a bank pin or a port stay as they are.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set long_nets {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set on_bank 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set on_bank 1
+    }
+  }
+  if {!$on_bank} {
+    dict set long_nets [$net getName] $name
+  }
+}
+puts "packer eco: [dict size $long_nets] nets stay over the limit"
+set bank_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend bank_boxes [$inst getBBox]
+  }
+}
+
+# Where a net's global route crosses the banks: the mean x of its guides over
+# a bank and the lowest and highest y of those guides within the bank, dbu
+proc bank_crossing {net bank_boxes} {
+  set xs {}
+  set low {}
+  set high {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    foreach bank $bank_boxes {
+      if {[$box xMax] <= [$bank xMin] || [$box xMin] >= [$bank xMax]
+          || [$box yMax] <= [$bank yMin] || [$box yMin] >= [$bank yMax]} {
+        continue
+      }
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend low [expr {max([$box yMin], [$bank yMin])}]
+      lappend high [expr {min([$box yMax], [$bank yMax])}]
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]]
+}
+
+set micron [$block getDbUnitsPerMicron]
+set split_count 0
+dict for {name pin} $long_nets {
+  set net [$block findNet $name]
+  set crossing [bank_crossing $net $bank_boxes]
+  if {$crossing eq ""} {
+    puts "packer eco: $name stays over the limit at $pin and crosses no bank"
+    continue
+  }
+  lassign $crossing x low high
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  set ends [list [expr {$high + 1.5 * $micron}] [expr {$low - 1.5 * $micron}]]
+  if {$driver_y < $low} {
+    set ends [lreverse $ends]
+  }
+  set current [get_nets -of_objects $pin]
+  foreach y $ends side {a b} {
+    set buffer_name eco_cross_${split_count}_$side
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $current \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net]
+    if {$buffer eq "" || $buffer eq "NULL"} {
+      error "insert_buffer added no buffer on [get_full_name $current]"
+    }
+    set current [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  }
+  puts [format "packer eco: %s at %s split at x %.1f, y %.1f and %.1f um" $name $pin \
+    [expr {double($x) / $micron}] {*}[lmap y $ends {expr {double($y) / $micron}}]]
+  incr split_count
+}
+puts "packer eco: $split_count nets split at their bank crossings"
+
+# Repair the hold and setup paths that detailed routing moved
+# Routed clock and data wires differ from the global routes' estimate by up
+# to 15 ps on the bank and ingress paths (run 20), so the last misses are
+# repaired here on the extracted parasitics. Sign-off's extraction read hold
+# up to 0.3 ps worse than the flow's after a repair to 5 ps (run 20b: +4.7 ps
+# at FF), so hold is repaired to 8 ps and setup to 5 ps.
+unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
+repair_timing -setup -hold -setup_margin 5 -hold_margin 8 -skip_pin_swap -skip_gate_cloning -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 detailed_placement
 check_placement -verbose
 
@@ -95,16 +214,23 @@ dict for {name pins} $after {
     lappend changed $name
   }
 }
-puts "packer eco: [llength $changed] nets to route again"
-foreach name $changed {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+
+# Route every signal net again from its guides
+# An incremental route of the changed nets, and of their neighbours' too,
+# stopped twice with DRT-1231 on an untouched flop's pin when it ripped up
+# that flop's net (run 21), because the router finds access points only for
+# the nets that it routes. The clock nets keep their wires.
+set signal_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr signal_nets
   }
 }
+puts "packer eco: [llength $changed] nets changed, $signal_nets signal nets to route again"
 global_route -end_incremental
 
-# Route the changed nets in detail, with the flow's own settings
+# Route in detail, with the flow's own settings
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -115,5 +241,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

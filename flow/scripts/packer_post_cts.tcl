@@ -8,15 +8,16 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -include_internal_latency
 
-# Repair slew again, because the clock tree script moves the flit clock gate
+# Repair slew again, because the clock tree script clones the flit clock gate
 # away from the scan_en branch that drives its test enable
 repair_design
 
 # Repair setup and hold against the propagated clocks, then legalize
 # Inputs with a minimum delay of 0 ps, timed from the register nearest the
-# mean arrival, miss hold by the 5% OCV on both clock paths and by the skew to
-# their pin register, so each of the 1,200 input bits takes two or three hold
-# buffers. The buffer limit is raised to allow for them.
-repair_timing_helper -max_buffer_percent 50
+# mean arrival, miss hold by the 5% OCV on both clock paths, about 40 ps at
+# FF. The kit's HB4xp67 delay cell covers that in one cell where BUFx2 takes
+# four, so the repair may use it.
+unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
+repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -10,18 +10,18 @@ report_worst_slack -max
 report_worst_slack -min
 
 global_route -start_incremental
-repair_timing_helper -max_buffer_percent 50
+unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
+repair_timing_helper
 
-# Pad hold at two kinds of endpoint to a wider margin
+# Pad hold at scan inputs across clock gates to a wider margin
 # Detailed routing took up to 27 ps of hold from scan paths in run 12 where
 # the launching and capturing flops sit under different clock gates, or the
 # chain starts at a port, since the global routes' estimate of the two clock
-# branches was off. The bank's timing views read hold up to 16 ps better than
-# flat timing at the bank's outputs (run 14). Such scan inputs keep 30 ps and
-# endpoints behind a bank output keep 25 ps. Each gets a buffer beside it, if
-# it has setup slack to spare, and the round repeats on new estimates.
+# branches was off. Such scan inputs keep 30 ps. Each gets a buffer beside
+# it, if it has setup slack to spare, and the round repeats on new estimates.
+# Paths behind bank outputs keep the flow's margin, since the bank's views
+# agree with flat timing there.
 set scan_hold_margin 30
-set bank_hold_margin 25
 set pad_setup_floor 60
 set block [ord::get_db_block]
 
@@ -98,67 +98,22 @@ foreach inst [$block getInsts] {
   lappend scan_inputs [get_pins [string map {[ \[ ] \]} [$inst getName]/SI]]
 }
 
-# Trace each bank output through the top's logic to the register inputs
-set bank_loads {}
-set frontier {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "bank"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend frontier [$iterm getNet]
-    }
-  }
-}
-set seen {}
-while {[llength $frontier] > 0} {
-  set next {}
-  foreach net $frontier {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set name [$inst getName]/[[$iterm getMTerm] getName]
-      if {[dict exists $seen $name] || $master eq "bank"} {
-        continue
-      }
-      dict set seen $name 1
-      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} {
-        if {[[$iterm getMTerm] getName] ni {SI SE CLK}} {
-          lappend bank_loads [get_pins [string map {[ \[ ] \]} $name]]
-        }
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
-      }
-    }
-  }
-  set frontier $next
-}
-puts "hold padding: [llength $scan_inputs] scan inputs across clock gates or from ports, [llength $bank_loads] endpoints behind bank outputs"
+puts "hold padding: [llength $scan_inputs] scan inputs across clock gates or from ports"
 
 set pad_count 0
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -global_routing
   set pads {}
   set skipped 0
-  foreach {pins margin} [list $scan_inputs $scan_hold_margin $bank_loads $bank_hold_margin] {
-    foreach pin $pins {
-      if {[get_property $pin slack_min] >= $margin} {
-        continue
-      }
-      if {[get_property $pin slack_max] < $pad_setup_floor} {
-        incr skipped
-        continue
-      }
-      lappend pads $pin
+  foreach pin $scan_inputs {
+    if {[get_property $pin slack_min] >= $scan_hold_margin} {
+      continue
     }
+    if {[get_property $pin slack_max] < $pad_setup_floor} {
+      incr skipped
+      continue
+    }
+    lappend pads $pin
   }
   puts "hold padding: round $round, [llength $pads] endpoints under their margin, $skipped without setup slack"
   if {[llength $pads] == 0} {
