@@ -37,6 +37,8 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 20a    packer, release 1.1 changes       GDS              -1.3         -1.9        -7.1         0           0      232 slew pins, gate copies' SE
 20b    packer, fixes of 20a              GDS, sign-off    0 (+17.9)    0           +4.7         0           0      23,165 cells, 8 slew pins over
 21     packer, bank model, ECO split     GDS, sign-off    -17.8        -22.4       -1.7         0           0      3 slew pins over, ECO full route
+22a    packer, ECO incremental routes    ECO route        \-           \-          +7.2         0           \-     DRT-1231 in all three tries
+22     packer, ECO threshold swaps       GDS, sign-off    0 (+6.6)     0           +3.1         0           0      22,799 cells, SIGNOFF PASS
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -62,3 +64,4 @@ Records:
 - `19_bank_views_slew_tables.rst`: the bank's timing views with slew tables and derates, against flat timing
 - `20_packer_release_1_1_build.rst`: the first routed tops with the release 1.1 changes, their faults and fixes
 - `21_packer_release_1_1_signoff.rst`: the top with the derated bank model, BUFx3 padding and the ECO's net split, its ECO routes and sign-off
+- `22_packer_threshold_swaps.rst`: the top's ECO with incremental routes (22a) and with a full route and threshold swaps after it (22), and sign-off

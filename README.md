@@ -10,10 +10,12 @@ register ring on its own 200 MHz clock.
 
 ![Routed top level](doc/images/packer_routed.png)
 
-Every figure in this README is release 1.0's, from commit c96118b, until
-release 1.1 is signed off. Release 1.1 reworks the top's clock structure,
-hold repair and the bank's timing views; its work is recorded in `runs/`
-from run 17 on.
+Every figure in the table below is release 1.0's, from commit c96118b, until
+release 1.1 is signed off by its own release build. Release 1.1 reworks the
+top's clock structure, hold repair and the bank's timing views; its work is
+recorded in `runs/` from run 17 on. The main branch builds release 1.1's
+flow since run 22, whose top passed sign-off in a working build folder
+(Status below); its release build from an empty folder has not been run.
 
 Release 1.0 takes its figures from run 16, one uninterrupted `make signoff`
 at commit c96118b in a clean clone with an empty build folder, which built
@@ -80,29 +82,47 @@ Every project check of `make checks` passed on run 16 (flat timing, clock
 insertion and budgets in both modes, scan shift, four-state reset, SLVT share
 and the ring bridge bench), and `make views` wrote every hand-off view.
 
-Release 1.1 is in progress and not yet signed off. Release 1.0's clock
-latency by stage, the top's power by group and its hold buffers by class
-are measured (run 17). A new writer of the bank's timing views, with setup
-and hold tables over the pin slews and the derates inside the bank, gives
-views that agree with flat timing in all 72 pin groups of run 16's layouts
-(run 19). The top's new clock structure was tried at placement and global
-route (run 18) and reviewed (design review K1 to K17). Two routed tops were
-built with it. Run 20b's sign-off failed two groups: `electrical`, with 8
-pins over the 320 ps slew limit on nets that cross a bank row through the
-strip that the bank's abstract leaves open at its edges, and `record`,
-since its figures differ from release 1.0's on record. It read hold +4.7 ps at FF,
-port register skew 29.3, 22.8 and 22.7 ps at SS, TT and FF, 23,165 placed
-cells and 19.42 mW of the top's own power (20.55 mW in 1.0). Run 21 added
-a split of those nets in the ECO, the bank's derated arrival in the clock
-script and BUFx3 padding. It brought `clk` insertion to 565.5 ps at SS
-(560 ps aimed at), skew to 63.2 ps, the top's own power to 17.76 mW and its
-hold buffers to 1,567, with 22,799 placed cells and port register skew
-within 27.5 ps at every corner. Its ECO's incremental route stopped with DRT-1231,
-and the full route that replaced it moved timing after the repairs had been
-judged, so its sign-off failed on setup (-17.8 ps at SS), hold (-1.7 ps at
-FF) and 3 slew pins. The release 1.1 flow is therefore not on the main
-branch, which builds release 1.0, and it lands once a build with it passes
-sign-off. Runs 20 and 21 give the figures.
+Release 1.1 is in progress. Release 1.0's clock latency by stage, the
+top's power by group and its hold buffers by class are measured (run 17). A
+new writer of the bank's timing views, with setup and hold tables over the
+pin slews and the derates inside the bank, gives views that agree with flat
+timing in all 72 pin groups of run 16's layouts (run 19). The top's new
+clock structure was tried at placement and global route (run 18) and
+reviewed (design review K1 to K17). Runs 20b and 21 built routed tops with
+it; their sign-off runs failed on slew pins, and run 21's also on setup and
+hold after its ECO's full route (runs 20 and 21).
+
+Run 22 is the first release 1.1 top with `SIGNOFF PASS` (29 passed), built
+on run 21's layout in a working build folder, not an empty one. Its ECO
+routes every signal net again, as run 21's did, and a new last stage mends
+what that route moves by threshold swaps alone (ten cells), which change no
+wire. Sign-off figures, with release 1.0's in brackets: setup +6.6 ps at SS
+(+22.4), hold +3.1 ps at FF (+2.0), port register skew 24.9, 17.7 and 27.5
+ps at SS, TT and FF (43.9 at FF), clock pin slew 23.4 ps at TT, 22,799
+placed cells (28,452), cell area 3,309.3 um2 (3,703.8), DRC and LVS clean.
+From run 21's build, which has the same clock tree and cells: `clk`
+insertion 565.5 ps at SS (594.9), skew 63.2 ps (52.4), the top's own power
+17.76 mW at TT (20.55) and 1,567 hold buffers (7,312). Incremental ECO
+routes, which would keep the untouched wires, stopped with DRT-1231 in all
+five tries of runs 21 and 22. `runs/22_packer_threshold_swaps.rst` gives
+the run.
+
+Release 1.1's targets as they stand after run 22:
+- Met: skew, port register skew within 35 ps at every corner, clock pin
+  slew, the top's power under 18.5 mW, placed cells under 25,000, hold
+  buffers under 3,500 with the flow's default buffer limit.
+- Not met: `clk` insertion at most 560 ps (best 565.5 ps, runs 21 and 22:
+  banks 2 and 6 get their clock 16 ps after the clock script's estimate on
+  placement parasitics, and the top's leaf trees reach 556 ps), and hold of
+  at least +5 ps at FF at sign-off (best +4.7 ps in run 20b, +3.1 ps in run
+  22, where sign-off reads input-port hold about 4.8 ps under the flow's
+  extraction, for a cause not yet found).
+- Worse than release 1.0: setup at SS, +6.6 ps against +22.4 ps. The worst
+  path runs from `ingress0_valid` through a hold buffer that its input's
+  registers need into a clock gate's enable, and that gate is clocked about
+  170 ps before the registers.
+- Not yet done: the release build from an empty folder, and the README
+  table, integration notes, pin order and pictures from it.
 
 Weaknesses of the closure, found by reasoning:
 - The port register skew of the top is 43.9 ps at FF against 44.4 ps, the
@@ -160,7 +180,7 @@ Known weaknesses, found by the mutant check, a review or reasoning:
 | `make bench` | the testbench on the RTL |
 | `make model` | both Murphi models and the throughput table (needs the Debian package `rumur`) |
 | `make bank-place`, `make packer-place` | each level through placement |
-| `make bank-final`, `make packer-final` | each level to GDS, the bank with its threshold ECO and the top with its slew ECO; every stage reruns when the content of its inputs changes |
+| `make bank-final`, `make packer-final` | each level to GDS, the bank with its threshold ECO and the top with its slew and hold ECO and threshold swaps after it; every stage reruns when the content of its inputs changes |
 | `make checks` | scan shift simulation of both levels, four-state reset simulation, SLVT share, flat timing, clock insertion and the bank port budgets in the flat design (after both sign-off runs) |
 | `make views` | the hand-off views of both levels in `build/views` (after both sign-off runs) |
 | `make bridge-bench` | the ring bridge's own bench (also in `make ci` and `make checks`) |
