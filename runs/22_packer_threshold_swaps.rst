@@ -138,6 +138,20 @@ sector gate's enable carries a hold buffer (``hold14848``, HB4xp67 at
 133 ps) that the repair placed for the registers on the same input, and the
 sector gate is clocked about 170 ps before the registers.
 
+Pictures
+--------
+
+The flow's own final pictures of run 22's top, scaled to 800 pixels and
+reduced to 256 colors by ImageMagick: the routed top, its worst setup path
+(``ingress0_valid`` at the west edge into the lane 0 sector gate) and its
+clock nets.
+
+.. image:: ../doc/images/run22_packer_routed.png
+
+.. image:: ../doc/images/run22_packer_worst_path.png
+
+.. image:: ../doc/images/run22_packer_clocks.png
+
 Checks and views
 ----------------
 
