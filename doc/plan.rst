@@ -320,7 +320,9 @@ moves setup and hold once more, by up to 32 ps on an input path into a
 clock gate's enable (run 21), so a last stage mends the misses that it
 leaves by threshold swaps alone: a cell on a failing path takes its own
 master in another flavor, faster for setup and slower for hold, and the
-driver of a net over 300 ps takes the fastest. In this kit the flavors of a
+driver of a net over 300 ps takes the fastest. Setup is mended to 3 ps and
+hold to 10 ps, since sign-off read hold on input port paths up to 4.8 ps
+under the flow's extraction (run 22). In this kit the flavors of a
 cell share its size and pin shapes, so no wire changes; the stage refuses
 any other swap. A route of only the changed nets, which would keep the
 other wires, stopped with DRT-1231 on pins of untouched nets in every try
