@@ -138,6 +138,33 @@ sector gate's enable carries a hold buffer (``hold14848``, HB4xp67 at
 133 ps) that the repair placed for the registers on the same input, and the
 sector gate is clocked about 170 ps before the registers.
 
+22b: hold mended to 10 ps
+--------------------------
+
+Sign-off read run 22's input-port hold paths about 4.8 ps under the flow's
+extraction, so the swap stage's hold margin went from 2 ps to 10 ps; the
+same margin guards the setup and slew swaps. On the same full-route
+database it made 3 setup swaps, 89 hold swaps and 6 slew swaps, 97 cells in
+all; 86 of them took an input port's ``BUFx2`` from L to R. The flow then
+read setup +10.3 ps and hold +7.3 ps: the last endpoint under 10 ps,
+``u_open_control/pin_valid``, has no cell left whose slower flavor keeps
+setup over 3 ps. The stage ran at 3 threads in a scratch work folder and its
+finish and GDS stages there, with this script apart from its comments; the
+results were then copied into the build folder's eco variant.
+
+Sign-off without ``--record`` (``--out build/signoff/packer22b``): ``SIGNOFF
+PASS packer: 30 passed; not applicable: frozen, antenna, rebuilt, faults``,
+its ``record`` group passing against run 22's figures on record. Hold at FF
+is +5.1 ps (``ingress2_data[51]`` into its pin register), at SS +16.3 ps and
+at TT +13.0 ps; setup, slew, port register skew, clock pin slew, cells, IR,
+DRC and LVS are as in run 22.
+
+``make -j4 -k checks`` with ``FLAT_PACKER=build/signoff/packer22b``, ``make
+views`` from that run and the bank's, ``make hold-buffers`` and ``make
+power-groups`` on it all passed with run 22's figures, but for the top's
+own power, 17.762 mW: flat timing leaves port paths to sign-off, so its
+worst hold at FF stays +6.6 ps inside the top, and the swaps add no cell.
+
 Pictures
 --------
 

@@ -39,6 +39,7 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 21     packer, bank model, ECO split     GDS, sign-off    -17.8        -22.4       -1.7         0           0      3 slew pins over, ECO full route
 22a    packer, ECO incremental routes    ECO route        \-           \-          +7.2         0           \-     DRT-1231 in all three tries
 22     packer, ECO threshold swaps       GDS, sign-off    0 (+6.6)     0           +3.1         0           0      22,799 cells, SIGNOFF PASS
+22b    packer, swaps' hold to 10 ps      GDS, sign-off    0 (+6.6)     0           +5.1         0           0      22,799 cells, SIGNOFF PASS
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:

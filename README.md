@@ -14,7 +14,7 @@ Every figure in the table below is release 1.0's, from commit c96118b, until
 release 1.1 is signed off by its own release build. Release 1.1 reworks the
 top's clock structure, hold repair and the bank's timing views; its work is
 recorded in `runs/` from run 17 on. The main branch builds release 1.1's
-flow since run 22, whose top passed sign-off in a working build folder
+flow since run 22b, whose top passed sign-off in a working build folder
 (Status below); its release build from an empty folder has not been run.
 
 Release 1.0 takes its figures from run 16, one uninterrupted `make signoff`
@@ -92,31 +92,32 @@ reviewed (design review K1 to K17). Runs 20b and 21 built routed tops with
 it; their sign-off runs failed on slew pins, and run 21's also on setup and
 hold after its ECO's full route (runs 20 and 21).
 
-Run 22 is the first release 1.1 top with `SIGNOFF PASS` (29 passed), built
-on run 21's layout in a working build folder, not an empty one. Its ECO
-routes every signal net again, as run 21's did, and a new last stage mends
-what that route moves by threshold swaps alone (ten cells), which change no
-wire. Sign-off figures, with release 1.0's in brackets: setup +6.6 ps at SS
-(+22.4), hold +3.1 ps at FF (+2.0), port register skew 24.9, 17.7 and 27.5
-ps at SS, TT and FF (43.9 at FF), clock pin slew 23.4 ps at TT, 22,799
-placed cells (28,452), cell area 3,309.3 um2 (3,703.8), DRC and LVS clean.
-From run 21's build, which has the same clock tree and cells: `clk`
-insertion 565.5 ps at SS (594.9), skew 63.2 ps (52.4), the top's own power
-17.76 mW at TT (20.55) and 1,567 hold buffers (7,312). Incremental ECO
-routes, which would keep the untouched wires, stopped with DRT-1231 in all
-five tries of runs 21 and 22. `runs/22_packer_threshold_swaps.rst` gives
-the run.
+Run 22 is the first release 1.1 top with `SIGNOFF PASS`, built on run
+21's layout in a working build folder, not an empty one. Its ECO routes
+every signal net again, as run 21's did, and a new last stage mends what
+that route moves by threshold swaps alone, which change no wire. Run 22b,
+the flow on main, mends hold to 10 ps in that stage (97 cells swapped) and
+signs off with 30 passed. Sign-off figures of run 22b, with release 1.0's
+in brackets: setup +6.6 ps at SS (+22.4), hold +5.1 ps at FF (+2.0), port
+register skew 24.9, 17.7 and 27.5 ps at SS, TT and FF (43.9 at FF), clock
+pin slew 23.4 ps at TT, 22,799 placed cells (28,452), cell area 3,309.3 um2
+(3,703.8), DRC and LVS clean. `make checks` on it: flat hold +6.6 ps at FF
+inside the top, `clk` insertion 565.5 ps at SS (594.9) and skew 63.2 ps
+(52.4), every bank budget and all 72 view-against-flat groups within their
+limits. The top's own power is 17.76 mW at TT (20.55) with 1,567 hold
+buffers (7,312). Incremental ECO routes, which would keep the untouched
+wires, stopped with DRT-1231 in all five tries of runs 21 and 22.
+`runs/22_packer_threshold_swaps.rst` gives the runs.
 
-Release 1.1's targets as they stand after run 22:
-- Met: skew, port register skew within 35 ps at every corner, clock pin
-  slew, the top's power under 18.5 mW, placed cells under 25,000, hold
-  buffers under 3,500 with the flow's default buffer limit.
+Release 1.1's targets as they stand after run 22b:
+- Met: hold of at least +5 ps at FF at sign-off and in flat timing, skew,
+  port register skew within 35 ps at every corner, clock pin slew, the
+  top's power under 18.5 mW, placed cells under 25,000, hold buffers under
+  3,500 with the flow's default buffer limit, the bank's views within 15
+  ps of setup and 5 ps of hold of flat timing.
 - Not met: `clk` insertion at most 560 ps (best 565.5 ps, runs 21 and 22:
   banks 2 and 6 get their clock 16 ps after the clock script's estimate on
-  placement parasitics, and the top's leaf trees reach 556 ps), and hold of
-  at least +5 ps at FF at sign-off (best +4.7 ps in run 20b, +3.1 ps in run
-  22, where sign-off reads input-port hold about 4.8 ps under the flow's
-  extraction, for a cause not yet found).
+  placement parasitics, and the top's leaf trees reach 556 ps).
 - Worse than release 1.0: setup at SS, +6.6 ps against +22.4 ps. The worst
   path runs from `ingress0_valid` through a hold buffer that its input's
   registers need into a clock gate's enable, and that gate is clocked about
