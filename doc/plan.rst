@@ -203,11 +203,11 @@ Clocking
 
 This section gives the clock structure of release 1.1, which was reviewed
 as design review K1 to K11, and K12 to K17 for the bank model and the
-padding cell, and is being built (runs 20 and 21). The flow on the main
-branch still builds release 1.0's structure, in which one flit gate drove
-its registers through a trunk of its own, the register taps were padded to
-572 ps and the clock nets were routed on M4 to M7 (runs 12 and 17), until a
-release 1.1 build passes sign-off.
+padding cell. The flow on the main branch builds it since run 22b, the
+first top with it to pass sign-off (runs 20 to 22). Release 1.0 had one
+flit gate drive its registers through a trunk of its own, padded the
+register taps to 572 ps and routed the clock nets on M4 to M7 (runs 12 and
+17).
 
 ``clk`` enters at one pin at the southwest corner, where the die's clock spine
 leaves the PHY. The first plan was a trunk of LVT BUFx12 and BUFx16 north
