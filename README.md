@@ -124,6 +124,11 @@ Release 1.1's targets as they stand after run 22b:
   170 ps before the registers.
 - Not yet done: the release build from an empty folder, and the README
   table, integration notes, pin order and pictures from it.
+- Static IR drop: release 1.0's own layout reads 1.70% on VSS and 1.59% on
+  VDD under the installed `signoff` (1.6d, on its rebuild of 2026-12-26),
+  as run 22b does, against the 1.24% and 0.82% in the table above, which
+  were carried over from run 15. Why the two readings differ was not
+  established.
 
 Weaknesses of the closure, found by reasoning:
 - The port register skew of the top is 43.9 ps at FF against 44.4 ps, the
