@@ -285,8 +285,9 @@ proc print_path {clock group which sink arrival steps sums} {
 set groups [concat {west east north south spine} $banks]
 
 # Groups that a clock does not reach
-# The ring clock has no register in the east strip; every other empty group fails.
-set unreached {ring_clk east}
+# The ring clock has no register in the east strip, and since run 21's
+# placement none in the spine either; every other empty group fails.
+set unreached {ring_clk {east spine}}
 foreach clock {clk ring_clk} {
 
   # Sort the clock's sinks into the strips and the banks
