@@ -19,7 +19,9 @@ gate copies on the register trunk. The revised plan, with the copies on the
 express trunk, the clock nets on M6 and M7 and the delay cell for hold, was
 reviewed again and gave K7 to K11. The bank arrival model and the BUFx3
 padding that run 20b called for were reviewed the same way against the
-requirements and the changed plan, which gave K12 to K17. Each row gives
+requirements and the changed plan, which gave K12 to K17. The trunk rule
+(``PACKER_TRUNK_RULE``), which run 22b's trunk layers called for, was
+reviewed the same way and gave K18 to K33. Each row gives
 the failing case, the fix or the reason for none, and the test or run that
 covers it.
 
@@ -479,4 +481,144 @@ covers it.
        and its two register files' clock pins, whose arrival rests on the
        abstract register-file model and is an estimate.
      - ``make clock-insertion``, which lists each bank's sinks.
+     - fixed in the plan
+   * - K18
+     - A width rule does not choose the layer. Each rule wire takes about
+       three tracks, so on a busy M6 the router has more reason to push
+       trunks down to M4 or lower.
+     - serious
+     - None in the flow. The global router ignores the clock layer range on
+       these nets (the platform's set-up passes M6 to M7 to it, and run 22b
+       routed trunks on M4), and it has no layer range for single nets. The
+       rule halves the resistance on whichever layer is taken.
+     - Routed length of the rule nets by layer (run 24 record).
+     - open
+   * - K19
+     - The estimate at half of M6's resistance is early wherever a trunk
+       lands on M4, whose rule wire has 0.85 times M6's plain resistance, so
+       the far banks can again come after the target.
+     - serious
+     - None in the script. The residual is measured on the routed top for
+       each bank pin against the script's prediction.
+     - Script prediction against flat routed arrival at each bank clock pin
+       (run 24 record).
+     - open
+   * - K20
+     - The only evidence was run 22b's extraction with the trunk resistance
+       halved, which keeps 22b's layers, lengths and capacitance.
+     - serious
+     - The plan calls it an estimate, and the change stays behind
+       ``PACKER_TRUNK_RULE`` until a routed top with it signs off.
+     - Run 24, routed with the rule.
+     - fixed in the plan
+   * - K21
+     - The repairs after the tree and after global routing estimate the
+       trunks as plain M6 wires and so see the far banks up to 28 ps late,
+       which adds hold buffers on paths from the top into banks and hides
+       hold on paths out of them.
+     - serious
+     - None before routing. The ECO stage repairs setup and hold on the
+       extracted layout.
+     - Hold buffer count by class and sign-off's hold at FF on a routed top
+       with the rule.
+     - open
+   * - K22
+     - The rule's capacitance per um is assumed equal to a plain wire's.
+       Where neighbour tracks are empty the doubled width adds capacitance
+       that the doubled spacing does not take back.
+     - minor
+     - None. The routed extraction gives the figure.
+     - Extracted resistance and capacitance of the rule nets against plain
+       nets (run 24 record).
+     - open
+   * - K23
+     - The channel and spine budgets count no rule wires. Two rule trunks in
+       the spine need about six tracks, not two.
+     - serious
+     - None. Global routing of run 24 ended with no overflow; it took 39
+       minutes against 19.5 for run 21 and dropped the rule on four
+       ``ring_clk`` bank taps.
+     - Global route overflow and rule warnings (run 24).
+     - closed by run 24's global route
+   * - K24
+     - ``ring_clk`` runs at 200 MHz with margin and gains nothing it needs
+       from the rule, but its trunks take tracks in the strips.
+     - minor
+     - Accepted: a later build leaves ``ring_clk`` out of the rule. Run 24
+       still has it.
+     - The rule's net list in the tree stage's log.
+     - open
+   * - K25
+     - A rule wire on M2 or M3 next to M1 buffer pins can block neighbouring
+       cells' pin access or give new DRC classes.
+     - serious
+     - None before routing. Run 24's detailed routing and sign-off's DRC
+       judge it; the rule can be limited to M4 to M7 if they fail.
+     - Detailed route violations of run 24; sign-off ``drc``.
+     - open
+   * - K26
+     - The global router can drop the rule under congestion and the detailed
+       router tapers it at pins, and no check sees a loss. The ECO stage also
+       routes nets again.
+     - minor
+     - The rule warnings of global routing are read (four ``ring_clk`` taps
+       in run 24), and the routed wires of the rule nets are counted by layer
+       and taper.
+     - Routed DEF query of the rule nets (run 24 record).
+     - open
+   * - K27
+     - The leaf nets stay estimated as plain M6 wires while the router puts
+       them on M2 to M7, and the leaf model was fitted to estimates, so each
+       tap carries its own error into the port skew windows.
+     - minor
+     - None. It predates the rule; the top's sinks reached 556 ps in run 22b
+       against a 530.8 ps target.
+     - ``make clock-stages`` and ``make clock-insertion`` on the routed top.
+     - open
+   * - K28
+     - A far bank clocked early or late by the estimate's error shifts hold
+       on paths into it at FF, where the wire error weighs more against cell
+       delays.
+     - serious
+     - None before routing; judged on the routed top.
+     - Sign-off timing at FF, ``make flat-timing`` and ``make budget-check``.
+     - open
+   * - K29
+     - The bank's count of its own tree depends on its clock pin's slew,
+       which the rule changes.
+     - minor
+     - The script reads the pin slew from its own estimate, as before.
+     - Routed slew at each bank clock pin against the tree stage's log.
+     - open
+   * - K30
+     - Clock slew at every clock pin and the vias at the BUFx16f pins are
+       unchanged by the rule.
+     - minor
+     - None. Sign-off's clock slew limit applies at every corner; there is no
+       electromigration check in sign-off.
+     - Sign-off ``clocks`` and ``electrical``.
+     - open
+   * - K31
+     - Wider trunk wires add a little clock power, and an earlier common
+       arrival removes padding stages.
+     - minor
+     - None.
+     - ``make power-groups`` on a signed-off top with the rule.
+     - open
+   * - K32
+     - The plan said that every clock net was routed on M6 and M7 and
+       predicted a common arrival for that case, which no run had.
+     - serious
+     - The plan gives the routed layers of run 22b, the rule as an option,
+       and the predicted common arrival with and without it.
+     - This plan.
+     - fixed in the plan
+   * - K33
+     - The plan did not say which nets take the rule, how the capacitance is
+       estimated, or which release carries it.
+     - minor
+     - The plan names the nets (trunks, roots, bank taps' nets), the
+       capacitance assumption, and that release 1.1 is built without the
+       rule.
+     - This plan; the tree stage's log lists the count.
      - fixed in the plan

@@ -205,9 +205,9 @@ This section gives the clock structure of release 1.1, which was reviewed
 as design review K1 to K11, and K12 to K17 for the bank model and the
 padding cell. The flow on the main branch builds it since run 22b, the
 first top with it to pass sign-off (runs 20 to 22). Release 1.0 had one
-flit gate drive its registers through a trunk of its own, padded the
-register taps to 572 ps and routed the clock nets on M4 to M7 (runs 12 and
-17).
+flit gate drive its registers through a trunk of its own and padded the
+register taps to 572 ps (runs 12 and 17). Both releases route the clock
+nets on M2 to M7, wherever the global router puts them.
 
 ``clk`` enters at one pin at the southwest corner, where the die's clock spine
 leaves the PHY. The first plan was a trunk of LVT BUFx12 and BUFx16 north
@@ -233,11 +233,37 @@ more than 150 um. The register trunk, with a repeater every 70 um, ends in a
 tap for each group of registers and each local clock gate. The banks are
 crossed only on M7, the one layer free over them.
 
-Every clock net of the top is routed on M6 and M7 and estimated there while
-the trunks are built. In release 1.0 the router put the trunks on M4 and M5
-at minimum width, and M6 has 58% of M4's resistance, so each 150 um stage of
-the express trunk cost about 63 ps at the slow corner. The leaf nets reach
-the flops' M1 clock pins through via stacks.
+The flow names M6 and M7 as the clock layers (``MIN_CLK_ROUTING_LAYER``,
+which the platform's global route set-up passes to the router as the clock
+layer range), and the script estimates the trunks on M6. The global router
+does not hold clock nets to that range, though: in run 22b it put trunk
+stages of 125 to 150 um on M4, which has 1.7 times M6's resistance, and the
+leaf nets on M2 to M7. The express stage into banks 3 and 7 took 79 ps
+there, banks 2 and 6 came 16 ps after the script's estimate, and banks 2, 3,
+6 and 7 set the insertion delay (565.5 ps against the 560 ps aimed at).
+Release 1.1 is built so.
+
+With ``PACKER_TRUNK_RULE=1`` the script puts a non-default rule of double
+width and double spacing on M2 to M7 on every net of both express and
+register trunks, on the two clock roots and on each bank tap's net to its
+two bank clock pins (71 nets on run 21's placement). The padding chains,
+the register and gate taps' nets and the leaf nets below them keep the
+default rule. The rule halves a wire's resistance on any layer that the
+router takes but does not choose the layer. While it pads the taps, the
+script then estimates clock wires at half of M6's resistance and at M6's
+capacitance per um, on the view that the doubled spacing takes back about
+what the doubled width adds; the repairs after the tree and after global
+routing still estimate every clock net as a plain M6 wire, so they see the
+far banks late, and the last repair on the extracted layout corrects that.
+On run 22b's extracted layout, halving the trunk nets' resistance and
+taking their ground capacitance up by 30% and their coupling down by 30%
+brought the bank pins 25 to 47 ps earlier at SS, an estimate, not a routed
+result. On run 21's placement the script then predicts a common arrival of
+496.5 ps for ``clk`` and 370.9 ps for ``ring_clk`` (530.8 and 406.0 ps
+without the rule). Run 24 builds it to detailed routing. ``ring_clk`` gains
+no needed margin from the rule, and the global router dropped it on four of
+its bank taps in run 24. The rule was reviewed as K18 to K33. The leaf nets
+reach the flops' M1 clock pins through via stacks.
 
 Each tap is padded in steps of about 20 ps, so that every tap lands on one
 arrival at the slow corner. A padding stage drives only the next stage or
@@ -275,8 +301,9 @@ registers, and is tapped from the express trunk. A copy left on the
 original gate's branch of ``scan_en`` saw a 1.7 ns slew there (run 20a). The flit
 register's gate is the one such gate and gets eight copies. Cloning a clock
 gate keeps the function, and the equivalence check proves clock gates as
-enables. With the clock nets on M6 and M7, the placed top of run 18 predicts
-a common arrival of 525 ps for ``clk`` and 399 ps for ``ring_clk``.
+enables. With the clock nets estimated on M6, the placed top of run 18
+predicted a common arrival of 525 ps for ``clk`` and 399 ps for
+``ring_clk``, and run 21's 530.8 and 406.0 ps.
 
 A copy of the gate is clocked about 150 ps ahead of the common arrival (its
 tap, its own delay and its leaf tree). Its enable is the last stage of the

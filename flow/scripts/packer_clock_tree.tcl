@@ -28,6 +28,15 @@ namespace eval packer_clock {
   variable leaf_slope 13.0
   variable leaf_knee 40.0
 
+  # Trunk rule, with PACKER_TRUNK_RULE=1
+  # Double width and spacing halve a trunk wire's resistance on any layer.
+  # The global router does not hold clock nets to the flow's clock layers,
+  # M6 and M7: in run 22b trunk stages of 125 to 150 um ran on M4, and the
+  # far banks set the insertion delay. Release 1.1 is built without it.
+  variable trunk_rule_on [expr {[info exists ::env(PACKER_TRUNK_RULE)] && $::env(PACKER_TRUNK_RULE) eq "1"}]
+  variable trunk_rule CLOCK_TRUNK
+  variable trunk_resistance_factor 0.5
+
   # Clock gate delay at the slow corner, ps
   variable gate_delay 55.0
 
@@ -700,6 +709,37 @@ namespace eval packer_clock {
   }
 }
 
+# Put the trunk rule on every trunk net, the roots and the bank taps' nets
+# The register taps' nets are left to the tree builder, which makes their
+# leaves.
+namespace eval packer_clock {
+  if {$trunk_rule_on} {
+    create_ndr -name $trunk_rule -width {M2:M7 *2} -spacing {M2:M7 *2}
+    set trunk_nets {}
+    foreach node $nodes { lappend trunk_nets [[dict get $node net] getName] }
+    foreach clock {clk ring_clk} { lappend trunk_nets ${clock}_root_net ${clock}_register_root_net }
+    dict for {name tap} $taps {
+      if {[dict get $tap kind] eq "macro"} { lappend trunk_nets [[dict get $tap net] getName] }
+    }
+    foreach name [lsort -unique $trunk_nets] {
+      if {[$block findNet $name] eq "NULL"} { error "no trunk net $name" }
+      assign_ndr -ndr $trunk_rule -net $name
+    }
+    puts "Clock trunk rule $trunk_rule on [llength [lsort -unique $trunk_nets]] nets"
+  }
+}
+
+# Estimate clock wires as the trunks' rule makes them
+# The clock wire figures are per meter in the estimator and per um in the
+# command (kohm and fF, the libraries' units).
+proc packer_clock::clock_wire_rc {factor} {
+  set_wire_rc -clock -layer M6
+  set scene [sta::cmd_scene]
+  set resistance [est::wire_clk_resistance $scene]
+  set capacitance [est::wire_clk_capacitance $scene]
+  set_wire_rc -clock -resistance [expr {$resistance * $factor * 1e-9}] -capacitance [expr {$capacitance * 1e9}]
+}
+
 # Set the number of padding stages in a slot
 proc packer_clock::pad {slot_name count} {
   variable taps
@@ -769,6 +809,7 @@ proc packer_clock::leaf {loads} {
 # The clocks are propagated only while the trunks are timed here.
 namespace eval packer_clock {
   set_propagated_clock [all_clocks]
+  if {$trunk_rule_on} { clock_wire_rc $trunk_resistance_factor }
 
   # Time one padding stage on the first register tap
   estimate_parasitics -placement
@@ -830,6 +871,9 @@ namespace eval packer_clock {
       [llength [dict get $tap pins]] [llength [dict get $tap stages]] [arrival $name]]
   }
   unset_propagated_clock [all_clocks]
+
+  # Estimate the leaf nets as plain M6 wires
+  if {$trunk_rule_on} { set_wire_rc -clock -layer M6 }
 }
 
 # Hand the tap nets to the tree builder, which reads CTS_ARGS after this hook
