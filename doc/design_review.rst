@@ -509,7 +509,7 @@ covers it.
      - serious
      - The plan calls it an estimate, and the change stays behind
        ``PACKER_TRUNK_RULE`` until a routed top with it signs off.
-     - Run 24, routed with the rule.
+     - Run 24, stopped in detailed routing before a routed figure.
      - fixed in the plan
    * - K21
      - The repairs after the tree and after global routing estimate the
@@ -546,7 +546,8 @@ covers it.
      - minor
      - Accepted: a later build leaves ``ring_clk`` out of the rule. Run 24
        still has it.
-     - The rule's net list in the tree stage's log.
+     - The rule's net list in the tree stage's log; run 24's global routing
+       dropped the rule on four ring_clk bank taps.
      - open
    * - K25
      - A rule wire on M2 or M3 next to M1 buffer pins can block neighbouring
@@ -554,8 +555,9 @@ covers it.
      - serious
      - None before routing. Run 24's detailed routing and sign-off's DRC
        judge it; the rule can be limited to M4 to M7 if they fail.
-     - Detailed route violations of run 24; sign-off ``drc``.
-     - open
+     - Run 24: detailed routing did not converge, with 1,454 rect-only
+       violations where the rule wires meet default-width stubs.
+     - confirmed; the rule is left off
    * - K26
      - The global router can drop the rule under congestion and the detailed
        router tapers it at pins, and no check sees a loss. The ECO stage also

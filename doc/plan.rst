@@ -260,9 +260,12 @@ taking their ground capacitance up by 30% and their coupling down by 30%
 brought the bank pins 25 to 47 ps earlier at SS, an estimate, not a routed
 result. On run 21's placement the script then predicts a common arrival of
 496.5 ps for ``clk`` and 370.9 ps for ``ring_clk`` (530.8 and 406.0 ps
-without the rule). Run 24 builds it to detailed routing. ``ring_clk`` gains
-no needed margin from the rule, and the global router dropped it on four of
-its bank taps in run 24. The rule was reviewed as K18 to K33. The leaf nets
+without the rule). In run 24 global routing with the rule ended with no
+overflow, and dropped it on four of the ``ring_clk`` bank taps, which gain
+no needed margin from it, but detailed routing did not converge: the wide
+wires, where they meet default-width stubs at pins and vias, break the
+kit's rect-only rule (1,454 of 2,003 violations after three iterations).
+The rule is therefore left off. The rule was reviewed as K18 to K33. The leaf nets
 reach the flops' M1 clock pins through via stacks.
 
 Each tap is padded in steps of about 20 ps, so that every tap lands on one
