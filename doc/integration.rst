@@ -132,18 +132,18 @@ uncertainty.
 At the southwest corner you must match three things. The constraints drive
 ``clk`` from a BUFx8 (RVT), so your driver must be at least as strong. The
 top's port budgets count from the register nearest the mean clock arrival of
-the top's registers, which run 16's sign-off puts 520.5 ps after the edge at
-the pin at the slow corner. Your registers on the packer's ports must be
+the top's registers, which run 23's sign-off puts 492.0 ps after the edge at
+the pin at the slow corner (520.5 ps in release 1.0). Your registers on the packer's ports must be
 clocked at that arrival, or you must take the difference out of the port
 budgets. Balance your tree to the ``clk`` and ``ring_clk`` pins only, with the
 packer's own insertion delay taken from this section.
 
-The insertion delay and skew below come from the flat routed design of run 16
-(both levels' sign-off netlists and extracted parasitics, latest rising edge
-at every flop and register-file clock pin, ``make clock-insertion``). The
-limits are 595 ps of insertion and 100 ps of skew across both levels, and
-every figure meets them. The ``clk`` insertion at SS is 0.1 ps inside its
-limit, at bank 7.
+The insertion delay and skew below come from the flat routed design of run 23,
+release 1.1 (both levels' sign-off netlists and extracted parasitics, latest
+rising edge at every flop and register-file clock pin, ``make
+clock-insertion``). The limits are 595 ps of insertion and 100 ps of skew
+across both levels, and every figure meets them. The ``clk`` insertion at SS
+is 29.5 ps inside its limit, at bank 6.
 
 .. list-table::
    :header-rows: 1
@@ -155,39 +155,40 @@ limit, at bank 7.
      - Top registers
      - Bank registers
    * - ``clk``, SS
-     - 542.5 to 594.9 ps
-     - 52.4 ps
-     - 542.5 to 584.9 ps
-     - 543.7 to 594.9 ps, banks 3 and 7 latest
+     - 502.4 to 565.5 ps
+     - 63.2 ps
+     - 502.4 to 556.0 ps
+     - 519.8 to 565.5 ps, banks 2 and 6 latest
    * - ``clk``, TT
-     - 409.8 to 466.1 ps
-     - 56.3 ps
-     - 409.8 to 466.1 ps
-     - 417.0 to 462.1 ps, banks 3 and 7 latest
+     - 377.0 to 434.3 ps
+     - 57.3 ps
+     - 377.0 to 415.0 ps
+     - 393.0 to 434.3 ps, banks 2 and 6 latest
    * - ``clk``, FF
-     - 335.1 to 398.0 ps
-     - 63.0 ps
-     - 335.1 to 398.0 ps
-     - 342.7 to 385.1 ps, banks 3 and 7 latest
+     - 299.3 to 361.8 ps
+     - 62.5 ps
+     - 299.3 to 349.7 ps
+     - 320.3 to 361.8 ps, banks 3 and 7 latest
    * - ``ring_clk``, SS
-     - 442.6 to 481.2 ps
-     - 38.6 ps
-     - 442.6 to 462.9 ps
-     - 447.4 to 481.2 ps, bank 4 latest
+     - 392.6 to 440.5 ps
+     - 47.8 ps
+     - 392.6 to 440.5 ps
+     - 402.4 to 438.2 ps, bank 5 latest
    * - ``ring_clk``, TT
-     - 331.2 to 389.8 ps
-     - 58.7 ps
-     - 331.2 to 361.8 ps
-     - 340.2 to 389.8 ps, bank 7 latest
+     - 284.4 to 338.9 ps
+     - 54.5 ps
+     - 284.4 to 334.3 ps
+     - 300.1 to 338.9 ps, bank 5 latest
    * - ``ring_clk``, FF
-     - 268.8 to 337.4 ps
-     - 68.6 ps
-     - 268.8 to 304.1 ps
-     - 279.4 to 337.4 ps, bank 7 latest
+     - 224.2 to 281.5 ps
+     - 57.3 ps
+     - 224.2 to 274.1 ps
+     - 238.1 to 281.5 ps, bank 5 latest
 
 Each bank clock pin carries the bank's own tree as the clock tree path of the
-bank's Liberty views of run 16 (``bank_slow.lib``, ``bank_typ.lib`` and
-``bank_fast.lib`` from ``make bank-abstract``). The figures are the rising
+bank's Liberty views of run 23 (``bank_slow.lib``, ``bank_typ.lib`` and
+``bank_fast.lib`` from ``make bank-abstract``), which equal release 1.0's
+there, since the bank's layout is the same. The figures are the rising
 edges of the minimum and maximum clock tree paths.
 
 .. list-table::
@@ -209,11 +210,12 @@ edges of the minimum and maximum clock tree paths.
 
 The registers on the port paths of each level should share one arrival within
 20 ps at every corner (Packer Design Plan, section Clocking). The bank's
-sign-off of run 16 measured 12.2 ps on ``clk`` at SS. The top's sign-off of
-run 16 measured 24.2 ps on ``clk`` at SS, 37.6 ps at TT and 43.9 ps at FF,
-each at the flit data registers under their clock gate, against sign-off's
-limit of 44.4 ps; on ``ring_clk`` it measured at most 25.2 ps against a limit
-of 250 ps.
+sign-off of run 23 measured 12.2 ps on ``clk`` at SS. The top's sign-off of
+run 23 measured 24.9 ps on ``clk`` at SS and 17.7 ps at TT, at a lane's
+valid input register, and 27.5 ps at FF, at a flit data register, against
+sign-off's limit of 44.4 ps (release 1.0: 24.2, 37.6 and 43.9 ps). On
+``ring_clk`` it measured at most 35.5 ps, at the ring output register,
+against a limit of 250 ps.
 
 Every clock figure in this section is an estimate, because the register-file
 clock pins are timed by the abstract macro model (typical timing only,
@@ -241,17 +243,17 @@ any drop ahead of them outside the packer.
    :widths: 16 28 28 28
 
    * - Rail
-     - Top, from the bumps (run 16)
-     - Bank (run 16)
+     - Top, from the bumps (run 23)
+     - Bank (run 23)
      - Sum, against 3%
    * - VDD
-     - 0.82%
+     - 1.58%
      - 0.67%
-     - 1.49%
+     - 2.25%
    * - VSS
-     - 1.24%
+     - 1.70%
      - 0.67%
-     - 1.91%
+     - 2.37%
 
 .. list-table::
    :header-rows: 1
@@ -262,13 +264,13 @@ any drop ahead of them outside the packer.
      - Run
    * - each bank
      - 26.7 mW
-     - run 16, the bank on its own
+     - run 23, the bank on its own
    * - top level without the banks
-     - 20.6 mW
-     - run 16
+     - 17.8 mW
+     - run 23 (release 1.0: 20.6 mW)
    * - packer with its eight banks
-     - about 234 mW
-     - run 16, 20.6 mW plus eight times 26.7 mW
+     - 231.1 mW
+     - run 23, the top's sign-off, which counts each bank at 26.7 mW
 
 The packer's figure counts every bank with the bank's own 26.7 mW, so the power
 of each bank at its placement in the top's workload is not measured. All
@@ -357,8 +359,9 @@ over budget, where it matches no bank pin, or where a pin that is neither
 constant nor unused has no timed path. The early budgets are left to the
 bank boundary hold check of the flat timing.
 
-On the layouts of run 16, every group of every placement is within its
-budget in functional mode at SS. The least slack of each group is below.
+On the layouts of run 23, release 1.1, every group of every placement is
+within its budget in functional mode at SS. The least slack of each group is
+below (release 1.0's least was +8.1 ps, at bank 3's ``scan_out[0]``).
 ``word_valid`` drives no logic at the top, so it counts as unused.
 ``scan_en`` is constant in both modes and is not timed.
 
@@ -370,40 +373,41 @@ budget in functional mode at SS. The least slack of each group is below.
      - Least slack
      - Placement
      - Worst pin
-   * - ``scan_out``, chains 0 to 4
-     - +8.1 ps
-     - bank 3
-     - ``scan_out[0]``
-   * - ``lane*`` inputs
-     - +33.9 ps
-     - bank 3
-     - ``lane1_data[14]``
-   * - ``scan_in``, chains 0 to 4
-     - +34.7 ps
-     - bank 1
-     - ``scan_in[2]``
    * - ``read_*``
-     - +43.1 ps
+     - +29.9 ps
      - bank 3
      - ``read_line[6]``
-   * - ``done_window``
-     - +66.4 ps
-     - bank 7
-     - ``done_window[2]``
-   * - ``open_*``
-     - +114.1 ps
+   * - ``scan_in``, chains 0 to 4
+     - +33.1 ps
+     - bank 1
+     - ``scan_in[2]``
+   * - ``scan_out``, chains 0 to 4
+     - +41.0 ps
+     - bank 1
+     - ``scan_out[0]``
+   * - ``lane*`` inputs
+     - +42.5 ps
      - bank 3
-     - ``open_line[6]``
+     - ``lane1_data[7]``
+   * - ``done_window``
+     - +99.6 ps
+     - bank 7
+     - ``done_window[0]``
+   * - ``open_*``
+     - +105.2 ps
+     - bank 3
+     - ``open_line[0]``
    * - ``word_*``
-     - +192.4 ps
+     - +176.4 ps
      - bank 0
-     - ``word_data[3]``
+     - ``word_data[7]``
    * - ``lane*_credit``
-     - +233.2 ps
+     - +281.0 ps
      - bank 3
      - ``lane0_credit``
 
-The ring, ring scan and reset groups keep more than 300 ps. Run 12 measured
+The reset group keeps 304.6 ps and the ring and ring scan groups more than
+1.8 ns. Run 12 measured
 against the first split (0.60 T for the core ports, 0.50 T for the scan
 ports) and found four groups over budget, with the flit clock gate's enable
 as the worst path, which the top no longer takes from ``word_valid``.

@@ -40,6 +40,9 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 22a    packer, ECO incremental routes    ECO route        \-           \-          +7.2         0           \-     DRT-1231 in all three tries
 22     packer, ECO threshold swaps       GDS, sign-off    0 (+6.6)     0           +3.1         0           0      22,799 cells, SIGNOFF PASS
 22b    packer, swaps' hold to 10 ps      GDS, sign-off    0 (+6.6)     0           +5.1         0           0      22,799 cells, SIGNOFF PASS
+23a    bank, release 1.1 build           GDS, sign-off    0 (+21.0)    0           +9.2         0           0      24,773 cells, SIGNOFF PASS
+23     packer, release 1.1 build         GDS, sign-off    0 (+6.6)     0           +5.1         0           0      22,799 cells, SIGNOFF PASS
+24     packer trial, trunk rule          detailed route   \-           \-          +8.0         0           2,003  stopped, 1,454 rect-only
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -66,3 +69,5 @@ Records:
 - `20_packer_release_1_1_build.rst`: the first routed tops with the release 1.1 changes, their faults and fixes
 - `21_packer_release_1_1_signoff.rst`: the top with the derated bank model, BUFx3 padding and the ECO's net split, its ECO routes and sign-off
 - `22_packer_threshold_swaps.rst`: the top's ECO with incremental routes (22a) and with a full route and threshold swaps after it (22), and sign-off
+- `23_release_1_1_make_signoff.rst`: one uninterrupted `make signoff` at 690371d from an empty build folder, checks, views and measurements; release 1.1
+- `24_packer_trunk_rule.rst`: the top's trunk nets with a double-width, double-spacing rule, on run 21's placement

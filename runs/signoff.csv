@@ -25,10 +25,10 @@ packer,core_area_um2,88249.8
 packer,die_area_um2,89616.8
 packer,excepted_endpoints,1036
 packer,exceptions,8
-packer,hold_slack_ns,0.003096
+packer,hold_slack_ns,0.005102
 packer,max_delays_ns,0.8888
 packer,period_ns,0.8888
-packer,power_mw,231.085
+packer,power_mw,231.083
 packer,setup_slack_ns,0.006563
 packer,synth_cells,15786
 packer,timed_endpoints,22796
