@@ -10,58 +10,86 @@ register ring on its own 200 MHz clock.
 
 ![Routed top level](doc/images/packer_routed.png)
 
-Every figure in the table below is release 1.0's, from commit c96118b, until
-release 1.1 is signed off by its own release build. Release 1.1 reworks the
-top's clock structure, hold repair and the bank's timing views; its work is
-recorded in `runs/` from run 17 on. The main branch builds release 1.1's
-flow since run 22b, whose top passed sign-off in a working build folder
-(Status below); its release build from an empty folder has not been run.
+Every figure in the table below is release 1.1's, from run 23: one
+uninterrupted `make signoff`, typed as it stands, at commit 690371d in a
+clean clone with an empty build folder. It built both levels, ran both
+sign-off runs with `--record`, `make views` and `make checks`, and took
+5 h 30 min on this machine's 15 cores. Both levels are signed off by the
+machine's `signoff` command, the bank with SIGNOFF PASS (27 passed) and the
+top with SIGNOFF PASS (28 passed; the lock check was not applicable in that
+clone, see below), and every project check of
+`make checks` passed on that build. Release 1.0's figure (run 16, commit
+c96118b) stands beside each one. `runs/23_release_1_1_make_signoff.rst`
+gives the run. Commits after 690371d change records, documents and the
+measurement scripts, and add the trunk rule of run 24, which is off by
+default, so `make signoff` on main runs release 1.1's flow unchanged.
 
-Release 1.0 takes its figures from run 16, one uninterrupted `make signoff`
-at commit c96118b in a clean clone with an empty build folder, which built
-both levels, ran both sign-off runs, `make views` and `make checks`. Both
-levels are signed off by the machine's `signoff` command, the bank with SIGNOFF PASS (28 passed) and the top with
-SIGNOFF PASS (29 passed), and every project check passes on that build.
-Commits after c96118b change records and documents only. Run 16 repeated run
-15, the first build from an empty folder, figure for figure.
-`runs/16_release_make_signoff.rst` gives the run.
-The picture is the routed top (the flow's own final report, scaled): ingress
-logic in the west strip, the lane and open broadcast in the spine, the ring and
-the return words in the outer strips, and the flit register along the east end
-and the outer strips.
+The picture is the routed top of release 1.1 (the flow's own final report,
+scaled): ingress logic in the west strip, the lane and open broadcast in the
+spine, the ring and the return words in the outer strips, and the flit
+register along the east end and the outer strips.
 
 ## Targets and results
 
-Figures come from the sign-off runs of run 16 (one `make signoff` at
-c96118b) and from the project's flat scripts on their netlists and
-parasitics, which that make ran. Timing is at the slow corner (SS, 0.63 V,
-100 C) for setup and at the fast corner (FF) for hold, with 5% derates and the uncertainty. Figures
-that rest on the abstract register-file model are estimates. Run records are
-in `runs/`, run 16 in `runs/16_release_make_signoff.rst`.
+Figures come from the sign-off runs of run 23 and from the project's flat
+scripts on their netlists and parasitics, which that make ran, or from the
+measurement scripts on its databases where the table says so. Timing is at
+the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner (FF)
+for hold, with 5% derates and the uncertainty. Figures that rest on the
+abstract register-file model are estimates. Run records are in `runs/`.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, bank | 888.8 ps | setup +21.0 ps, hold +9.2 ps (sign-off) | run 16 |
-| core clock, top | 888.8 ps | setup +22.4 ps, hold +2.0 ps (sign-off) | run 16 |
-| flat setup and hold | clean | setup +21.0 ps (SS), +230.7 ps (TT), +321.2 ps (FF); hold +15.9 ps (SS), +12.9 ps (TT), +2.0 ps (FF); every bank boundary met; the same in shift mode | `make flat-timing`, run 16 |
-| insertion delay, `clk` | at most 595 ps | 594.9 ps (SS), 466.1 ps (TT), 398.0 ps (FF) | `make clock-insertion`, run 16 |
-| skew, `clk` | at most 100 ps | 52.4 ps (SS), 56.3 ps (TT), 63.0 ps (FF) | `make clock-insertion`, run 16 |
-| insertion delay and skew, `ring_clk` | 595 ps, 100 ps | 481.2 ps and 38.6 ps (SS), 389.8 ps and 58.7 ps (TT), 337.4 ps and 68.6 ps (FF) | `make clock-insertion`, run 16 |
-| spread throughput | at least 4,000 elements per kcycle | 4,000 | bench `test=workload` |
-| random throughput | at least 3,000 elements per kcycle | 4,000 | bench `test=workload` |
-| drain | at least 1,000 flits per kcycle | 1,000 | bench `test=workload` |
-| write to flit | at most 10 cycles | 9 | bench `test=workload` |
-| bank size | about 20,000 cells | 19,922 synthesized, 24,773 placed (sign-off's count) | run 16 |
-| top size | about 16,000 cells | 15,786 synthesized, 28,452 placed (sign-off's count) | run 16 |
-| total placed cells | about 176,000 | 175,162 synthesized (eight banks and the top), 226,636 placed | run 16 |
-| bank starting utilization | 53% | 53.5% of the 82.51 x 71.28 um core | `runs/04_bank_place_depth7.rst` |
-| outline | 2:1, die at most 89,620 and 6,220 um2 | die 423.36 x 211.68 um (89,617 um2), bank 84.672 x 73.44 um (6,218 um2) | run 16 |
-| plain channels | at most 12 um | 10.368 um | `runs/05_packer_place_depth7.rst` |
-| SLVT share | at most 28% | bank 7.7%, top 11.1% | `make slvt-share`, run 16 |
-| static IR drop | 0.8% bank, 2.2% top | bank 0.67% (VDD), top 1.24% (VSS) and 0.82% (VDD), 1.91% summed on VSS; estimates | sign-off `ir`, run 16 |
-| scan chains | at most 1,200 flops, one clock each | every chain of both routed levels shifts (19 and 112 checks) | `make scan-shift-bank scan-shift-packer`, run 16 |
-| coverage | 90% lines and branches | top run 99.7% lines, 99.6% branches; bank run 100% and 100% | sign-off `coverage`, run 16 |
-| mutants | 26 of 30, 14 of 20 control | top run 29 of 30, 19 of 20 control; bank run 29 of 30, 20 of 20 | sign-off `mutants`, run 16 |
+| target | limit | release 1.1 (run 23) | release 1.0 (run 16) | source |
+|---|---|---|---|---|
+| core clock, bank | 888.8 ps | setup +21.0 ps, hold +9.2 ps | setup +21.0 ps, hold +9.2 ps | sign-off |
+| core clock, top | 888.8 ps | setup +6.6 ps, hold +5.1 ps | setup +22.4 ps, hold +2.0 ps | sign-off |
+| flat setup and hold | clean; hold at least +5 ps at FF (1.1) | setup +10.3 ps (SS), +230.7 ps (TT), +346.5 ps (FF); hold +16.3 ps (SS), +13.0 ps (TT), +6.6 ps (FF); every bank boundary met; the same hold in shift mode | setup +21.0, +230.7, +321.2 ps; hold +15.9, +12.9, +2.0 ps | `make flat-timing` |
+| insertion delay, `clk` | at most 595 ps; 560 ps (1.1) | 565.5 ps (SS), 434.3 ps (TT), 361.8 ps (FF) | 594.9, 466.1, 398.0 ps | `make clock-insertion` |
+| skew, `clk` | at most 100 ps | 63.2 ps (SS), 57.3 ps (TT), 62.5 ps (FF) | 52.4, 56.3, 63.0 ps | `make clock-insertion` |
+| insertion delay and skew, `ring_clk` | 595 ps (560 ps for 1.1), 100 ps | 440.5 and 47.8 ps (SS), 338.9 and 54.5 ps (TT), 281.5 and 57.3 ps (FF) | 481.2 and 38.6, 389.8 and 58.7, 337.4 and 68.6 ps | `make clock-insertion` |
+| port register skew, `clk`, top | 44.4 ps; 35 ps (1.1) | 24.9 ps (SS), 17.7 ps (TT), 27.5 ps (FF) | 24.2, 37.6, 43.9 ps | sign-off `clocks` |
+| clock pin slew, TT | 60 ps | top 23.4 ps, bank 21.0 ps | top 29.0 ps, bank 21.0 ps | sign-off `clocks` |
+| hold buffers, top | at most 3,500 (1.1), flow's buffer limit | 1,567 | 7,312, with the limit at 50% | `make hold-buffers` |
+| power of the top alone, TT, workload | at most 18.5 mW (1.1) | 17.76 mW | 20.55 mW | `make power-groups` |
+| bank views against flat timing | within 15 ps of setup and 5 ps of hold (1.1) | 72 of 72 groups; views at most 12.8 ps optimistic in setup, 1.2 ps in hold | views up to 57.6 ps optimistic in setup, 11.8 ps in hold | `make view-flat` |
+| spread throughput | at least 4,000 elements per kcycle | 4,000 | 4,000 | bench `test=workload` |
+| random throughput | at least 3,000 elements per kcycle | 4,000 | 4,000 | bench `test=workload` |
+| drain | at least 1,000 flits per kcycle | 1,000 | 1,000 | bench `test=workload` |
+| write to flit | at most 10 cycles | 9 | 9 | bench `test=workload` |
+| bank size | about 20,000 cells | 19,922 synthesized, 24,773 placed (sign-off's count) | the same | sign-off |
+| top size | about 16,000 cells; at most 25,000 placed (1.1) | 15,786 synthesized, 22,799 placed | 15,786 and 28,452 | sign-off |
+| total placed cells | about 176,000 | 175,162 synthesized (eight banks and the top), 220,983 placed | 175,162 and 226,636 | sign-off |
+| bank starting utilization | 53% | 53.5% of the 82.51 x 71.28 um core | the same | `runs/04_bank_place_depth7.rst` |
+| outline | 2:1, die at most 89,620 and 6,220 um2 | die 423.36 x 211.68 um (89,617 um2), bank 84.672 x 73.44 um (6,218 um2) | the same | sign-off |
+| plain channels | at most 12 um | 10.368 um | the same | `runs/05_packer_place_depth7.rst` |
+| SLVT share | at most 28% | bank 7.7%, top 13.9% | bank 7.7%, top 11.1% | `make slvt-share` |
+| static IR drop | 0.8% bank, 2.2% top | bank 0.67% (VDD), top 1.70% (VSS) and 1.58% (VDD); estimates | bank 0.67%, top 1.24% (VSS) and 0.82% (VDD) as recorded in run 15; its layout reads 1.70% and 1.59% under today's `signoff` | sign-off `ir` |
+| scan chains | at most 1,200 flops, one clock each | every chain of both routed levels shifts (19 and 112 checks) | the same | `make scan-shift-bank scan-shift-packer` |
+| coverage | 90% lines and branches | top run 99.7% lines, 99.6% branches; bank run 100% and 100% | the same | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 control | top run 29 of 30, 19 of 20 control; bank run 29 of 30, 20 of 20 | the same | sign-off `mutants` |
+
+Worse than release 1.0:
+- Setup at SS in the top, +6.6 ps against +22.4 ps. The worst path runs from
+  `ingress0_valid` through a hold buffer that its input's registers need into
+  the enable of lane 0's sector clock gate, and that gate is clocked about
+  170 ps before the registers, so its enable has that much less time.
+- `clk` skew at SS, 63.2 ps against 52.4 ps, within the 100 ps limit: the
+  top's earliest registers sit under the flit gate's copies on the express
+  trunk (502.4 ps), and the far banks' latest flops come at 565.5 ps.
+- The top's SLVT share, 13.9% against 11.1%, within 28%: the last threshold
+  swaps mend setup and hold on the routed wires.
+- Static IR drop of the top, 1.70% and 1.58% against the 1.24% and 0.82%
+  recorded for release 1.0 in run 15. Release 1.0's own layout reads 1.70%
+  and 1.59% under the installed `signoff` (1.6d) on its rebuild of
+  2026-12-26, so the grid did not change; why the two readings of release
+  1.0 differ was not established.
+
+Not met in release 1.1: the `clk` insertion delay of at most 560 ps (565.5
+ps at SS). Banks 2 and 6 get their clock 16 ps after the clock tree
+script's estimate on placement parasitics, because the global router puts
+trunk stages on M4, and the top's own leaf trees reach 556 ps. Three attempts
+missed it: runs 20b (569.4 ps) and 21 (565.5 ps, kept by runs 22b and 23),
+and run 24's trunk rule, which did not route clean (Status). The target is
+listed in `signoff/pending`.
 
 ## Status
 
@@ -72,80 +100,63 @@ branches in the top's run and 100% in the bank's, and CI runs it.
 Closed: specification (`doc/`), protocol models (`make model`), RTL of both
 levels, the self-checking testbench with its twelve runs, coverage and
 mutants, constraints for both modes, both levels signed off from one build
-folder by one `make signoff` (run 16), the clock trunks built by script,
-the top's hold padding after global routing and its slew ECO on the routed database, the flat
-timing, clock insertion, bank budget, hold buffer and bridge scripts, the
-hand-off views and pin order, and the landing checks.
+folder by one `make signoff` (run 23 for release 1.1, run 16 for release
+1.0), the clock trunks built by script, the top's hold padding after global
+routing, its ECO on the routed database and the threshold swaps after it,
+the bank's timing views with slew tables, the flat timing, clock insertion,
+clock stage, power group, bank budget, view against flat, hold buffer and
+bridge scripts, the hand-off views and pin order, and the landing checks.
 
-Open: nothing at either level's sign-off, and `signoff/pending` is empty.
-Every project check of `make checks` passed on run 16 (flat timing, clock
-insertion and budgets in both modes, scan shift, four-state reset, SLVT share
-and the ring bridge bench), and `make views` wrote every hand-off view.
+Open: nothing at either level's sign-off. `signoff/pending` holds one row
+of the project's own, release 1.1's `clk` insertion target, which no
+sign-off check judges.
+Every project check of `make checks` passed on run 23 (flat timing, clock
+insertion and budgets in both modes, views against flat timing, scan shift,
+four-state reset, SLVT share and the ring bridge bench), and `make views`
+wrote every hand-off view. Release 1.1's `clk` insertion target of 560 ps
+is not met (above).
 
-Release 1.1 is in progress. Release 1.0's clock latency by stage, the
-top's power by group and its hold buffers by class are measured (run 17). A
-new writer of the bank's timing views, with setup and hold tables over the
-pin slews and the derates inside the bank, gives views that agree with flat
-timing in all 72 pin groups of run 16's layouts (run 19). The top's new
-clock structure was tried at placement and global route (run 18) and
-reviewed (design review K1 to K17). Runs 20b and 21 built routed tops with
-it; their sign-off runs failed on slew pins, and run 21's also on setup and
-hold after its ECO's full route (runs 20 and 21).
+Release 1.1 reworks the top's clock structure, its hold repair and the
+bank's timing views, and keeps the RTL, the bank's layout and every sign-off
+result of release 1.0. Release 1.0's clock latency by stage, the top's
+power by group and its hold buffers by class were measured first (run 17).
+The bank's views now hold setup and hold tables over the pin slews, with the
+derates inside the bank, and agree with flat timing in all 72 pin groups
+(run 19). The top's clock trunks were redesigned (runs 18 and 20, design
+review K1 to K17): each wide clock gate is cloned beside its registers on
+the express trunk, the registers behind input ports are clocked 15 ps early,
+the padding stages are BUFx3, and a bank counts with its derated tree. The
+25 ps hold padding behind bank outputs is gone, hold repair keeps the flow's
+buffer limit and uses HB4xp67, and the ECO on the routed database routes
+every signal net again and is followed by threshold swaps that change no
+wire (runs 21 and 22). Incremental ECO routes, which would keep the
+untouched wires, stopped with DRT-1231 in all five tries of runs 21 and 22.
 
-Run 22 is the first release 1.1 top with `SIGNOFF PASS`, built on run
-21's layout in a working build folder, not an empty one. Its ECO routes
-every signal net again, as run 21's did, and a new last stage mends what
-that route moves by threshold swaps alone, which change no wire. Run 22b,
-the flow on main, mends hold to 10 ps in that stage (97 cells swapped) and
-signs off with 30 passed. Sign-off figures of run 22b, with release 1.0's
-in brackets: setup +6.6 ps at SS (+22.4), hold +5.1 ps at FF (+2.0), port
-register skew 24.9, 17.7 and 27.5 ps at SS, TT and FF (43.9 at FF), clock
-pin slew 23.4 ps at TT, 22,799 placed cells (28,452), cell area 3,309.3 um2
-(3,703.8), DRC and LVS clean. `make checks` on it: flat hold +6.6 ps at FF
-inside the top, `clk` insertion 565.5 ps at SS (594.9) and skew 63.2 ps
-(52.4), every bank budget and all 72 view-against-flat groups within their
-limits. The top's own power is 17.76 mW at TT (20.55) with 1,567 hold
-buffers (7,312). Incremental ECO routes, which would keep the untouched
-wires, stopped with DRT-1231 in all five tries of runs 21 and 22.
-`runs/22_packer_threshold_swaps.rst` gives the runs.
-
-Release 1.1's targets as they stand after run 22b:
-- Met: hold of at least +5 ps at FF at sign-off and in flat timing, skew,
-  port register skew within 35 ps at every corner, clock pin slew, the
-  top's power under 18.5 mW, placed cells under 25,000, hold buffers under
-  3,500 with the flow's default buffer limit, the bank's views within 15
-  ps of setup and 5 ps of hold of flat timing.
-- Not met: `clk` insertion at most 560 ps (best 565.5 ps, runs 21 and 22:
-  banks 2 and 6 get their clock 16 ps after the clock script's estimate on
-  placement parasitics, and the top's leaf trees reach 556 ps).
-- Worse than release 1.0: setup at SS, +6.6 ps against +22.4 ps. The worst
-  path runs from `ingress0_valid` through a hold buffer that its input's
-  registers need into a clock gate's enable, and that gate is clocked about
-  170 ps before the registers.
-- Not yet done: the release build from an empty folder, and the README
-  table, integration notes, pin order and pictures from it.
-- Static IR drop: release 1.0's own layout reads 1.70% on VSS and 1.59% on
-  VDD under the installed `signoff` (1.6d, on its rebuild of 2026-12-26),
-  as run 22b does, against the 1.24% and 0.82% in the table above, which
-  were carried over from run 15. Why the two readings differ was not
-  established.
+Run 24 tries a third way to the 560 ps insertion target: a non-default rule
+of double width and spacing on the 71 trunk nets (`PACKER_TRUNK_RULE=1`,
+design review K18 to K33), on run 21's placement. On run 22b's extracted
+layout with the trunks' resistance halved, the far banks' pins came 43 to
+47 ps earlier, and the tree stage predicted a common arrival of 496.5 ps
+against 530.8 ps. Global routing ended with no overflow, but detailed
+routing did not converge (2,003 violations after three iterations against
+311 in run 21, 1,454 of them the kit's rect-only rule, where the wide wires
+meet default-width stubs), and the run was stopped. So three attempts have
+missed the 560 ps target; it is listed in `signoff/pending` with its best
+figure, 565.5 ps, and the release stands without it.
 
 Weaknesses of the closure, found by reasoning:
-- The port register skew of the top is 43.9 ps at FF against 44.4 ps, the
-  flit data registers under their gate being late there and early at SS;
-  the extra padding stage of the wide gate (runs 15 and 16) centres SS only.
-- `clk` insertion is 594.9 ps at SS against 595 ps, at bank 7.
-- Hold at FF is +2.0 ps inside the top (a lane's skid register into its lane
-  register), repaired to the flow's 10 ps margin at global route and reduced
-  by detailed routing.
-- The bank's Liberty views read the boundary better than flat timing: on
-  run 16's layouts (`make view-flat`, 72 pin groups) hold at FF by up to
-  11.8 ps (the open group of banks 2 and 3) and setup at SS by up to 57.6 ps
-  on `clk` groups (the scan ports of bank 7) and 65.0 ps on the ring. The
-  least flat slack of any group is 15.2 ps of hold and 62.2 ps of setup, so
-  the top's 25 ps hold padding behind bank outputs covers the difference,
-  where a top repaired on the views alone to the flow's 10 ps margin would
-  not.
+- Setup at SS is +6.6 ps in the top, on a clock gate's enable from an input
+  port (above), and hold at FF is +5.1 ps, on input bits of lane 2.
+  Sign-off read input-port hold up to 4.8 ps below the flow's extraction, so
+  the threshold swaps mend hold to 10 ps; why the two extractions differ
+  there was not established.
+- The `clk` insertion delay is 5.5 ps over release 1.1's target, and the
+  clock tree script's estimate of the far banks is 16 ps early, because the
+  router's choice of layer for the trunks is not controlled (design review
+  K18).
+- The bank's views are optimistic by up to 12.8 ps of setup on the scan
+  groups (limit 15 ps) and by up to 1.2 ps of hold (limit 5 ps), and they
+  are pessimistic by up to 18.4 ps of hold on the same groups.
 
 Known weaknesses, found by the mutant check, a review or reasoning:
 - The bank's FULL_CYCLES counter cannot count in normal operation (a lane's
@@ -171,9 +182,6 @@ Known weaknesses, found by the mutant check, a review or reasoning:
 - `word_valid` drives no logic at the top, and no mutant of the bank's
   `word_valid` is run there, so a fault on it is seen only by the
   simulation assertion in `flit_assembly` (design review F2).
-- The bank's timing views hold one fixed setup and hold figure for each input
-  and so ignore its slew; flat setup at the bank boundary is up to 65.0 ps
-  lower than the top's view (run 16; 78 ps in run 14).
 - The bench's model counts a timeout only when halves are missing; a line
   with an empty mask and TIMEOUT under 4 would disagree with the RTL, and no
   run does that.
@@ -187,7 +195,7 @@ Known weaknesses, found by the mutant check, a review or reasoning:
 | `make model` | both Murphi models and the throughput table (needs the Debian package `rumur`) |
 | `make bank-place`, `make packer-place` | each level through placement |
 | `make bank-final`, `make packer-final` | each level to GDS, the bank with its threshold ECO and the top with its slew and hold ECO and threshold swaps after it; every stage reruns when the content of its inputs changes |
-| `make checks` | scan shift simulation of both levels, four-state reset simulation, SLVT share, flat timing, clock insertion and the bank port budgets in the flat design (after both sign-off runs) |
+| `make checks` | scan shift simulation of both levels, four-state reset simulation, SLVT share, flat timing, clock insertion, the bank port budgets and the bank views against flat timing in the flat design, and the ring bridge bench (after both sign-off runs) |
 | `make views` | the hand-off views of both levels in `build/views` (after both sign-off runs) |
 | `make bridge-bench` | the ring bridge's own bench (also in `make ci` and `make checks`) |
 | `make budget-check` | the top side of every bank port group in all eight placements against the bank's budgets, on the flat design |
@@ -204,10 +212,14 @@ repeats the release build. Its defaults are the release's thread counts:
 bank's sign-off run (`SIGNOFF_BANK_CORES`), which overlaps the top's flow,
 and 10 for the top's (`SIGNOFF_CORES`), with two make jobs. Placement and
 routing depend on the thread count, so other counts give other layouts.
-Run 16 took 4 h 40 min on 15 cores, with these counts given on the command
-line (`make -j2 BANK_CORES=12 PACKER_CORES=12 SIGNOFF_BANK_CORES=3
+Run 23, release 1.1, was `make signoff` as typed and took 5 h 30 min on 15
+cores, with a trial run of 3 to 4 threads beside it. Run 16, release 1.0, took 4 h 40 min with these counts given on the
+command line (`make -j2 BANK_CORES=12 PACKER_CORES=12 SIGNOFF_BANK_CORES=3
 SIGNOFF_CORES=10 signoff`). To rebuild release 1.0 itself, check out commit
 c96118b and run that command there, since its defaults were 8 and 6 threads.
+Sign-off compares `signoff/*.limits.toml` with the locked copies where the
+machine keeps them; in run 23's clone it found none, and its `lock` check
+was not applicable there.
 
 The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME`,
 Yosys with its SystemVerilog reader, OpenROAD, Verilator, KLayout and the
