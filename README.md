@@ -132,7 +132,7 @@ every signal net again and is followed by threshold swaps that change no
 wire (runs 21 and 22). Incremental ECO routes, which would keep the
 untouched wires, stopped with DRT-1231 in all five tries of runs 21 and 22.
 
-Run 24 tries a third way to the 560 ps insertion target: a non-default rule
+Run 24 tried a third way to the 560 ps insertion target: a non-default rule
 of double width and spacing on the 71 trunk nets (`PACKER_TRUNK_RULE=1`,
 design review K18 to K33), on run 21's placement. On run 22b's extracted
 layout with the trunks' resistance halved, the far banks' pins came 43 to
