@@ -25,7 +25,8 @@ loads at the end of cycle *c* shows its new value in cycle *c*\ +1.
 
 A rule that a run of the testbench shows names that run by its test, for
 example run ``ring_reset``, and the phase that the run prints when it has
-several.
+several. Tests ``errors`` and ``timeout`` are made in one run, one after the
+other, and each of them starts from both resets.
 
 Ports
 =====
@@ -488,14 +489,43 @@ lane credit limit is at least R. The lane credit limit is QUEUE_DEPTH at most,
 so the queues never overflow.
 
 The egress credit counter is decremented by each release decision and
-incremented by each cycle of ``egress_credit``, after its pin register. It never
-exceeds the loaded limit, and a credit returned while the counter is at the
-limit is ignored. A release decision in cycle *t* gives ``egress_valid`` in
-*t*\ +5, and a credit returned in the same cycle as that flit can be used in
-*t*\ +7. To send one flit per cycle, the egress limit must therefore be at
-least 7 plus the cycles that the receiver takes from ``egress_valid`` to
-``egress_credit``. ``egress_credit`` is ignored while the core is in reset and
-before the first load.
+incremented by each cycle of ``egress_credit``, after its pin register, so a
+credit at the pin in cycle *c* is counted at the end of cycle *c*\ +1. The
+counter never exceeds the loaded limit. A release decision in cycle *t* gives
+``egress_valid`` in *t*\ +5, and a credit returned in the same cycle as that
+flit can be used in *t*\ +7. To send one flit per cycle, the egress limit must
+therefore be at least 7 plus the cycles that the receiver takes from
+``egress_valid`` to ``egress_credit``.
+
+A credit that finds the counter at the loaded limit is a surplus credit, with
+no flit behind it. It is ignored, and ERRORS[4] is set at the end of cycle *c*\ +1 (see `Registers
+of node 0`_). The flag is sticky and changes no flit and no credit. The
+cases below follow from this rule.
+
+* While flits are out, a surplus credit cannot be told from a genuine one. It
+  is counted, so the packer can send one flit more than the receiver has
+  room for. A later credit then finds the counter at the limit, at the
+  latest the credit of the last flit out, and is ignored and sets ERRORS[4].
+  Once every flit has its credit back, the counter stands at the loaded limit
+  again, and ERRORS[4] is set whenever more credits came back than flits went
+  out (run ``surplus_credits``, phases surplus credit in traffic and surplus
+  credit with flits held).
+* A write of EGRESS_CREDITS changes nothing until the next load (see `Load
+  points and idle`_). After you lower it, the credits of the flits out count
+  up to the old loaded limit and set no flag. The load takes place at idle,
+  with every credit back, and from then on the new limit applies (run
+  ``surplus_credits``, phase egress credit limit lowered).
+* A load takes place only with the counter at the loaded limit. A credit in
+  the cycle of a load is therefore ignored and sets ERRORS[4], as in the
+  cycles before and after it, and the counter takes the new limit (run
+  ``surplus_credits``, phase surplus credit around a load).
+* A core reset sets the loaded limit and the counter to 0. Until the first
+  load, which comes with the configuration fetch at least ten cycles after
+  the core has left reset, every credit is ignored and sets ERRORS[4] (run
+  ``surplus_credits``, phase surplus credit before the first load).
+* A credit that reaches the pin register while the core is in reset (see
+  `Resets`_) is ignored and sets nothing, and the reset clears ERRORS[4] (run
+  ``surplus_credits``, phase surplus credits during a core reset).
 
 Head-line timeout
 =================
@@ -599,14 +629,21 @@ shows it.
    * - An egress credit returned in the same cycle as a release decision
      - Both count, and the counter keeps its value.
      - ``workload``, drain
+   * - A surplus egress credit, with the counter at the limit, in the same
+       cycle as a release decision
+     - The decision counts and the credit is ignored, so the counter falls by
+       one and ERRORS[4] is set.
+     - None aims at the cycle
    * - A lane credit returned in the same cycle as a load for the same bank
        and lane
      - Both count.
      - ``credits``, four ports into one bank
    * - A credit returned in the cycle of a load of the credit limits
-     - Cannot happen, because a load takes place only at idle, when every
-       credit has come back.
-     - ``credits``, lane credit limit (asserted)
+     - A genuine credit cannot be, because a load takes place only at idle,
+       when every credit has come back. A surplus egress credit in that cycle
+       is ignored and sets ERRORS[4], and the counter takes the new limit.
+     - ``credits``, lane credit limit (asserted). ``surplus_credits``,
+       surplus credit around a load
    * - Events of several ports in one cycle
      - Each is counted, so ELEMENTS can rise by 4 in one cycle, and so can
        INGRESS_DROPS. STALL_CYCLES counts the cycle once.
@@ -745,11 +782,12 @@ read as snapshots (see `Ring and core bridge`_).
      - head-line timeout in cycles, 0 to disable
    * - 0x04
      - ERRORS
-     - 3:0
+     - 4:0
      - ro, sticky
      - 0
      - [0] misaligned element, [1] element for a line not open, [2] open out
-       of order, [3] head-line timeout
+       of order, [3] head-line timeout, [4] egress credit ignored at the limit
+       (see `Credits`_)
    * - 0x10
      - ELEMENTS
      - 31:0
@@ -797,6 +835,9 @@ read as snapshots (see `Ring and core bridge`_).
 A write to a read-only address changes nothing. A write of MODE also sets
 enable from bit 0, so give bit 0 the enable you want when you clear the
 counters.
+
+ERRORS[4] is new in release 1.2, which adds it as a metal-only change. In
+release 1.1 and earlier the bit reads 0.
 
 Registers of a bank node
 ------------------------
@@ -1066,4 +1107,5 @@ The packer relies on its neighbours for the following.
   is closed, or has been cancelled in the channel controllers.
 * The egress receiver is reset with ``rst_n``, returns no credit before the
   packer has left reset, returns one credit per flit, and can hold as many flits
-  as the egress credit limit.
+  as the egress credit limit. A credit returned beyond that is flagged in
+  ERRORS[4] (see `Credits`_).
