@@ -35,7 +35,8 @@ BANK_SYNTH_STAMP := $(call content_stamp,$(BANK_STAMPS)/synth,$(BANK_RTL) flow/c
 BANK_FLOORPLAN_STAMP := $(call content_stamp,$(BANK_STAMPS)/floorplan,flow/scripts/scan_swap.tcl \
   flow/scripts/bank_macros.tcl flow/scripts/bank_pdn.tcl)
 BANK_PLACE_STAMP := $(call content_stamp,$(BANK_STAMPS)/place,flow/scripts/scan_stitch.tcl \
-  flow/scripts/bank_pins.tcl flow/scripts/connect_supplies.tcl)
+  flow/scripts/bank_pins.tcl flow/scripts/connect_supplies.tcl flow/scripts/bank_skip_io.tcl \
+  flow/scripts/bank_spares.tcl flow/scripts/spare_cells.tcl)
 BANK_CTS_STAMP := $(call content_stamp,$(BANK_STAMPS)/cts,flow/scripts/bank_post_cts.tcl)
 
 $(BANK_RESULTS)/1_synth.odb: $(BANK_SYNTH_STAMP)

@@ -33,9 +33,10 @@ PACKER_SYNTH_STAMP := $(call content_stamp,$(PACKER_STAMPS)/synth,$(PACKER_RTL) 
 PACKER_FLOORPLAN_STAMP := $(call content_stamp,$(PACKER_STAMPS)/floorplan,$(PACKER_BANK_VIEWS) \
   $(addprefix flow/scripts/,packer_floorplan.tcl packer_banks.tcl scan_swap.tcl packer_pins.tcl packer_pdn.tcl packer_channels.tcl))
 PACKER_PLACE_STAMP := $(call content_stamp,$(PACKER_STAMPS)/place,flow/scripts/scan_stitch.tcl \
-  flow/scripts/packer_scan_ports.tcl flow/scripts/connect_supplies.tcl)
+  flow/scripts/packer_scan_ports.tcl flow/scripts/connect_supplies.tcl flow/scripts/packer_spares.tcl \
+  flow/scripts/spare_cells.tcl)
 PACKER_CTS_STAMP := $(call content_stamp,$(PACKER_STAMPS)/cts,flow/scripts/packer_pre_cts.tcl \
-  flow/scripts/packer_clock_tree.tcl flow/scripts/packer_post_cts.tcl)
+  flow/scripts/packer_clock_tree.tcl flow/scripts/packer_post_cts.tcl flow/scripts/packer_port_split.tcl)
 PACKER_ROUTE_STAMP := $(call content_stamp,$(PACKER_STAMPS)/route,flow/scripts/packer_post_grt.tcl)
 PACKER_FINAL_STAMP := $(call content_stamp,$(PACKER_STAMPS)/final,flow/scripts/packer_final_rc.tcl $(BANK_ECO_RESULTS)/6_final.gds)
 

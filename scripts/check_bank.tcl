@@ -163,19 +163,7 @@ if {[catch {
     [expr {[llength $high] ? "above M6: [lrange [lsort -unique $high] 0 4]" : "signal pins on M6 and below"}]
 
   # Check that every supply pin is on a supply net
-  puts "Checking supplies"
-  set loose {}
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne [[$iterm getMTerm] getSigType]} {
-        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  report supply_pins [expr {[llength $loose] == 0}] \
-    [expr {[llength $loose] ? "[llength $loose] unconnected, such as [lrange $loose 0 3]" : "every supply pin is on a supply net"}]
+  check_supplies $block
 
   # Check legal placement of cells and macros
   set legal [expr {[catch {check_placement} placement_message] == 0}]

@@ -45,3 +45,20 @@ proc read_settings {path} {
   }
   return $settings
 }
+
+# Report every supply pin that is not on a supply net
+proc check_supplies {block} {
+  puts "Checking supplies"
+  set loose {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne [[$iterm getMTerm] getSigType]} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  report supply_pins [expr {[llength $loose] == 0}] \
+    [expr {[llength $loose] ? "[llength $loose] unconnected, such as [lrange $loose 0 3]" : "every supply pin is on a supply net"}]
+}

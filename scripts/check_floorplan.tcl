@@ -279,6 +279,9 @@ if {[catch {
   report top_layers [expr {[llength $high] == 0}] \
     [expr {[llength $high] ? "above M7: [lrange [lsort -unique $high] 0 4]" : "signal pins and wires on M7 and below"}]
 
+  # Check that every supply pin is on a supply net
+  check_supplies $block
+
   # Trace the scan chains
   puts "Checking scan chains"
   proc sinks {net} {

@@ -8,9 +8,10 @@ FOUR_STATE_BANK_NETLIST ?= build/bank/results/asap7/bank/base/1_2_yosys.v
 SLVT_DATABASES ?= $(CHECK_BANK_RESULTS)/6_final.odb $(CHECK_PACKER_RESULTS)/6_final.odb
 
 .PHONY: checks scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion hold-buffers bridge-bench \
-  budget-check view-flat clock-stages power-groups
+  budget-check view-flat clock-stages power-groups spare-report
 
-checks: bridge-bench scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion budget-check view-flat
+checks: bridge-bench scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion budget-check view-flat \
+  spare-report
 
 # Shift every chain of a placed or routed level
 scan-shift-bank:
@@ -18,6 +19,14 @@ scan-shift-bank:
 
 scan-shift-packer:
 	scripts/scan_shift.sh packer $(SCAN_PACKER_DB)
+
+# Count the spare cells of both final layouts and their reach
+spare-report:
+	status=0; \
+	for odb in $(SLVT_DATABASES); do \
+	  SPARE_ODB=$$odb openroad -no_splash -no_init -exit scripts/spare_report.tcl || status=1; \
+	done; \
+	exit $$status
 
 # Run all three configurations before giving the verdict
 four-state:

@@ -49,7 +49,11 @@ export PDN_TCL = flow/scripts/bank_pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+# Spare groups are made with the chains after the placement without pins,
+# which only roughly places the logic, so they move to their points again
+# after the full global placement, before the detailed placer spreads them.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/bank_skip_io.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/bank_spares.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/connect_supplies.tcl
 export SCAN_CHAINS = clk:0,1,2,3,4 ring_clk:5
 export SCAN_CHAIN_LIMIT = 1200

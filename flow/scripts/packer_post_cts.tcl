@@ -12,6 +12,9 @@ report_clock_latency -include_internal_latency
 # away from the scan_en branch that drives its test enable
 repair_design
 
+# Keep hold delay off the setup-critical branches of the inputs
+source $::env(PACKER_SCRIPTS)/packer_port_split.tcl
+
 # Repair setup and hold against the propagated clocks, then legalize
 # Inputs with a minimum delay of 0 ps, timed from the register nearest the
 # mean arrival, miss hold by the 5% OCV on both clock paths, about 40 ps at

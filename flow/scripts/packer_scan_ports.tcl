@@ -1,5 +1,7 @@
-# Packer scan chains and their port buffers
+# Packer spare cells, scan chains and their port buffers
 
+# Make the spare groups first, so that their flops join the chains
+source $::env(PACKER_SCRIPTS)/packer_spares.tcl
 source $::env(PACKER_SCRIPTS)/scan_stitch.tcl
 
 # The flow buffers the ports before the chains exist, when the top's own scan
