@@ -21,7 +21,10 @@ reviewed again and gave K7 to K11. The bank arrival model and the BUFx3
 padding that run 20b called for were reviewed the same way against the
 requirements and the changed plan, which gave K12 to K17. The trunk rule
 (``PACKER_TRUNK_RULE``), which run 22b's trunk layers called for, was
-reviewed the same way and gave K18 to K33. Each row gives
+reviewed the same way and gave K18 to K33. The spare cells, the metal-only
+ECO flow, the ERRORS[4] change and the port buffer split of release 1.2 were
+reviewed the same way against the requirements and the changed plan, which
+gave E1 to E12. Each row gives
 the failing case, the fix or the reason for none, and the test or run that
 covers it.
 
@@ -315,13 +318,14 @@ covers it.
        far taps move later at FF than near ones, and the port registers at
        both ends of the die can leave the 35 ps window there.
      - serious
-     - Open. The plan keeps 70 um register repeats and puts the clock nets
+     - The plan keeps 70 um register repeats and asks for the clock nets
        on M6 and M7, which cuts the wire share. The figures at FF and TT come
        from ``make clock-insertion`` and sign-off's clock check at every
        corner; padding against both corners is the fix if they miss.
-     - Sign-off's clock check at SS, TT and FF and ``make clock-stages`` at
-       FF on the first routed top.
-     - open
+     - Sign-off's clock check at SS, TT and FF and ``make clock-stages`` on run
+       23's routed top: the port registers sit within 24.9, 17.7 and 27.5 ps of
+       the mean.
+     - closed by run 23
    * - K3
      - The plan's trunk figures did not add up (305 ps for 450 um against
        63 ps for each 150 um stage), and a gate copy at the north-east
@@ -389,12 +393,13 @@ covers it.
        later at FF than the register taps, and the flit registers can sit 24
        to 43 ps above the mean there.
      - serious
-     - Open until the routed top is measured. On the placed top of run 20
+     - None needed, as measured on the routed top. On the placed top of run 20
        the registers on port paths sit -17.9 to +17.8 ps from the mean at SS
        and -12.7 to +17.9 ps at FF (placement parasitics). If the routed
        figures miss, the taps are padded against both corners.
-     - Sign-off's clock check at SS, TT and FF, and ``make clock-stages``.
-     - open
+     - Sign-off's clock check of run 23 at SS, TT and FF: the port registers,
+       flit registers included, sit within 24.9, 17.7 and 27.5 ps of the mean.
+     - closed by run 23
    * - K10
      - An unrepeated 150 um stage of the express trunk on M6 has about 47 ps
        of RC, so the slew at the next repeater, a gate copy or a bank clock
@@ -403,8 +408,10 @@ covers it.
      - Sign-off limits the slew at the flops' clock pins, which hang on the
        leaf trees, not on the trunk. The trunk's slews are read on the routed
        top; the express trunk repeats more often if they are out of line.
-     - Sign-off's clock check (clock-pin slew at TT) on the routed top.
-     - open
+     - Run 23: sign-off's clock-pin slew at TT, 23.4 ps at the top, and ``make
+       clock-stages``, which reads the slew at every pin of the tree at each
+       corner and mode and passed.
+     - closed by run 23
    * - K11
      - The plan did not say over which registers the mean arrival is taken.
        Over the registers on port paths, two thirds of which capture from
@@ -429,8 +436,10 @@ covers it.
        mean at FF (29.3 ps at SS), and its bank budgets passed with +27.1 ps
        of least slack. If a routed top misses, the taps are padded against
        both corners.
-     - Sign-off's clock check at SS, TT and FF, ``make budget-check``.
-     - open
+     - Run 23: port registers within 27.5 ps of the mean at FF in sign-off's
+       clock check, and ``make budget-check`` 8 of 8 in both modes, least slack
+       +29.9 ps.
+     - closed by run 23
    * - K13
      - The last padding stage drives a larger load than a BUFx3, so its
        delay and slew grow and the 20 ps step and the bank pin slew, on
@@ -452,8 +461,9 @@ covers it.
      - None in the script. The bank budgets are judged on the flat routed
        design, where a miss shows as a negative budget slack; the step was
        18.6 ps before.
-     - ``make budget-check`` in func and shift mode.
-     - open
+     - Run 23: ``make budget-check`` 8 of 8 in func and shift mode, least slack
+       +29.9 ps (bank 3, read).
+     - closed by run 23
    * - K15
      - Counted at its derated midpoint, a bank's latest flop lands about
        21 ps after the common arrival, and a tap rounded up by half a step
@@ -461,8 +471,9 @@ covers it.
      - minor
      - None in the script. The insertion delay is measured on the routed
        top.
-     - ``make clock-insertion`` at SS, TT and FF.
-     - open
+     - Run 23: ``make clock-insertion`` reads 565.5 ps at SS, over the 560 ps
+       aim and under the 595 ps limit.
+     - confirmed; the 560 ps aim is pending
    * - K16
      - The delay that every register tap needs sits at the register trunk's
        root, after the split from the express trunk, so it is not common to
@@ -491,8 +502,8 @@ covers it.
        these nets (the platform's set-up passes M6 to M7 to it, and run 22b
        routed trunks on M4), and it has no layer range for single nets. The
        rule halves the resistance on whichever layer is taken.
-     - Routed length of the rule nets by layer (run 24 record).
-     - open
+     - Run 24 stopped in detailed routing, so no routed layer figure exists.
+     - withdrawn with the rule, which stays off after run 24
    * - K19
      - The estimate at half of M6's resistance is early wherever a trunk
        lands on M4, whose rule wire has 0.85 times M6's plain resistance, so
@@ -500,9 +511,8 @@ covers it.
      - serious
      - None in the script. The residual is measured on the routed top for
        each bank pin against the script's prediction.
-     - Script prediction against flat routed arrival at each bank clock pin
-       (run 24 record).
-     - open
+     - Run 24 stopped before a routed arrival.
+     - withdrawn with the rule
    * - K20
      - The only evidence was run 22b's extraction with the trunk resistance
        halved, which keeps 22b's layers, lengths and capacitance.
@@ -519,18 +529,16 @@ covers it.
      - serious
      - None before routing. The ECO stage repairs setup and hold on the
        extracted layout.
-     - Hold buffer count by class and sign-off's hold at FF on a routed top
-       with the rule.
-     - open
+     - Run 24 stopped before a routed hold figure.
+     - withdrawn with the rule
    * - K22
      - The rule's capacitance per um is assumed equal to a plain wire's.
        Where neighbour tracks are empty the doubled width adds capacitance
        that the doubled spacing does not take back.
      - minor
      - None. The routed extraction gives the figure.
-     - Extracted resistance and capacitance of the rule nets against plain
-       nets (run 24 record).
-     - open
+     - Run 24 stopped before an extraction.
+     - withdrawn with the rule
    * - K23
      - The channel and spine budgets count no rule wires. Two rule trunks in
        the spine need about six tracks, not two.
@@ -546,9 +554,8 @@ covers it.
      - minor
      - Accepted: a later build leaves ``ring_clk`` out of the rule. Run 24
        still has it.
-     - The rule's net list in the tree stage's log; run 24's global routing
-       dropped the rule on four ring_clk bank taps.
-     - open
+     - Run 24 kept ``ring_clk`` in the rule and was stopped in detailed routing.
+     - withdrawn with the rule
    * - K25
      - A rule wire on M2 or M3 next to M1 buffer pins can block neighbouring
        cells' pin access or give new DRC classes.
@@ -566,8 +573,9 @@ covers it.
      - The rule warnings of global routing are read (four ``ring_clk`` taps
        in run 24), and the routed wires of the rule nets are counted by layer
        and taper.
-     - Routed DEF query of the rule nets (run 24 record).
-     - open
+     - Run 24: global routing dropped the rule on four ``ring_clk`` taps;
+       detailed routing was stopped.
+     - withdrawn with the rule
    * - K27
      - The leaf nets stay estimated as plain M6 wires while the router puts
        them on M2 to M7, and the leaf model was fitted to estimates, so each
@@ -575,38 +583,41 @@ covers it.
      - minor
      - None. It predates the rule; the top's sinks reached 556 ps in run 22b
        against a 530.8 ps target.
-     - ``make clock-stages`` and ``make clock-insertion`` on the routed top.
-     - open
+     - Run 23: ``make clock-insertion`` reads 565.5 ps at SS against the tree
+       stage's 530.8 ps target of run 21, the same tree.
+     - confirmed; the 560 ps aim is pending
    * - K28
      - A far bank clocked early or late by the estimate's error shifts hold
        on paths into it at FF, where the wire error weighs more against cell
        delays.
      - serious
      - None before routing; judged on the routed top.
-     - Sign-off timing at FF, ``make flat-timing`` and ``make budget-check``.
-     - open
+     - Run 23, without the rule: sign-off hold at FF +5.1 ps at the top, ``make
+       flat-timing`` +6.6 ps at FF, ``make budget-check`` 8 of 8.
+     - closed by run 23 for the release without the rule
    * - K29
      - The bank's count of its own tree depends on its clock pin's slew,
        which the rule changes.
      - minor
      - The script reads the pin slew from its own estimate, as before.
-     - Routed slew at each bank clock pin against the tree stage's log.
-     - open
+     - Run 24 stopped before a routed slew.
+     - withdrawn with the rule
    * - K30
      - Clock slew at every clock pin and the vias at the BUFx16f pins are
        unchanged by the rule.
      - minor
      - None. Sign-off's clock slew limit applies at every corner; there is no
        electromigration check in sign-off.
-     - Sign-off ``clocks`` and ``electrical``.
-     - open
+     - Run 23, without the rule: sign-off ``clocks`` and ``electrical`` passed,
+       clock-pin slew 23.4 ps at TT.
+     - closed by run 23 for the release without the rule
    * - K31
      - Wider trunk wires add a little clock power, and an earlier common
        arrival removes padding stages.
      - minor
      - None.
-     - ``make power-groups`` on a signed-off top with the rule.
-     - open
+     - Run 23 has no rule; its top power is 17.76 mW at TT.
+     - withdrawn with the rule
    * - K32
      - The plan said that every clock net was routed on M6 and M7 and
        predicted a common arrival for that case, which no run had.
@@ -623,4 +634,122 @@ covers it.
        capacitance assumption, and that release 1.1 is built without the
        rule.
      - This plan; the tree stage's log lists the count.
+     - fixed in the plan
+   * - E1
+     - The port split moves a load to the twin only under 80 ps of setup slack.
+       If the enable had the 193 ps that its sign-off figure plus its 186 ps of
+       hold cells suggest, it would stay behind the delay again. A twin load
+       with 45 ps of hold slack can lose 47 ps to routing and then need delay
+       itself.
+     - serious
+     - The rule keeps the setup bound, because the flow reads the enable at 31
+       ps of setup on placement parasitics after the tree (release 1.1), not at
+       the sign-off figure. The hold bound is raised to 60 ps, the 10 ps margin
+       and the 32 ps that routing took in run 21. The hold repair moves only
+       loads that miss hold behind a delay cell, so a twin load that later needs
+       delay does not delay the others.
+     - The tree stage's log (the loads each split moves) and the top's sign-off
+       setup at SS on the first routed top with the split.
+     - accepted in part; open until that top
+   * - E2
+     - The ECO stage repaired setup to 5 ps and the threshold swaps to 3 ps,
+       below release 1.2's +10 ps target at SS, and routing can move a path by
+       32 ps.
+     - serious
+     - The ECO stage repairs setup to 15 ps and the swaps to 13 ps. The plan
+       states the targets.
+     - The top's sign-off setup at SS.
+     - fixed in the flow; open until that top
+   * - E3
+     - The flow's global connection skips dont_touch cells, so the 425 spare
+       gates of each bank and the 390 of the top would keep their supply pins
+       open.
+     - serious
+     - The spare script connects the supplies before it marks the cells and
+       stops if a supply pin is left open. ``make bank-check`` failed on the
+       first trial placement (850 open supply pins) and passes on the fixed one.
+     - ``make bank-check`` and ``packer-check`` (supply pins), sign-off's grid
+       and LVS.
+     - fixed
+   * - E4
+     - A dont_touch spare cannot be rewired, and the unmarked spare flops can be
+       resized by repair.
+     - minor
+     - The ECO map clears dont_touch on each spare it takes and on its tie net,
+       rewires, and marks the spares again. The plan says that a repair may
+       resize a spare flop or change its flavor, which does not matter to its
+       later use (one bank flop became SDFHx2 in placement).
+     - The ECO map script and its sign-off ``frozen`` check.
+     - fixed in the plan
+   * - E5
+     - The ECO routes only the changed nets, but every incremental route of
+       release 1.1 stopped with DRT-1231, and a full route fails the bound on
+       nets routed again.
+     - serious
+     - Run 26 finds the cause of DRT-1231 on release 1.1's routed top and gives
+       the incremental route that the ECO uses.
+     - Run 26; the ECO's ``nets_rerouted`` goal.
+     - open until run 26
+   * - E6
+     - ERRORS[4] rebuilt as whole fan-in cones needs a 6-bit compare (about 22
+       gates) and a 9-way read mux, more AO21, OA21 and AO22 spares than the
+       groups beside release and the ring bridge hold.
+     - serious
+     - The patch is the difference at nets that both netlists share (the AOI21
+       that is ``credit_accept``, the holding registers' enable, the old read
+       data), and the plan gives its dry run: about 14 spare cells in three or
+       four groups.
+     - The ECO map script, sign-off ``equiv`` against the resynthesized netlist.
+     - fixed in the plan
+   * - E7
+     - The specification had no ERRORS[4] text, and the RTL patch sets the flag
+       for a credit before the first load, where no limit has been loaded yet.
+     - serious
+     - The specification states each case: the load cycle, a lowered limit,
+       before the first load, during a core reset, and that the flag changes no
+       flit and no credit.
+     - Interface specification, Credits and Registers of node 0; the bench's
+       run ``surplus_credits``, with a phase for each case.
+     - fixed in the specification
+   * - E8
+     - The plan gave no cost of the spare flops and said that their clock pins
+       were their only dynamic power, though their scan inputs toggle with the
+       chain.
+     - minor
+     - The plan gives about 1.5 uW a flop at TT, 0.9 mW for the die's 586 clk
+       spare flops, and takes insertion and skew from the first routed top.
+     - ``make clock-insertion`` and ``make power-groups`` on the first routed
+       top with spares.
+     - fixed in the plan
+   * - E9
+     - The greatest distance to a group was given only for the top and at global
+       placement, and the greedy choice was called the least possible.
+     - minor
+     - The plan calls the choice greedy and gives the bank's figure. ``make
+       spare-report`` measures both levels on their final layouts.
+     - ``make spare-report``.
+     - fixed
+   * - E10
+     - The 2% counted tie cells, and the mix was said to follow the logic's
+       share of flops and of OR3, which it does not.
+     - minor
+     - The plan gives 2% with ties and 1.7% without, and says which kinds of
+       cell the mix takes and why it has fewer flops than the logic.
+     - This plan.
+     - fixed in the plan
+   * - E11
+     - Release 1.2's RTL exists only as a patched copy, and a later change to
+       ``rtl/`` would rebuild another base under the same patch.
+     - minor
+     - ``make eco-sources`` writes the release's RTL to ``build/eco/src``, which
+       the hand-off takes, and ``eco/`` records the base sources' checksums,
+       which it checks before patching.
+     - ``make eco-sources``.
+     - open
+   * - E12
+     - The bank's 8 x 493 spares serve no described flow.
+     - minor
+     - The plan says that they are held for a later bank change and that no bank
+       ECO flow exists yet.
+     - This plan.
      - fixed in the plan

@@ -469,6 +469,30 @@ up to 587 ps outside against the first split of 0.50 T, and the bank's side
 left 244 ps unused. The scan ports of the ``clk`` chains therefore give the
 top 0.70 T.
 
+An input port drives its loads through one port buffer, and the hold repair
+puts its delay cells on the port net, ahead of that buffer, whenever one
+load misses hold. In release 1.1 that delayed the enable of lane 0's sector
+clock gate by 186 ps of hold cells that only the valid's pin register
+needed, and the gate is clocked about 170 ps before the registers, so the
+top's worst setup path at SS (+6.6 ps) ran from ``ingress0_valid`` into that
+enable. Before the first repair after the clock tree,
+``flow/scripts/packer_port_split.tcl`` gives each such port buffer a twin
+on the port net, which takes the loads with under 80 ps of setup slack and at
+least 40 ps of hold slack. The repair moves only the loads that miss hold
+behind a new delay cell, so the twin's loads keep their direct path. On
+release 1.1's tree this split the buffers of ``ingress0_valid``,
+``ingress2_valid``, ``ingress3_valid`` and ``open_valid``. There, the
+enable's load had 31 ps of setup and 72 ps of hold slack on placement
+parasitics, and the valid's other loads 112 to 212 ps of setup and 52 to
+95 ps of hold. The hold bound of 60 ps covers the 10 ps margin and the 32 ps
+that routing took from the worst enable path in run 21.
+
+Release 1.2 asks for setup of at least +10 ps at SS in the top's sign-off,
+and hold of at least +5 ps at FF at both levels and flat. Release 1.1's next
+worst setup paths, after the enable, were at +10.3 to +15.6 ps (lane 3's
+tag register into its skid buffer), so the ECO stage repairs setup to 15 ps
+on its extraction and the threshold swaps after it to 13 ps.
+
 Latency
 =======
 
@@ -488,6 +512,236 @@ delay line, whose last stage loads the flit register. The ``word_valid``
 assertion compares the delay line with the bank outputs, not with the words
 at the flit register, so it would not see a missing stage. The flit data
 compare of run ``workload`` would.
+
+Spare cells
+===========
+
+Both levels carry spare cells from release 1.2 on, so that a late change can
+be made in the metal layers alone. A spare group is a small set of unused
+gates and scan flops with their inputs tied low, placed beside the logic that
+it is likely to serve. The count at each level is about 2% of its placed
+cells, tie cells included, and 1.7% without them.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+   :widths: 16 14 14 16 40
+
+   * - Level
+     - Groups
+     - Cells each
+     - Spare cells
+     - Placed cells of release 1.1
+   * - bank
+     - 17
+     - 29
+     - 493 (2.0%)
+     - 24,773
+   * - top
+     - 30
+     - 15
+     - 450 (2.0%)
+     - 22,799
+
+The mix is taken from the kinds of cell that make up most of each level's
+own logic without its repair buffers: scan flops, inverters, NAND2 and NOR2,
+AOI21 and OAI21, AO21 and OA21, and OA211 in the bank. Wider gates such as
+OR3 and OR5 are left out, because two small spares build one. ASAP7 has no
+2:1 mux cell, so an AO22 with an inverter stands in for one. A late change
+is most often a new register with a little logic, or a term added to an
+existing one, so a group carries 4 or 2 flops, fewer than the logic's
+share. Gates are RVT, as most of the logic
+is, and flops are LVT SDFHx1, as every flop is. A spare cell can't change its
+threshold in a metal-only change, so a late path that needs speed takes a
+spare buffer rather than a faster gate.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Cell
+     - Bank
+     - Top
+   * - SDFHx1 (LVT scan flop)
+     - 4
+     - 2
+   * - INVx2
+     - 3
+     - 2
+   * - BUFx4
+     - 2
+     - 1
+   * - NAND2x1
+     - 3
+     - 2
+   * - NOR2x1, AOI21x1, OAI21x1, AO21x1, OA21x2, AO22x1
+     - 2 each
+     - 1 each
+   * - OA211x2
+     - 1
+     -
+   * - TIELOx1
+     - 4
+     - 2
+
+The top's groups are half the bank's, and there are more of them, because
+the top's logic lies along some 1,700 um of strips where the bank's lies in
+one 84 x 73 um block.
+
+Groups are placed by ``flow/scripts/spare_cells.tcl``, with each level's own
+list in ``bank_spares.tcl`` and ``packer_spares.tcl``. A group goes first
+beside each unit of the data flow, at the unit's register nearest to the
+centroid of its registers. The remaining groups go one at a time where the
+logic is farthest from any group. This greedy choice keeps the greatest
+distance from a logic cell to its nearest group small, though not always the
+least that the count allows. The script prints that distance, and ``make
+spare-report`` measures it on the final layouts.
+
+.. list-table:: Groups placed by the data flow
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Level
+     - Beside
+     - Groups at the farthest logic
+   * - bank
+     - each of the four lane queues, the aligner (write path), the
+       scoreboard, the read path and the ring node
+     - 9
+   * - top
+     - each of the four ingress ports in the west strip, the lane credits
+       in the spine, line open, release, the flit register at the east end,
+       the status counters, the ring bridge and node 0
+     - 19
+
+On release 1.1's top placement the 30 groups leave no logic cell more than
+53 um (Manhattan) from a group, 19 um on average, and the far groups land in
+the spine, the outer strips and the east strip. In the bank, the 17 groups
+leave no logic cell more than 22 um from a group, 10 um on average, after the
+full global placement. At the top, the groups are made
+after global placement, before the scan chains are stitched. In the bank
+they are made after the placement without pins, where the chains are
+stitched, and are moved to the points of the full global placement before
+detailed placement, because the first placement does not yet see the pins.
+
+Each gate input is tied to a TIELOx1 cell of its group, at most 16 loads a
+tie cell, and each gate output is left open. A spare flop takes D from a tie
+cell, ``scan_en`` on SE and its clock pin on ``clk``. The groups beside the
+bank's ring node and the top's ring bridge and node 0 have half their flops
+on ``ring_clk`` instead: two in the bank and two at the top. Spare gates,
+tie cells and tie nets are marked dont_touch in the database, which every
+later stage reads, so the resizer's design and timing repair, buffer
+removal, the port split and the ECOs' threshold swaps leave them alone. The
+global connection skips dont_touch cells, so the script connects their
+supply pins first and stops if one is left open. The flops are not marked,
+because the tree builder stops on a dont_touch sink. Their only timing path
+is the scan shift path, so a repair can pad hold at their scan input, or
+resize them or change their flavor, which does not matter to their later
+use.
+
+Spare flops are scan flops on the chains of their own clock, stitched in
+place order like every other flop, so a flop taken into use stays on its
+chain and full scan holds. The chain checks of ``make bank-check`` and
+``packer-check`` and the scan shift simulations count and shift every flop
+on a chain, spares included. The spare flops add 66 ``clk`` and 2
+``ring_clk`` sinks in each bank (about 1.5% of its flops) and 58 and 2 at the
+top. They join the nearest leaf clusters and taps, so insertion delay and
+skew move by the leaf buffers' spread alone, which the flat insertion figures
+of the first routed top show. Only the spare flops draw dynamic power, at
+their clock pins and at their scan inputs, which the chain drives from the
+flop before. At about 1.5 uW a flop at TT (the clock pin's energy from the
+LVT Liberty at 1.125 GHz), the 586 ``clk`` spare flops of the die take about
+0.9 mW, 0.4% of release 1.1's 231 mW.
+
+Late changes
+============
+
+A functional change after the base layers are fixed is made as a metal-only
+ECO on the routed top. The base layers are every GDS layer below M1 (wells,
+fins, gate, active, the implant and threshold layers, local interconnect and
+V0) and the cells' own M1. M1 changes only where the router lands a via on a
+pin. No cell is added, removed, moved, resized or given another threshold.
+Only wires and vias change, and spare cells are taken into use by rewiring
+their pins from the tie nets.
+
+You derive the patch as follows. The changed RTL is synthesized by the top's
+own synthesis, and its registers are matched by name with the base netlist,
+which synthesis keeps. The new registers and those whose next-state logic
+changed define the patch. Whole fan-in cones would rebuild logic that the
+base already has (a 6-bit compare, a 9-way read mux), which would take more
+spares than a group holds, so the patch is the difference at nets that both
+netlists share: a register output, an enable, a decoded address, or the
+output of the base's own gate for a term of the new logic. These nets are
+found by the names of the registers around them, and the new logic between
+them and the changed registers is mapped by hand onto spare cells of the
+nearest groups. The map is a readable script that connects each spare pin
+to a found net, checked against the resynthesized netlist by the sign-off
+equivalence check, which compares the two register by register. It clears
+dont_touch on each spare that it takes and on that spare's tie net, rewires
+them, and marks the spares dont_touch again, so that no later repair of the
+ECO resizes them.
+
+The first change, ERRORS[4] (Interface specification, Registers of node 0),
+maps on release 1.1's netlist as follows, which sets the count of nets that
+its route may touch. The base nets were found in that netlist by the
+registers around them, and ``credit_accept`` by simulating the release
+logic on random values of its registers and ports, since synthesis merged it
+into the counter's update.
+
+.. list-table:: ERRORS[4] on spare cells
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - New logic
+     - Spare cells
+     - Base nets that it reads
+   * - sticky flag on ``clk``, set when ``credit_pin`` is high and
+       ``credit_accept`` low, cleared by reset or counter clear
+     - SDFHx1, OA21, NOR2, INV, beside release
+     - ``credit_pin``'s QN, the OA31 output that equals ``credit_accept``
+       (``u_release_control/_0417_``), the status counters' reset-or-clear
+       NAND2 (``u_status_counters/_0696_``)
+   * - holding bit on ``clk``, loaded with the bridge's request
+     - SDFHx1, AO22, 2 INV, beside the ring bridge
+     - the holding registers' keep term (the NAND2 of the request and the
+       synchronized acknowledge)
+   * - snapshot bit on ``ring_clk``, loaded with ``up_strobe``, cleared by
+       the ring reset
+     - SDFHx1 (``ring_clk``), AO22, NOR2, INV, beside the ring bridge or node 0
+     - the inverted strobe and the buffered ring reset that bit 0 uses
+   * - ERRORS[4] in the read data of node 0
+     - AO21 ahead of the data register's D pin, beside node 0
+     - the decoded read of ERRORS that bits 0 to 3 use, the old input of
+       the OA21 ahead of ``node_data[4]``
+
+That is about 14 spare cells in three or four groups, with 3 flops of which
+one is on ``ring_clk``, and about 20 nets whose pins change, tie nets
+included. The longest new wire runs from the release logic to the ring
+bridge, about 100 um on release 1.1's placement, which a spare BUFx4 can
+repeat if its slew or setup needs it.
+
+The ECO then routes only the nets whose pins changed, with the other wires
+kept (release 1.1's incremental routes stopped with DRT-1231, runs 21 and
+22; run 26 gives the cause and the route that the ECO uses), times the result at the sign-off corners on the flow's extraction, and
+mends any miss with metal and spare cells alone: a spare buffer on a long
+wire, or another spare gate nearer its loads. Its sign-off configuration
+freezes the base's final database (``base_layers``, ``placement``,
+``clock_tree``, ``pins`` and ``outline``), lists the spare cells that it took
+into use under ``except``, and bounds the nets routed again at the count that
+the patch needs, so that an ECO that routes everything again fails.
+
+The functional change travels as a patch in ``eco/``, which ``make``
+applies to a copy of ``rtl/`` and ``tb/`` in the build folder. The
+repository's ``rtl/`` and ``tb/`` stay the base design, so a clean checkout
+rebuilds the base layout from its own sources, with no repository history,
+and the ECO's synthesis, bench and sign-off read the patched copy, which is
+also the release's RTL for hand-off (``make eco-sources`` writes it to
+``build/eco/src``). The base commit is the commit at which the base layout
+was signed off.
+
+The bank's spares are held for a later bank change. No bank ECO flow exists
+yet: a change there gives one new bank layout for all eight placements, new
+timing views and a new flat timing, which this plan does not cover.
+
 
 Sizing
 ======

@@ -10,6 +10,12 @@ register ring on its own 200 MHz clock.
 
 ![Routed top level](doc/images/packer_routed.png)
 
+Release 1.2, in progress, adds spare cells to both levels, fixes the top's
+worst setup path at its cause and makes the first functional change,
+ERRORS[4], as a metal-only ECO on spare cells (`doc/plan.rst`, Spare cells
+and Late changes). It is not signed off yet, so every figure below is
+release 1.1's.
+
 Every figure in the table below is release 1.1's, from run 23: one
 uninterrupted `make signoff`, typed as it stands, at commit 690371d in a
 clean clone with an empty build folder. It built both levels, ran both
@@ -20,9 +26,12 @@ top with SIGNOFF PASS (28 passed; the lock check was not applicable in that
 clone, see below), and every project check of
 `make checks` passed on that build. Release 1.0's figure (run 16, commit
 c96118b) stands beside each one. `runs/23_release_1_1_make_signoff.rst`
-gives the run. Commits after 690371d change records, documents and the
-measurement scripts, and add the trunk rule of run 24, which is off by
-default, so `make signoff` on main runs release 1.1's flow unchanged.
+gives the run. A second `make signoff` of release 1.1, from a clean clone
+of 36477d9 with the locked limits beside the checkout and nothing else
+running, took 3 h 14 min, passed the same checks with the lock check
+passing as well (bank 28 passed, top 29), and left `runs/signoff.csv`
+unchanged. Main now builds release 1.2's base, with spare cells; to rebuild
+release 1.1, check out commit 690371d and type `make signoff` there.
 
 The picture is the routed top of release 1.1 (the flow's own final report,
 scaled): ingress logic in the west strip, the lane and open broadcast in the
@@ -213,13 +222,15 @@ bank's sign-off run (`SIGNOFF_BANK_CORES`), which overlaps the top's flow,
 and 10 for the top's (`SIGNOFF_CORES`), with two make jobs. Placement and
 routing depend on the thread count, so other counts give other layouts.
 Run 23, release 1.1, was `make signoff` as typed and took 5 h 30 min on 15
-cores, with a trial run of 3 to 4 threads beside it. Run 16, release 1.0, took 4 h 40 min with these counts given on the
+cores, with a trial run of 3 to 4 threads beside it, and 3 h 14 min on
+its own. Run 16, release 1.0, took 4 h 40 min with these counts given on the
 command line (`make -j2 BANK_CORES=12 PACKER_CORES=12 SIGNOFF_BANK_CORES=3
-SIGNOFF_CORES=10 signoff`). To rebuild release 1.0 itself, check out commit
-c96118b and run that command there, since its defaults were 8 and 6 threads.
+SIGNOFF_CORES=10 signoff`). To rebuild release 1.1, check out commit 690371d
+and type `make signoff`. To rebuild release 1.0, check out commit c96118b
+and run the command above there, since its defaults were 8 and 6 threads.
 Sign-off compares `signoff/*.limits.toml` with the locked copies where the
-machine keeps them; in run 23's clone it found none, and its `lock` check
-was not applicable there.
+machine keeps them, beside the checkout: there its `lock` check passes, and
+in run 23's clone, which had none beside it, it was not applicable.
 
 The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME`,
 Yosys with its SystemVerilog reader, OpenROAD, Verilator, KLayout and the
