@@ -20,6 +20,7 @@ include flow/packer.mk
 include flow/views.mk
 include model/model.mk
 include scripts/checks.mk
+include flow/eco.mk
 
 # Landing checks
 ci test:

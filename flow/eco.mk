@@ -1,0 +1,50 @@
+# ECO sources
+
+# The released rtl/ and tb/ stay as the layout was built from them. A
+# functional change comes as patches in eco/, applied to a copy of the
+# sources in build/eco/src, whose design.json points at the copy. Give
+# ECO_PATCHES to apply only some of them.
+ECO_SRC = build/eco/src
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_BASE_FILES = $(sort $(shell find rtl tb sim -type f)) design.json
+
+# Checksums of the base sources that the patches apply to. A change of rtl/
+# would give another base layout under the same patch, so the copy is made
+# only from these sources; make eco-base writes the file for a new base.
+ECO_BASE = eco/base.sha256
+
+.PHONY: eco-sources eco-base
+
+eco-sources: $(ECO_SRC)/design.json
+
+eco-base:
+	{ echo "# Base sources of the patches in eco/, written by make eco-base"; sha256sum $(ECO_BASE_FILES); } > $(ECO_BASE)
+
+# Paths in design.json count from the project's root
+ECO_RELOCATE = import json, sys; \
+  source = sys.argv[1]; path = source + "/design.json"; design = json.load(open(path)); \
+  move = lambda files: [source + "/" + name for name in files]; \
+  design.update(files=move(design["files"]), inc=move(design["inc"])); \
+  design["bench"].update({key: move(design["bench"][key]) for key in ("files", "inc", "data")}); \
+  [macro.update(model=source + "/" + macro["model"]) for macro in design["macros"] if macro.get("model")]; \
+  open(path, "w").write(json.dumps(design, indent=2) + "\n")
+
+# Copy the sources again when the content of a source, a patch or the base
+# checksums changes, or the list of patches does. A patch must apply with no
+# fuzz, and a copy whose base or patch fails is removed, so that no later
+# make takes it as built.
+ECO_STAMP := $(call content_stamp,build/eco/stamps/sources,$(ECO_BASE_FILES) $(ECO_BASE) $(ECO_PATCHES))
+
+$(ECO_SRC)/design.json: $(ECO_STAMP)
+	sha256sum $(ECO_BASE_FILES) | diff - <(grep -v '^#' $(ECO_BASE)) \
+	  || { echo "eco: the sources are not the base in $(ECO_BASE)"; rm -rf $(ECO_SRC); exit 1; }
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb sim design.json $(ECO_SRC)/
+	for patch_file in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch_file"; \
+	  patch -p1 -d $(ECO_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch_file \
+	    || { echo "eco: $$patch_file does not apply to the base sources"; rm -rf $(ECO_SRC); exit 1; }; \
+	done
+	python3 -c '$(ECO_RELOCATE)' $(ECO_SRC)
+	@echo "eco: $(ECO_SRC) holds the sources with $(words $(ECO_PATCHES)) patches"
