@@ -636,21 +636,20 @@ covers it.
      - This plan; the tree stage's log lists the count.
      - fixed in the plan
    * - E1
-     - The port split moves a load to the twin only under 80 ps of setup slack.
+     - The port split moved a load to the twin only under 80 ps of setup slack.
        If the enable had the 193 ps that its sign-off figure plus its 186 ps of
-       hold cells suggest, it would stay behind the delay again. A twin load
-       with 45 ps of hold slack can lose 47 ps to routing and then need delay
+       hold cells suggest, it would stay behind the delay again, and a twin load
+       with 45 ps of hold slack could lose 47 ps to routing and then need delay
        itself.
      - serious
-     - The rule keeps the setup bound, because the flow reads the enable at 31
-       ps of setup on placement parasitics after the tree (release 1.1), not at
-       the sign-off figure. The hold bound is raised to 60 ps, the 10 ps margin
-       and the 32 ps that routing took in run 21. The hold repair moves only
-       loads that miss hold behind a delay cell, so a twin load that later needs
-       delay does not delay the others.
-     - The tree stage's log (the loads each split moves) and the top's sign-off
-       setup at SS on the first routed top with the split.
-     - accepted in part; open until that top
+     - The split now sorts the loads by hold slack alone: every load with at
+       least 60 ps goes to the twin, whatever its setup slack. The first trial
+       of the setup rule on the new placement split only open_valid, as the case
+       predicts. The hold repair moves only loads that miss hold behind a delay
+       cell, so a twin load that later needs delay does not delay the others.
+     - The tree stage's log (each split with its loads' hold slack) and the
+       top's sign-off setup at SS on the first routed top with the split.
+     - fixed in the flow; open until that top
    * - E2
      - The ECO stage repaired setup to 5 ps and the threshold swaps to 3 ps,
        below release 1.2's +10 ps target at SS, and routing can move a path by

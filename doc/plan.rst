@@ -477,15 +477,13 @@ needed, and the gate is clocked about 170 ps before the registers, so the
 top's worst setup path at SS (+6.6 ps) ran from ``ingress0_valid`` into that
 enable. Before the first repair after the clock tree,
 ``flow/scripts/packer_port_split.tcl`` gives each such port buffer a twin
-on the port net, which takes the loads with under 80 ps of setup slack and at
-least 40 ps of hold slack. The repair moves only the loads that miss hold
-behind a new delay cell, so the twin's loads keep their direct path. On
-release 1.1's tree this split the buffers of ``ingress0_valid``,
-``ingress2_valid``, ``ingress3_valid`` and ``open_valid``. There, the
-enable's load had 31 ps of setup and 72 ps of hold slack on placement
-parasitics, and the valid's other loads 112 to 212 ps of setup and 52 to
-95 ps of hold. The hold bound of 60 ps covers the 10 ps margin and the 32 ps
-that routing took from the worst enable path in run 21.
+on the port net, which takes the loads with at least 60 ps of hold slack:
+the 10 ps margin and the 32 ps that routing took from the worst enable path
+in run 21, with room to spare. The repair moves only the loads that miss
+hold behind a new delay cell, so the twin's loads keep their direct path
+unless they miss hold themselves. On release 1.1's tree (placement
+parasitics) this split ``ingress0_valid``, whose pin register's path had
+52 ps of hold slack and the enable's 72 ps, and ``ingress3_valid``.
 
 Release 1.2 asks for setup of at least +10 ps at SS in the top's sign-off,
 and hold of at least +5 ps at FF at both levels and flat. Release 1.1's next
