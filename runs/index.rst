@@ -43,6 +43,7 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 23a    bank, release 1.1 build           GDS, sign-off    0 (+21.0)    0           +9.2         0           0      24,773 cells, SIGNOFF PASS
 23     packer, release 1.1 build         GDS, sign-off    0 (+6.6)     0           +5.1         0           0      22,799 cells, SIGNOFF PASS
 24     packer trial, trunk rule          detailed route   \-           \-          +8.0         0           2,003  stopped, 1,454 rect-only
+25     packer, ERRORS[4] patch, bench    (function)       \-           \-          \-           \-          \-     coverage 99.7%, 29 of 30 mutants
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -71,3 +72,4 @@ Records:
 - `22_packer_threshold_swaps.rst`: the top's ECO with incremental routes (22a) and with a full route and threshold swaps after it (22), and sign-off
 - `23_release_1_1_make_signoff.rst`: one uninterrupted `make signoff` at 690371d from an empty build folder, checks, views and measurements; release 1.1
 - `24_packer_trunk_rule.rst`: the top's trunk nets with a double-width, double-spacing rule, on run 21's placement
+- `25_errors4_bench.rst`: ERRORS[4] as patches on release 1.1's sources, its specification, bench run and function checks
