@@ -744,7 +744,7 @@ covers it.
        the hand-off takes, and ``eco/`` records the base sources' checksums,
        which it checks before patching.
      - ``make eco-sources``.
-     - open
+     - fixed
    * - E12
      - The bank's 8 x 493 spares serve no described flow.
      - minor

@@ -42,6 +42,8 @@ flow_pid=$!
 step lock signoff lock
 step function verdict PARTIAL signoff run signoff/packer.toml -j 6 --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 step bank_design verdict PARTIAL signoff run signoff/bank.toml --only lock,design --out build/signoff/ci_bank_design
+step eco_sources make eco-sources
+step eco_function verdict PARTIAL signoff run signoff/packer_eco.toml -j 6 --only lock,design,bench --out build/signoff/ci_eco_function
 step model python3 tests/test_packer_model.py
 step bridge make bridge-bench
 
