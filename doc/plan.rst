@@ -694,7 +694,7 @@ into the counter's update.
      - Base nets that it reads
    * - sticky flag on ``clk``, set when ``credit_pin`` is high and
        ``credit_accept`` low, cleared by reset or counter clear
-     - SDFHx1, OA21, NOR2, INV, beside release
+     - SDFHx1, OA21, NOR2, INV, beside the status counters
      - ``credit_pin``'s QN, the OA31 output that equals ``credit_accept``
        (``u_release_control/_0417_``), the status counters' reset-or-clear
        NAND2 (``u_status_counters/_0696_``)
@@ -704,18 +704,21 @@ into the counter's update.
        synchronized acknowledge)
    * - snapshot bit on ``ring_clk``, loaded with ``up_strobe``, cleared by
        the ring reset
-     - SDFHx1 (``ring_clk``), AO22, NOR2, INV, beside the ring bridge or node 0
+     - SDFHx1 (``ring_clk``), AOI21, OA21, beside the ring bridge, and an
+       INV beside node 0
      - the inverted strobe and the buffered ring reset that bit 0 uses
    * - ERRORS[4] in the read data of node 0
-     - AO21 ahead of the data register's D pin, beside node 0
+     - AO21 ahead of the OA21 that drives the data register's D pin, and an
+       INV, beside node 0
      - the decoded read of ERRORS that bits 0 to 3 use, the old input of
        the OA21 ahead of ``node_data[4]``
 
-That is about 14 spare cells in three or four groups, with 3 flops of which
-one is on ``ring_clk``, and about 20 nets whose pins change, tie nets
-included. The longest new wire runs from the release logic to the ring
-bridge, about 100 um on release 1.1's placement, which a spare BUFx4 can
-repeat if its slew or setup needs it.
+That is 14 spare cells in three groups, with 3 flops of which one is on
+``ring_clk``, and 28 nets whose pins change, tie nets included
+(``flow/scripts/packer_eco_errors4.tcl`` on the first placement of release
+1.2's base). The longest new wires run from the release logic to the status
+counters, about 70 to 100 um, which a spare BUFx4 can repeat if their slew
+or setup needs it.
 
 The ECO then routes only the nets whose pins changed, with the other wires
 kept (release 1.1's incremental routes stopped with DRT-1231, runs 21 and

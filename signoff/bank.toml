@@ -141,3 +141,8 @@ reason = "the bridge handshake, request into ring_clk and acknowledge into clk, 
 scheme = "qualified"
 from = ["u_bridge.up_hold*", "u_bridge.down_hold*"]
 reason = "holding registers, loaded before the request or acknowledge changes and read only after it is synchronized"
+
+# Release 1.2's hold target, above the specification's zero
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005

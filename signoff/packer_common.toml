@@ -133,3 +133,12 @@ reason = "the bridge handshake, request into ring_clk and acknowledge into clk, 
 scheme = "qualified"
 from = ["u_ring_bridge/up_hold*", "u_ring_bridge/down_hold*"]
 reason = "holding registers, loaded before the request or acknowledge changes and read only after it is synchronized"
+
+# Release 1.2's timing targets, above the specification's zero
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005

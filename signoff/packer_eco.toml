@@ -11,3 +11,17 @@ bank_views = "build/bank/results/asap7/bank/eco"
 synth = "build/packer/results/asap7/packer/errors4/1_2_yosys.v"
 odb = "build/packer/results/asap7/packer/errors4/6_final.odb"
 gds = "build/packer/results/asap7/packer/errors4/6_final.gds"
+
+# The change is made in metal on spare cells of the base's final layout
+[frozen]
+start = "build/packer/results/asap7/packer/eco/6_final.odb"
+keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
+except = ["spare_status_*", "spare_bridge_*", "spare_node0_*"]
+reason = "ERRORS[4] takes spare flops and gates of the groups beside the status counters, the ring bridge and node 0 into use (flow/scripts/packer_eco_errors4.tcl); their places and masters stay, and only their pins' nets change"
+
+# The patch changes the pins of 28 nets, tie nets included, on release 1.1's
+# placement; the rest is room for the nets that the router must route again
+# beside them
+[[goal]]
+figure = "nets_rerouted"
+max = 40
