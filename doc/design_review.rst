@@ -642,13 +642,14 @@ covers it.
        with 45 ps of hold slack could lose 47 ps to routing and then need delay
        itself.
      - serious
-     - The split now sorts the loads by hold slack alone: every load with at
-       least 60 ps goes to the twin, whatever its setup slack. The first trial
-       of the setup rule on the new placement split only open_valid, as the case
-       predicts. The hold repair moves only loads that miss hold behind a delay
-       cell, so a twin load that later needs delay does not delay the others.
-     - The tree stage's log (each split with its loads' hold slack) and the
-       top's sign-off setup at SS on the first routed top with the split.
+     - Confirmed: on release 1.2's first placement the setup rule split only
+       open_valid, and a rule by hold slack alone (60 ps) left the enable (36
+       ps) with the pin register (16 ps). The split now moves the loads whose
+       logic reaches a clock gate's enable, the cause of the path, whatever
+       their slacks, and leaves clock ports alone. A twin load that later misses
+       hold gets its own delay cell behind the twin.
+     - The tree stage's log (each split and its loads) and the top's sign-off
+       setup at SS on the first routed top with the split.
      - fixed in the flow; open until that top
    * - E2
      - The ECO stage repaired setup to 5 ps and the threshold swaps to 3 ps,

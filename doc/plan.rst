@@ -477,13 +477,18 @@ needed, and the gate is clocked about 170 ps before the registers, so the
 top's worst setup path at SS (+6.6 ps) ran from ``ingress0_valid`` into that
 enable. Before the first repair after the clock tree,
 ``flow/scripts/packer_port_split.tcl`` gives each such port buffer a twin
-on the port net, which takes the loads with at least 60 ps of hold slack:
-the 10 ps margin and the 32 ps that routing took from the worst enable path
-in run 21, with room to spare. The repair moves only the loads that miss
-hold behind a new delay cell, so the twin's loads keep their direct path
-unless they miss hold themselves. On release 1.1's tree (placement
-parasitics) this split ``ingress0_valid``, whose pin register's path had
-52 ps of hold slack and the enable's 72 ps, and ``ingress3_valid``.
+on the port net, which takes the loads whose logic reaches a clock gate's
+enable within four gates. The repair moves only the loads that miss hold
+behind a new delay cell, so the registers' delay never sits ahead of the
+enable, which gets a delay of its own only if it misses hold itself. Two
+rules by hold slack were tried first and failed. A twin for loads with
+under 80 ps of setup slack and 60 ps of hold slack split only
+``open_valid`` on the first placement of release 1.2. A twin for loads with
+60 ps of hold slack left the enable of ``ingress0_valid`` (36 ps) with the
+pin register (16 ps). On that placement the rule by enables splits the four
+``ingress*_valid`` buffers, and its first version also split the
+``ring_clk`` root buffer, since a clock port's net is a signal net in the
+database, so clock ports are now left out.
 
 Release 1.2 asks for setup of at least +10 ps at SS in the top's sign-off,
 and hold of at least +5 ps at FF at both levels and flat. Release 1.1's next
