@@ -66,15 +66,17 @@ $(PACKER_RESULTS)/6_final.gds: $(PACKER_RESULTS)/5_route.odb $(PACKER_FINAL_STAM
 
 # Repair the last slew misses on the routed database, as the eco variant of
 # the flow, whose finish and GDS stages then run as usual, with setup and
-# hold. The ECO routes every signal net again (packer_eco.tcl), and the
-# threshold swaps that follow mend what that route moved without a new wire
-# (packer_eco_vt.tcl).
-PACKER_ECO_STAMP := $(call content_stamp,$(PACKER_STAMPS)/eco,$(addprefix flow/scripts/,packer_eco.tcl packer_eco_extract.tcl packer_eco_vt.tcl))
+# hold. The ECO routes the nets that it changed and keeps every other wire
+# (packer_eco.tcl, packer_eco_route.tcl), and the threshold swaps that follow
+# mend what that route moved without a new wire (packer_eco_vt.tcl).
+PACKER_ECO_STAMP := $(call content_stamp,$(PACKER_STAMPS)/eco,$(addprefix flow/scripts/,packer_eco.tcl packer_eco_route.tcl packer_eco_extract.tcl packer_eco_vt.tcl))
 
 $(PACKER_ECO_RESULTS)/6_final.gds: $(PACKER_RESULTS)/6_final.gds $(PACKER_ECO_STAMP)
 	mkdir -p $(PACKER_ECO_RESULTS)
 	$(PACKER_MAKE) FLOW_VARIANT=eco PACKER_ECO_SOURCE=$(PACKER_RESULTS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/packer_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(PACKER_MAKE) FLOW_VARIANT=eco \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/packer_eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
 	$(PACKER_MAKE) FLOW_VARIANT=eco PACKER_VT_SOURCE=$(PACKER_ECO_RESULTS)/5_4_eco.odb \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/packer_eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract run
 	$(PACKER_MAKE) FLOW_VARIANT=eco PACKER_VT_SOURCE=$(PACKER_ECO_RESULTS)/5_4_eco.odb \

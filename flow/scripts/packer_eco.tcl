@@ -5,7 +5,8 @@
 # over sign-off's 320 ps (run 15: 8 pins at SS, up to 363 ps). The ECO
 # sizes up the drivers of every pin over 280 ps on the extracted parasitics,
 # splits the nets that stay over at their bank crossings, repairs the setup
-# and hold that detailed routing moved and routes every signal net again.
+# and hold that detailed routing moved and rips up the nets that changed.
+# packer_eco_route.tcl routes them in detail and keeps every other wire, and
 # packer_eco_vt.tcl then mends what that route moved by threshold swaps and
 # writes the routed database of the eco variant, whose finish and GDS stages
 # run as usual.
@@ -192,10 +193,27 @@ unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
 repair_timing -setup -hold -setup_margin 5 -hold_margin 8 -skip_pin_swap -skip_gate_cloning -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Legalise only the new and resized cells
+# Every other cell is LOCKED for the legaliser, so that no routed neighbour
+# moves and its nets keep their wires, then PLACED again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+      && [dict get $places $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "packer eco: [llength $locked] unchanged cells locked for legalisation"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Route again every net whose pins changed or moved
+# Rip up every net whose pins changed or moved
 set after [pin_nets $block]
 set changed {}
 dict for {name pins} $after {
@@ -214,32 +232,15 @@ dict for {name pins} $after {
     lappend changed $name
   }
 }
-
-# Route every signal net again from its guides
-# An incremental route of the changed nets, and of their neighbours' too,
-# stopped twice with DRT-1231 on an untouched flop's pin when it ripped up
-# that flop's net (run 21), because the router finds access points only for
-# the nets that it routes. The clock nets keep their wires.
-set signal_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr signal_nets
   }
 }
-puts "packer eco: [llength $changed] nets changed, $signal_nets signal nets to route again"
+puts "packer eco: [llength $changed] nets changed and ripped up"
 global_route -end_incremental
 
-# Route in detail, with the flow's own settings
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$route_args -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+# Every other wire is kept, and packer_eco_route.tcl routes in detail
+write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+write_sdc $::env(RESULTS_DIR)/5_4_eco_grt.sdc
