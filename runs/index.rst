@@ -44,6 +44,7 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 23     packer, release 1.1 build         GDS, sign-off    0 (+6.6)     0           +5.1         0           0      22,799 cells, SIGNOFF PASS
 24     packer trial, trunk rule          detailed route   \-           \-          +8.0         0           2,003  stopped, 1,454 rect-only
 25     packer, ERRORS[4] patch, bench    (function)       \-           \-          \-           \-          \-     coverage 99.7%, 29 of 30 mutants
+26     packer, ECO incremental route     ECO swaps        0 (+10.0)    0           +7.0         \-          0      353 nets routed, 24,434 kept
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -73,3 +74,4 @@ Records:
 - `23_release_1_1_make_signoff.rst`: one uninterrupted `make signoff` at 690371d from an empty build folder, checks, views and measurements; release 1.1
 - `24_packer_trunk_rule.rst`: the top's trunk nets with a double-width, double-spacing rule, on run 21's placement
 - `25_errors4_bench.rst`: ERRORS[4] as patches on release 1.1's sources, its specification, bench run and function checks
+- `26_packer_eco_incremental_route.rst`: the cause of DRT-1231 in the top's ECO route, and the ECO that routes only the nets it changes
