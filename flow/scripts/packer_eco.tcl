@@ -188,9 +188,11 @@ puts "packer eco: $split_count nets split at their bank crossings"
 # to 15 ps on the bank and ingress paths (run 20), so the last misses are
 # repaired here on the extracted parasitics. Sign-off's extraction read hold
 # up to 0.3 ps worse than the flow's after a repair to 5 ps (run 20b: +4.7 ps
-# at FF), so hold is repaired to 8 ps and setup to 5 ps.
+# at FF), so hold is repaired to 8 ps. Release 1.2 asks for +10 ps of setup
+# at SS in sign-off, and the route after this repair took up to 13 ps from
+# it (run 26), so setup is repaired to 15 ps.
 unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
-repair_timing -setup -hold -setup_margin 5 -hold_margin 8 -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -setup -hold -setup_margin 15 -hold_margin 8 -skip_pin_swap -skip_gate_cloning -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
