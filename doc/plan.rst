@@ -726,14 +726,18 @@ counters, about 70 to 100 um, which a spare BUFx4 can repeat if their slew
 or setup needs it.
 
 The ECO then routes only the nets whose pins changed, with the other wires
-kept (release 1.1's incremental routes stopped with DRT-1231, runs 21 and
-22; run 26 gives the cause and the route that the ECO uses), times the result at the sign-off corners on the flow's extraction, and
-mends any miss with metal and spare cells alone: a spare buffer on a long
-wire, or another spare gate nearer its loads. Its sign-off configuration
-freezes the base's final database (``base_layers``, ``placement``,
-``clock_tree``, ``pins`` and ``outline``), lists the spare cells that it took
-into use under ``except``, and bounds the nets routed again at the count that
-the patch needs, so that an ECO that routes everything again fails.
+kept, by the timing ECO's routing step (``flow/scripts/packer_eco_route.tcl``,
+run 26). That step also routes again the few kept nets whose wire ends on
+their own pin exactly at a gcell line, which stopped release 1.1's
+incremental routes with DRT-1231, and the router takes up some nets beside
+the changed ones (138 beside 215 in run 26). The result is timed at the
+sign-off corners, and any miss is mended with metal and spare cells alone:
+a spare buffer on a long wire, or another spare gate nearer its loads. Its
+sign-off configuration freezes the base's final database (``base_layers``,
+``placement``, ``clock_tree``, ``pins`` and ``outline``), lists the spare
+groups that it took into use under ``except``, and bounds the nets routed
+again at 80, the patch's 28 with room for the router's, so that an ECO that
+routes everything again fails.
 
 The functional change travels as a patch in ``eco/``, which ``make``
 applies to a copy of ``rtl/`` and ``tb/`` in the build folder. The

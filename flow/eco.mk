@@ -48,3 +48,39 @@ $(ECO_SRC)/design.json: $(ECO_STAMP)
 	done
 	python3 -c '$(ECO_RELOCATE)' $(ECO_SRC)
 	@echo "eco: $(ECO_SRC) holds the sources with $(words $(ECO_PATCHES)) patches"
+
+# ERRORS[4] on the base's final top
+# The patched RTL is synthesized by the top's own flow as the errors4
+# variant, for sign-off's equivalence check, and the change is then made on
+# spare cells of the base's final database (packer_eco_errors4.tcl), routed
+# incrementally with the timing ECO's routing step and finished as that
+# variant.
+ERRORS4_RESULTS = $(PACKER_WORK)/results/asap7/packer/errors4
+ERRORS4_RTL = $(addprefix $(CURDIR)/$(ECO_SRC)/,rtl/packer_pkg.sv \
+  $(filter-out rtl/packer_pkg.sv,$(sort $(wildcard rtl/lib/*.sv rtl/*.sv))) sim/fakeregfile_128x64.sv)
+ERRORS4_SYNTH_STAMP := $(call content_stamp,$(PACKER_STAMPS)/errors4_synth,$(ECO_PATCHES) $(ECO_BASE) \
+  flow/constraints/packer.sdc flow/packer/config.mk flow/scripts/packer_synth_canonicalize.tcl)
+ERRORS4_STAMP := $(call content_stamp,$(PACKER_STAMPS)/errors4,$(addprefix flow/scripts/,packer_eco_errors4.tcl \
+  packer_eco_errors4_run.tcl packer_eco_route.tcl packer_final_rc.tcl))
+
+.PHONY: packer-errors4-synth packer-errors4 signoff-packer-errors4
+
+packer-errors4-synth: $(ERRORS4_RESULTS)/1_2_yosys.v
+packer-errors4: $(ERRORS4_RESULTS)/6_final.gds
+
+$(ERRORS4_RESULTS)/1_2_yosys.v: $(ECO_SRC)/design.json $(ERRORS4_SYNTH_STAMP)
+	$(PACKER_MAKE) FLOW_VARIANT=errors4 VERILOG_FILES="$(ERRORS4_RTL)" $(ERRORS4_RESULTS)/1_2_yosys.v
+
+$(ERRORS4_RESULTS)/6_final.gds: $(PACKER_ECO_RESULTS)/6_final.gds $(ERRORS4_RESULTS)/1_2_yosys.v $(ERRORS4_STAMP)
+	$(PACKER_MAKE) FLOW_VARIANT=errors4 PACKER_ERRORS4_SOURCE=$(PACKER_ECO_RESULTS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/packer_eco_errors4_run.tcl RUN_LOG_NAME_STEM=5_4_errors4 run
+	$(PACKER_MAKE) FLOW_VARIANT=errors4 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/packer_eco_route.tcl RUN_LOG_NAME_STEM=5_4_errors4_route run
+	cp $(ERRORS4_RESULTS)/5_4_eco.odb $(ERRORS4_RESULTS)/5_route.odb
+	cp $(ERRORS4_RESULTS)/5_4_eco.sdc $(ERRORS4_RESULTS)/5_route.sdc
+	$(PACKER_MAKE) FLOW_VARIANT=errors4 do-finish
+	$(PACKER_MAKE) FLOW_VARIANT=errors4 do-gds
+
+# Sign-off of the top with the change, after the bank's
+signoff-packer-errors4: packer-errors4 signoff-bank
+	signoff run signoff/packer_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/packer_eco
