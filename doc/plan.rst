@@ -687,8 +687,8 @@ The first change, ERRORS[4] (Interface specification, Registers of node 0),
 maps on release 1.1's netlist as follows, which sets the count of nets that
 its route may touch. The base nets were found in that netlist by the
 registers around them, and ``credit_accept`` by simulating the release
-logic on random values of its registers and ports, since synthesis merged it
-into the counter's update.
+logic on random values of its registers and ports (``scripts/equal_net.py``),
+since synthesis merged it into the counter's update.
 
 .. list-table:: ERRORS[4] on spare cells
    :header-rows: 1

@@ -102,6 +102,40 @@ listed in `signoff/pending`.
 
 ## Status
 
+Release 1.2 is in progress on main, and its base is not signed off yet:
+
+- Spare cells at both levels (`doc/plan.rst`, Spare cells): 17 groups of 29
+  cells in the bank (493, 2.0% of its placed cells; 68 flops, 2 of them on
+  `ring_clk`) and 30 groups of 15 at the top (450; 60 flops, 2 on
+  `ring_clk`), placed beside the units of the data flow and where the logic
+  is farthest from them, tied, kept from repair and stitched into the scan
+  chains of their clocks. `make spare-report` counts them apart from the
+  logic cells. In run 27 the bank's logic lies within 21.6 um of a group
+  and the top's (placed) within 53.8 um.
+- The top's worst setup path of release 1.1 is fixed at its cause: a clock
+  gate's enable gets its own port buffer ahead of hold repair
+  (`flow/scripts/packer_port_split.tcl`), and the ECO repairs setup to
+  15 ps, for release 1.2's target of +10 ps at SS.
+- The top's timing ECO routes only the nets that it changed and keeps every
+  other wire (run 26: 353 nets routed, 95.6% of the wire kept, no
+  violations). The cause of DRT-1231 was kept wires with a vertex exactly on
+  a gcell line over their own pin, with the pin's access point across it;
+  the routing step rips up those few nets first.
+- ERRORS[4] (Interface specification, Credits) is specified, and comes as
+  patches in `eco/` on the frozen `rtl/` and `tb/`; `make eco-sources` writes
+  the patched copy, which is release 1.2's RTL, to `build/eco/src`. Its
+  bench passes with the new run `surplus_credits`, coverage 99.7% and 99.6%
+  and mutants 29 of 30 and 19 of 20 (run 25), and `make ci` runs its bench.
+  `make packer-errors4` makes the change on 14 spare cells of the base's
+  final top and routes it incrementally; `signoff/packer_eco.toml` judges it,
+  with a frozen base and a bound of 80 nets routed again. It has not yet run
+  on a routed base.
+- Run 27 built the base in a working folder: the bank got SIGNOFF PASS (28
+  passed; setup +20.5 ps, hold +10.3 ps), and the top was still being
+  built when these notes were written.
+
+Release 1.1:
+
 The RTL is frozen: a change needs a reason from a report, a review or a
 failing test, named in its commit. Coverage is 99.7% of lines and 99.6% of
 branches in the top's run and 100% in the bank's, and CI runs it.
@@ -139,7 +173,9 @@ the padding stages are BUFx3, and a bank counts with its derated tree. The
 buffer limit and uses HB4xp67, and the ECO on the routed database routes
 every signal net again and is followed by threshold swaps that change no
 wire (runs 21 and 22). Incremental ECO routes, which would keep the
-untouched wires, stopped with DRT-1231 in all five tries of runs 21 and 22.
+untouched wires, stopped with DRT-1231 in all five tries of runs 21 and 22;
+run 26 found the cause, and main's ECO now routes only what it changes
+(release 1.2, below).
 
 Run 24 tried a third way to the 560 ps insertion target: a non-default rule
 of double width and spacing on the 71 trunk nets (`PACKER_TRUNK_RULE=1`,
@@ -213,6 +249,10 @@ Known weaknesses, found by the mutant check, a review or reasoning:
 | `make clock-stages` | the clock latency of the flat design by stage (root, trunks, taps, padding, gates, leaves, bank tree) to the earliest and latest sink of each strip and bank, at SS, TT and FF (after both sign-off runs) |
 | `make power-groups` | the top's own power at TT on the workload by group (clock network, registers, logic, hold buffers, port buffers), from its sign-off run |
 | `make pin-order` | `doc/pins.rst` from both final databases |
+| `make spare-report` | the spare cells of both final layouts by master and clock, those in use, and how far the logic lies from the nearest group (also in `make checks`) |
+| `make eco-sources` | release 1.2's RTL and bench: `rtl/`, `tb/`, `sim/` and `design.json` copied to `build/eco/src`, checked against `eco/base.sha256` and patched with `eco/*.patch` |
+| `make packer-errors4-synth`, `make packer-errors4` | the patched RTL synthesized as the top's errors4 variant, and ERRORS[4] made on spare cells of the base's final top, routed incrementally and finished |
+| `make signoff-packer-errors4` | sign-off of the top with ERRORS[4] (`signoff/packer_eco.toml`) |
 | `make signoff` | every level to GDS, the sign-off runs, `make views`, then `make checks` |
 
 `make signoff`, typed as it stands in a clean clone with an empty `build/`,
