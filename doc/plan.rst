@@ -713,13 +713,14 @@ since synthesis merged it into the counter's update.
        INV beside node 0
      - the inverted strobe and the buffered ring reset that bit 0 uses
    * - ERRORS[4] in the read data of node 0
-     - AO21 ahead of the OA21 that drives the data register's D pin, and an
-       INV, beside node 0
-     - the decoded read of ERRORS that bits 0 to 3 use, the old input of
-       the OA21 ahead of ``node_data[4]``
+     - NAND2 and NOR2 for the snapshot under the read of ERRORS, and AO21
+       ahead of the OA21 that drives the data register's D pin, beside
+       node 0
+     - the two address terms under which bits 0 to 3 of ERRORS are read,
+       the old input of the OA21 ahead of ``node_data[4]``
 
-That is 14 spare cells in three groups, with 3 flops of which one is on
-``ring_clk``, and 28 nets whose pins change, tie nets included
+That is 15 spare cells in three groups, with 3 flops of which one is on
+``ring_clk``, and 30 nets whose pins change, tie nets included
 (``flow/scripts/packer_eco_errors4.tcl`` on the first placement of release
 1.2's base). The longest new wires run from the release logic to the status
 counters, about 70 to 100 um, which a spare BUFx4 can repeat if their slew
@@ -736,7 +737,7 @@ a spare buffer on a long wire, or another spare gate nearer its loads. Its
 sign-off configuration freezes the base's final database (``base_layers``,
 ``placement``, ``clock_tree``, ``pins`` and ``outline``), lists the spare
 groups that it took into use under ``except``, and bounds the nets routed
-again at 80, the patch's 28 with room for the router's, so that an ECO that
+again at 80, the patch's 30 with room for the router's, so that an ECO that
 routes everything again fails.
 
 The functional change travels as a patch in ``eco/``, which ``make``

@@ -19,7 +19,7 @@ keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
 except = ["spare_status_*", "spare_bridge_*", "spare_node0_*"]
 reason = "ERRORS[4] takes spare flops and gates of the groups beside the status counters, the ring bridge and node 0 into use (flow/scripts/packer_eco_errors4.tcl); their places and masters stay, and only their pins' nets change"
 
-# The patch changes the pins of 28 nets, tie nets included. The routing step
+# The patch changes the pins of 30 nets, tie nets included. The routing step
 # also routes again the kept nets whose wire ends on their own pin at a
 # gcell line (11 in release 1.1's base) and those that the router takes up
 # beside changed ones (138 beside 215 changed nets in run 26), so 80 leaves

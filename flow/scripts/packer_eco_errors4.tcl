@@ -74,7 +74,8 @@ set reset_or_clear [eco_pin_net u_status_counters/_1597_ Y]
 set hold_keep [eco_pin_net u_ring_bridge/_2430_ Y]
 set strobe_n [eco_pin_net u_ring_bridge/_2164_ Y]
 set ring_reset_n [eco_pin_net u_ring_bridge/_4028_ C]
-set errors_read [eco_pin_net u_top_ring_node/_0988_ B]
+set errors_low [eco_pin_net u_top_ring_node/_0988_ B]
+set errors_group [eco_pin_net u_top_ring_node/_0987_ Y]
 set read_old [eco_pin_net u_top_ring_node/_0986_ A2]
 
 # Sticky flag beside the status counters:
@@ -121,12 +122,18 @@ eco_connect spare_bridge_oa21x2_0 A2 $strobe_n
 eco_connect spare_bridge_oa21x2_0 B $snapshot_keep
 eco_connect spare_bridge_sdfhx1_0 D $snapshot_next
 
-# ERRORS[4] in node 0's read data, beside the other read terms of bit 4
-set snapshot [eco_output spare_node0_invx2_0 Y eco_errors4_snapshot]
-eco_connect spare_node0_invx2_0 A $snapshot_n
+# ERRORS[4] in node 0's read data, beside the other read terms of bit 4.
+# Bits 0 to 3 of ERRORS are read where the address group term and the low
+# address term are both high, so bit 4 takes the snapshot under the same two.
+set errors_n [eco_output spare_node0_nand2x1_0 Y eco_errors4_errors_n]
+eco_connect spare_node0_nand2x1_0 A $errors_low
+eco_connect spare_node0_nand2x1_0 B $errors_group
+set read_term [eco_output spare_node0_nor2x1_0 Y eco_errors4_read_term]
+eco_connect spare_node0_nor2x1_0 A $errors_n
+eco_connect spare_node0_nor2x1_0 B $snapshot_n
 set read_new [eco_output spare_node0_ao21x1_0 Y eco_errors4_read]
-eco_connect spare_node0_ao21x1_0 A1 $errors_read
-eco_connect spare_node0_ao21x1_0 A2 $snapshot
+eco_connect spare_node0_ao21x1_0 A1 $read_term
+eco_connect spare_node0_ao21x1_0 A2 $read_term
 eco_connect spare_node0_ao21x1_0 B $read_old
 eco_connect u_top_ring_node/_0986_ A2 $read_new
 
