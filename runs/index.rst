@@ -45,6 +45,10 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 24     packer trial, trunk rule          detailed route   \-           \-          +8.0         0           2,003  stopped, 1,454 rect-only
 25     packer, ERRORS[4] patch, bench    (function)       \-           \-          \-           \-          \-     coverage 99.7%, 29 of 30 mutants
 26     packer, ECO incremental route     ECO swaps        0 (+10.0)    0           +7.0         \-          0      353 nets routed, 24,434 kept
+27a    bank, base 1.2, spare cells       GDS, sign-off    0 (+20.5)    0           +10.3        0           0      25,267 cells (493 spare), SIGNOFF PASS
+27t    packer trial, spares, split       clock tree       \-           \-          \-           \-          \-     450 spare cells; split by setup rule, stopped
+27b    packer, base 1.2, split by hold   global route     \-           \-          \-           \-          \-     split ring_clk root buffer, stopped
+27     packer, base 1.2                  ECO route        0 (+6.9)     0           -12.6        0           0      before the ECO; see the record
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -75,3 +79,4 @@ Records:
 - `24_packer_trunk_rule.rst`: the top's trunk nets with a double-width, double-spacing rule, on run 21's placement
 - `25_errors4_bench.rst`: ERRORS[4] as patches on release 1.1's sources, its specification, bench run and function checks
 - `26_packer_eco_incremental_route.rst`: the cause of DRT-1231 in the top's ECO route, and the ECO that routes only the nets it changes
+- `27_base_1_2_spares.rst`: release 1.2's base with spare cells at both levels and the port split, the bank signed off, the top to its ECO, and the ERRORS[4] map checked for equivalence on the placed base
