@@ -196,6 +196,35 @@ repair_timing -setup -hold -setup_margin 15 -hold_margin 8 -skip_pin_swap -skip_
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Put a delay cell at each data pin that the repair left under its hold margin
+# The repair can stop on an endpoint and leave it (RSZ-0064): run 27's left
+# an input port's register at -12.6 ps with 237 ps of setup slack. Such a pin
+# gets an HB4xp67 of its own, if its setup slack can pay for it, and the
+# round repeats on the new estimate.
+set hold_cells 0
+for {set round 1} {$round <= 3} {incr round} {
+  set misses {}
+  foreach pin [all_registers -data_pins] {
+    set hold [get_property $pin slack_min]
+    if {$hold ne "INF" && $hold < 8 && [get_property $pin slack_max] > 60} {
+      lappend misses $pin
+    }
+  }
+  puts "packer eco: hold round $round, [llength $misses] data pins under 8 ps with setup to spare"
+  if {[llength $misses] == 0} {
+    break
+  }
+  foreach pin [lsort -unique $misses] {
+    set location [[sta::sta_to_db_pin $pin] getAvgXY]
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin \
+      -buffer_name eco_hold_$hold_cells -net_name eco_hold_${hold_cells}_net \
+      -location [list [ord::dbu_to_microns [lindex $location 1]] [ord::dbu_to_microns [lindex $location 2]]]
+    incr hold_cells
+  }
+}
+puts "packer eco: $hold_cells delay cells at data pins"
+report_worst_slack -min -digits 1
+
 # Legalise only the new and resized cells
 # Every other cell is LOCKED for the legaliser, so that no routed neighbour
 # moves and its nets keep their wires, then PLACED again.
