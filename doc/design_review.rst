@@ -686,10 +686,12 @@ covers it.
        release 1.1 stopped with DRT-1231, and a full route fails the bound on
        nets routed again.
      - serious
-     - Run 26 finds the cause of DRT-1231 on release 1.1's routed top and gives
-       the incremental route that the ECO uses.
+     - Run 26 found the cause (kept wires with a vertex exactly on a gcell line
+       over their own pin, the access point across it) and the ECO rips up those
+       few nets before it routes; on release 1.1's base it routed 353 nets clean
+       and kept 95.6% of the wire.
      - Run 26; the ECO's ``nets_rerouted`` goal.
-     - open until run 26
+     - fixed by run 26
    * - E6
      - ERRORS[4] rebuilt as whole fan-in cones needs a 6-bit compare (about 22
        gates) and a 9-way read mux, more AO21, OA21 and AO22 spares than the

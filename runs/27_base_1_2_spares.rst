@@ -115,10 +115,11 @@ its logic lies within 61.7 um of a group, 18.7 um on average.
 The first try of the ECO stage ran under a make that had read the flow's
 rules before the ECO's routing step was committed: its threshold swaps read
 the ECO database left in the folder from release 1.1's build, so it was
-stopped in the finish and the ECO's results were removed. The ECO then ran
-again at 14 threads. It sized 67 drivers up to BUFx12f, split 23 nets at
-their bank crossings, added 340 hold buffers (setup +16.4 ps on the base's
-parasitics), and could not repair the open register's hold::
+stopped in the finish and the ECO's results were removed. The second try,
+at 14 threads, sized 67 drivers up to BUFx12f, split 23 nets at their bank
+crossings, added 340 hold buffers (setup +16.4 ps on the base's
+parasitics), and could not repair the open register's hold, though that
+path has 237 ps of setup slack::
 
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
     [INFO RSZ-0032] Inserted 340 hold buffers.
@@ -127,6 +128,13 @@ parasitics), and could not repair the open register's hold::
     packer eco: 23142 unchanged cells locked for legalisation
     packer eco: 857 nets changed and ripped up
     packer eco route: 23 kept nets end on a pin at a gcell line
+
+It was stopped in its routing step. The ECO now gives every register data
+pin that the repair leaves under 8 ps of hold, with over 60 ps of setup, a
+delay cell of its own. Tried alone on the base's final database with its
+parasitics, that step put 344 cells and took hold from -12.6 to +8.0 ps,
+and the open register's path to +27.4 ps. The third try of the ECO stage
+runs with it.
 
 ERRORS[4]
 ---------
