@@ -23,13 +23,16 @@ packer-netlist:
 	cp $(PACKER_RESULTS)/1_2_yosys.v $(PACKER_WORK)/synth.v
 
 # Each stage starts again when the content of its inputs or hook scripts
-# changes, or when the stage before it has been rebuilt. The bank views count
-# from the floorplan on, where the banks are placed.
+# changes, or when the stage before it has been rebuilt. The bank's timing
+# views count from the floorplan on, where the banks are placed.
 PACKER_STAMPS = $(PACKER_WORK)/stamps
 PACKER_RTL = $(sort $(wildcard rtl/*.sv rtl/lib/*.sv)) sim/fakeregfile_128x64.sv
 PACKER_BANK_VIEWS = $(addprefix $(BANK_ECO_RESULTS)/,bank.lef bank_slow.lib bank_fast.lib)
+# The synthesis database carries the bank's abstract, which the floorplan
+# reads from it, so the bank's LEF counts from synthesis on (run 27: a top
+# synthesized before the bank's spare cells kept the old abstract).
 PACKER_SYNTH_STAMP := $(call content_stamp,$(PACKER_STAMPS)/synth,$(PACKER_RTL) flow/constraints/packer.sdc \
-  flow/packer/config.mk flow/scripts/packer_synth_canonicalize.tcl)
+  flow/packer/config.mk flow/scripts/packer_synth_canonicalize.tcl $(BANK_ECO_RESULTS)/bank.lef)
 PACKER_FLOORPLAN_STAMP := $(call content_stamp,$(PACKER_STAMPS)/floorplan,$(PACKER_BANK_VIEWS) \
   $(addprefix flow/scripts/,packer_floorplan.tcl packer_banks.tcl scan_swap.tcl packer_pins.tcl packer_pdn.tcl packer_channels.tcl))
 PACKER_PLACE_STAMP := $(call content_stamp,$(PACKER_STAMPS)/place,flow/scripts/scan_stitch.tcl \
