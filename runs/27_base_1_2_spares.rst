@@ -134,7 +134,61 @@ pin that the repair leaves under 8 ps of hold, with over 60 ps of setup, a
 delay cell of its own. Tried alone on the base's final database with its
 parasitics, that step put 344 cells and took hold from -12.6 to +8.0 ps,
 and the open register's path to +27.4 ps. The third try of the ECO stage
-runs with it.
+ran with it (14 threads, 47 min from the ECO to the final GDS)::
+
+    packer eco: 67 drivers sized up to BUFx12f
+    packer eco: 23 nets split at their bank crossings
+    [INFO RSZ-0032] Inserted 340 hold buffers.
+    packer eco: hold round 1, 6 data pins under 8 ps with setup to spare
+    packer eco: hold round 2, 0 data pins under 8 ps with setup to spare
+    packer eco: 6 delay cells at data pins
+    packer eco: 869 nets changed and ripped up
+    packer eco route: 23 kept nets end on a pin at a gcell line
+    packer eco route: 0 violations left
+    packer eco route: 24949 nets came with wires, 24765 kept them and 184 were routed again
+    packer eco route: 869 nets came without wires, 0 nets left without
+
+The router needed six iterations (3,097, 350, 322, 2, 2 and 0
+violations). The routing step started from 434,373 um of wire on M2 to M7
+left after the ECO's rip-up, and 429,300 um of it (98.8%) stayed as it was;
+the route added 19,036 um. On its own
+extraction the routed ECO read setup -3.2 ps and hold -5.2 ps, and the
+threshold swaps (4 for setup, 79 for hold, 93 cells in all) ended at setup
++15.8 ps and hold +8.0 ps. Between the setup and hold rounds the swap
+script printed a setup of -1,226.4 ps, which the next report does not
+show; that was not looked into. At the end the top holds 23,709 logic
+cells and 450 spare cells (1.86%), and its logic lies within 61.7 um of a
+spare group, 18.7 um on average.
+
+A partial sign-off run of this top (``--only lock,logic,timing,layout,goals``,
+14 threads) passed placement, size, structure, equivalence (6 of 6),
+crossings, grid, parasitics, corners, the RTL comparison, power, IR drop and
+routing, and failed three checks::
+
+    FAIL  macros       6 of 7 items passed, 114 s
+            fail lef/bank: 122 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, the obstructions on RVTN, the obstructions on RVTP, the obstructions on SLVTN and 117 more
+    FAIL  electrical   7 of 13 items passed, 120 s
+            fail slew/func/SS: 2 pins over; worst place12664/A 0.3536 ns (at most 0.32), place12670/A 0.3206 ns (at most 0.32)
+    FAIL  slack        29 of 30 items passed, 121 s
+            fail setup/func/SS: -0.00057 ns (at least 0), ingress1_valid to u_status_counters/stall_seen$_SDFF_PN0_/D; 1 of 10824 endpoints miss, by 0.00057 ns in all
+
+- The top's synthesis came from release 1.1's build folder through its
+  content stamps, and the floorplan reads the bank's abstract from the
+  synthesis database, so the top was built on release 1.1's bank abstract.
+  Its pins are the same, but its implant obstructions are not. The bank's
+  LEF now counts in the top's synthesis stamp, so the next build of the top
+  starts from synthesis.
+- Two nets from the outer strips across a bank row keep a slew over 320 ps
+  after the ECO's sizing and splits.
+- The stall input path from ``ingress1_valid`` reads -0.6 ps at SS in
+  sign-off, where the flow's last report read +15.8 ps at that endpoint, so
+  release 1.2's +10 ps setup target is not met on this layout. Why the two
+  readings of an input port path differ by 16 ps was not established; the
+  port budgets count from the register nearest the mean clock arrival, which
+  each reads on its own extraction.
+
+The top's base is therefore not signed off, and the run was not a whole
+sign-off (no function checks, DRC or LVS).
 
 ERRORS[4]
 ---------

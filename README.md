@@ -130,9 +130,18 @@ Release 1.2 is in progress on main, and its base is not signed off yet:
   final top and routes it incrementally; `signoff/packer_eco.toml` judges it,
   with a frozen base and a bound of 80 nets routed again. It has not yet run
   on a routed base.
-- Run 27 built the base in a working folder: the bank got SIGNOFF PASS (28
-  passed; setup +20.5 ps, hold +10.3 ps), and the top was still being
-  built when these notes were written.
+- Run 27 built the base in a working folder. The bank got SIGNOFF PASS (28
+  passed; setup +20.5 ps, hold +10.3 ps; 0.16 mW more power for its
+  spares). The top was routed, its ECO kept 98.8% of the wire that it
+  started from, and the flow read setup +15.8 ps and hold +8.0 ps. A partial
+  sign-off of the top (logic, timing and layout checks) failed three items:
+  the top was built on release 1.1's bank abstract, which a stale synthesis
+  database carried (the flow now reruns the top's synthesis when the bank's
+  LEF changes); two nets across a bank row keep a slew over 320 ps; and one
+  input path, `ingress1_valid` into the stall counter's register, reads
+  -0.6 ps at SS in sign-off against +15.8 ps in the flow. So release 1.2's
+  base top is not signed off, its +10 ps setup target is not met yet, and
+  `make packer-errors4` has not run on a routed base.
 
 Release 1.1:
 
