@@ -187,8 +187,36 @@ routing, and failed three checks::
   port budgets count from the register nearest the mean clock arrival, which
   each reads on its own extraction.
 
-The top's base is therefore not signed off, and the run was not a whole
-sign-off (no function checks, DRC or LVS).
+Its clock, SDC, constraint and exception checks passed, and its goals
+failed on the two timing targets (the bench goals count as failed because
+the function checks were not run)::
+
+    FAIL  goals        1 of 7 items passed, 0 s
+            fail setup_slack_func_SS_ns: -0.00057 (at least 0.01)
+            fail hold_slack_func_FF_ns: 0.004572 (at least 0.005)
+    SIGNOFF FAIL packer (not signed off): 17 passed; failed: macros, slack, electrical, goals; not applicable: frozen, antenna; not run: design, bench, coverage, mutants, gatesim, drc, lvs, rebuilt, levels, faults, record
+
+=============================  ================  ==================
+top, sign-off                  release 1.1       base 1.2 (run 27)
+=============================  ================  ==================
+placed cells                   22,799            24,159 (450 spare)
+cell area                      3,309.3 um2       3,462.1 um2
+setup at SS                    +6.6 ps           -0.6 ps
+hold at FF                     +5.1 ps           +4.6 ps
+clock latency, skew            492.0, 50.6 ps    510.2, 70.8 ps
+port register skew             35.5 ps           43.4 ps
+clock pin slew                 23.4 ps           33.3 ps
+static IR drop                 1.70%             1.71%
+power, die (workload, TT)      231.08 mW         233.49 mW
+clock power                    5.89 mW           6.75 mW
+wire length                    444,355 um        453,410 um
+=============================  ================  ==================
+
+The port register skew (43.4 ps, under the 44.4 ps limit but over release
+1.1's 35 ps), the clock skew and the clock pin slew got worse on this
+tree, which was built on the stale bank abstract; their cause was not
+looked into. The top's base is therefore not signed off, and the run was
+not a whole sign-off (no function checks, DRC or LVS).
 
 ERRORS[4]
 ---------

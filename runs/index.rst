@@ -48,7 +48,7 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 27a    bank, base 1.2, spare cells       GDS, sign-off    0 (+20.5)    0           +10.3        0           0      25,267 cells (493 spare), SIGNOFF PASS
 27t    packer trial, spares, split       clock tree       \-           \-          \-           \-          \-     450 spare cells; split by setup rule, stopped
 27b    packer, base 1.2, split by hold   global route     \-           \-          \-           \-          \-     split ring_clk root buffer, stopped
-27     packer, base 1.2                  GDS, sign-off    -0.6         -0.6        +8.0         0           0      24,159 cells (450 spare), 3 checks fail
+27     packer, base 1.2                  GDS, sign-off    -0.6         -0.6        +4.6         0           0      24,159 cells (450 spare), SIGNOFF FAIL
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:

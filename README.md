@@ -134,7 +134,8 @@ Release 1.2 is in progress on main, and its base is not signed off yet:
   passed; setup +20.5 ps, hold +10.3 ps; 0.16 mW more power for its
   spares). The top was routed, its ECO kept 98.8% of the wire that it
   started from, and the flow read setup +15.8 ps and hold +8.0 ps. A partial
-  sign-off of the top (logic, timing and layout checks) failed three items:
+  sign-off of the top (logic, timing and layout checks) read setup -0.6 ps
+  at SS, hold +4.6 ps at FF and port register skew 43.4 ps, and failed:
   the top was built on release 1.1's bank abstract, which a stale synthesis
   database carried (the flow now reruns the top's synthesis when the bank's
   LEF changes); two nets across a bank row keep a slew over 320 ps; and one
