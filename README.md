@@ -111,11 +111,13 @@ Release 1.2 is in progress on main, and its base is not signed off yet:
   is farthest from them, tied, kept from repair and stitched into the scan
   chains of their clocks. `make spare-report` counts them apart from the
   logic cells. In run 27 the bank's logic lies within 21.6 um of a group
-  and the top's (placed) within 53.8 um.
+  and the top's within 61.7 um.
 - The top's worst setup path of release 1.1 is fixed at its cause: a clock
   gate's enable gets its own port buffer ahead of hold repair
-  (`flow/scripts/packer_port_split.tcl`), and the ECO repairs setup to
-  15 ps, for release 1.2's target of +10 ps at SS.
+  (`flow/scripts/packer_port_split.tcl`; in run 27 the four ingress valids'
+  enables got one), and the ECO repairs setup to 15 ps and mends the hold
+  that its repair leaves, for release 1.2's targets of +10 ps at SS and
+  +5 ps at FF.
 - The top's timing ECO routes only the nets that it changed and keeps every
   other wire (run 26: 353 nets routed, 95.6% of the wire kept, no
   violations). The cause of DRT-1231 was kept wires with a vertex exactly on
@@ -126,10 +128,11 @@ Release 1.2 is in progress on main, and its base is not signed off yet:
   the patched copy, which is release 1.2's RTL, to `build/eco/src`. Its
   bench passes with the new run `surplus_credits`, coverage 99.7% and 99.6%
   and mutants 29 of 30 and 19 of 20 (run 25), and `make ci` runs its bench.
-  `make packer-errors4` makes the change on 14 spare cells of the base's
+  `make packer-errors4` makes the change on 15 spare cells of the base's
   final top and routes it incrementally; `signoff/packer_eco.toml` judges it,
-  with a frozen base and a bound of 80 nets routed again. It has not yet run
-  on a routed base.
+  with a frozen base and a bound of 80 nets routed again. Sign-off's
+  equivalence check proved the map equal to the patched synthesis on the
+  placed base (run 27); the stage has not yet run on a routed base.
 - Run 27 built the base in a working folder. The bank got SIGNOFF PASS (28
   passed; setup +20.5 ps, hold +10.3 ps; 0.16 mW more power for its
   spares). The top was routed, its ECO kept 98.8% of the wire that it
