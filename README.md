@@ -202,12 +202,13 @@ meet default-width stubs), and the run was stopped. So three attempts have
 missed the 560 ps target; it is listed in `signoff/pending` with its best
 figure, 565.5 ps, and the release stands without it.
 
-Weaknesses of the closure, found by reasoning:
+Weaknesses of the closure (release 1.1), found by reasoning:
 - Setup at SS is +6.6 ps in the top, on a clock gate's enable from an input
   port (above), and hold at FF is +5.1 ps, on input bits of lane 2.
   Sign-off read input-port hold up to 4.8 ps below the flow's extraction, so
   the threshold swaps mend hold to 10 ps; why the two extractions differ
-  there was not established.
+  there was not established. On release 1.2's base (run 27) the gap on an
+  input path's setup was 16 ps (flow +15.8 ps, sign-off -0.6 ps).
 - The `clk` insertion delay is 5.5 ps over release 1.1's target, and the
   clock tree script's estimate of the far banks is 16 ps early, because the
   router's choice of layer for the trunks is not controlled (design review
