@@ -39,7 +39,8 @@ PACKER_PLACE_STAMP := $(call content_stamp,$(PACKER_STAMPS)/place,flow/scripts/s
   flow/scripts/packer_scan_ports.tcl flow/scripts/connect_supplies.tcl flow/scripts/packer_spares.tcl \
   flow/scripts/spare_cells.tcl)
 PACKER_CTS_STAMP := $(call content_stamp,$(PACKER_STAMPS)/cts,flow/scripts/packer_pre_cts.tcl \
-  flow/scripts/packer_clock_tree.tcl flow/scripts/packer_post_cts.tcl flow/scripts/packer_port_split.tcl)
+  flow/scripts/packer_clock_tree.tcl flow/scripts/packer_post_cts.tcl flow/scripts/packer_port_split.tcl \
+  flow/scripts/packer_budget_reference.tcl)
 PACKER_ROUTE_STAMP := $(call content_stamp,$(PACKER_STAMPS)/route,flow/scripts/packer_post_grt.tcl)
 PACKER_FINAL_STAMP := $(call content_stamp,$(PACKER_STAMPS)/final,flow/scripts/packer_final_rc.tcl $(BANK_ECO_RESULTS)/6_final.gds)
 
@@ -72,7 +73,8 @@ $(PACKER_RESULTS)/6_final.gds: $(PACKER_RESULTS)/5_route.odb $(PACKER_FINAL_STAM
 # hold. The ECO routes the nets that it changed and keeps every other wire
 # (packer_eco.tcl, packer_eco_route.tcl), and the threshold swaps that follow
 # mend what that route moved without a new wire (packer_eco_vt.tcl).
-PACKER_ECO_STAMP := $(call content_stamp,$(PACKER_STAMPS)/eco,$(addprefix flow/scripts/,packer_eco.tcl packer_eco_route.tcl packer_eco_extract.tcl packer_eco_vt.tcl))
+PACKER_ECO_STAMP := $(call content_stamp,$(PACKER_STAMPS)/eco,$(addprefix flow/scripts/,packer_eco.tcl packer_eco_route.tcl packer_eco_extract.tcl packer_eco_vt.tcl \
+  packer_budget_reference.tcl) flow/constraints/packer.sdc)
 
 $(PACKER_ECO_RESULTS)/6_final.gds: $(PACKER_RESULTS)/6_final.gds $(PACKER_ECO_STAMP)
 	mkdir -p $(PACKER_ECO_RESULTS)

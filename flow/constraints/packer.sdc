@@ -55,42 +55,60 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
 set_load 4.0 [all_outputs]
 
 # Port budgets from the mean register clock arrival
+# Sign-off loads one corner at a time and times the budgets from the register
+# nearest that corner's mean. The flow loads the slow and fast corners in one
+# session, where at_mean_arrival picks the register nearest both means at
+# once; in run 27 it timed the inputs 16 ps earlier at SS than sign-off did.
+# The flow's hooks therefore define packer_budget_reference, which gives the
+# inputs and the outputs each a register on the side of both means that makes
+# their budgets at least as tight as sign-off's
+# (flow/scripts/packer_budget_reference.tcl). Sign-off defines no such
+# procedure and uses at_mean_arrival for both.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+if {[info commands packer_budget_reference] ne ""} {
+  set core_in [packer_budget_reference clk input]
+  set core_out [packer_budget_reference clk output]
+  set ring_in [packer_budget_reference ring_clk input]
+  set ring_out [packer_budget_reference ring_clk output]
+} else {
+  set core_in [at_mean_arrival clk]
+  set core_out $core_in
+  set ring_in [at_mean_arrival ring_clk]
+  set ring_out $ring_in
+}
 
 # Ingress ports
 set ingress_inputs [get_ports {ingress*_valid ingress*_data* ingress*_tag*}]
-set_input_delay {*}$core -max 355.0 $ingress_inputs
-set_input_delay {*}$core -min 0.0 $ingress_inputs
-set_output_delay {*}$core -max 355.0 [get_ports ingress*_ready]
-set_output_delay {*}$core -min 0.0 [get_ports ingress*_ready]
+set_input_delay {*}$core_in -max 355.0 $ingress_inputs
+set_input_delay {*}$core_in -min 0.0 $ingress_inputs
+set_output_delay {*}$core_out -max 355.0 [get_ports ingress*_ready]
+set_output_delay {*}$core_out -min 0.0 [get_ports ingress*_ready]
 
 # Line open
 set open_inputs [get_ports {open_valid open_line* open_mask*}]
-set_input_delay {*}$core -max 445.0 $open_inputs
-set_input_delay {*}$core -min 0.0 $open_inputs
-set_output_delay {*}$core -max 445.0 [get_ports open_ready]
-set_output_delay {*}$core -min 0.0 [get_ports open_ready]
+set_input_delay {*}$core_in -max 445.0 $open_inputs
+set_input_delay {*}$core_in -min 0.0 $open_inputs
+set_output_delay {*}$core_out -max 445.0 [get_ports open_ready]
+set_output_delay {*}$core_out -min 0.0 [get_ports open_ready]
 
 # Line release
-set_output_delay {*}$core -max 445.0 [get_ports release_*]
-set_output_delay {*}$core -min 0.0 [get_ports release_*]
+set_output_delay {*}$core_out -max 445.0 [get_ports release_*]
+set_output_delay {*}$core_out -min 0.0 [get_ports release_*]
 
 # Flit egress
-set_input_delay {*}$core -max 400.0 [get_ports egress_credit]
-set_input_delay {*}$core -min 0.0 [get_ports egress_credit]
+set_input_delay {*}$core_in -max 400.0 [get_ports egress_credit]
+set_input_delay {*}$core_in -min 0.0 [get_ports egress_credit]
 set egress_outputs [get_ports {egress_valid egress_line* egress_data*}]
-set_output_delay {*}$core -max 400.0 $egress_outputs
-set_output_delay {*}$core -min 0.0 $egress_outputs
+set_output_delay {*}$core_out -max 400.0 $egress_outputs
+set_output_delay {*}$core_out -min 0.0 $egress_outputs
 
 # Register ring
 set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
-set_input_delay {*}$ring -max 2500.0 $ring_inputs
-set_input_delay {*}$ring -min 0.0 $ring_inputs
+set_input_delay {*}$ring_in -max 2500.0 $ring_inputs
+set_input_delay {*}$ring_in -min 0.0 $ring_inputs
 set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
-set_output_delay {*}$ring -max 2500.0 $ring_outputs
-set_output_delay {*}$ring -min 0.0 $ring_outputs
+set_output_delay {*}$ring_out -max 2500.0 $ring_outputs
+set_output_delay {*}$ring_out -min 0.0 $ring_outputs
 
 # Scan chains
 # Chains run on the clock of their flops. The ring_clk chains are the top's
@@ -109,10 +127,10 @@ foreach port [get_ports -quiet {scan_in* scan_out*}] {
   dict lappend scan_ports ${domain}_$side $port
 }
 foreach domain {core ring} {
-  set_input_delay {*}[set $domain] -max $scan_budget [dict get $scan_ports ${domain}_in]
-  set_input_delay {*}[set $domain] -min 0.0 [dict get $scan_ports ${domain}_in]
-  set_output_delay {*}[set $domain] -max $scan_budget [dict get $scan_ports ${domain}_out]
-  set_output_delay {*}[set $domain] -min 0.0 [dict get $scan_ports ${domain}_out]
+  set_input_delay {*}[set ${domain}_in] -max $scan_budget [dict get $scan_ports ${domain}_in]
+  set_input_delay {*}[set ${domain}_in] -min 0.0 [dict get $scan_ports ${domain}_in]
+  set_output_delay {*}[set ${domain}_out] -max $scan_budget [dict get $scan_ports ${domain}_out]
+  set_output_delay {*}[set ${domain}_out] -min 0.0 [dict get $scan_ports ${domain}_out]
 }
 
 # Resets

@@ -14,8 +14,17 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set source_dir $::env(PACKER_ECO_SOURCE)
 read_db $source_dir/5_route.odb
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_sdc $source_dir/5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $source_dir/6_final.spef
+
+# Read the constraints themselves, not the routed stage's copy, so that the
+# port budgets' reference registers are picked on the routed wires as
+# sign-off picks them (run 27's copy kept a register picked at the clock
+# tree stage, 16 ps from the routed mean). The parasitics are read again
+# after them, so that the constraints' port loads are timed.
+source $::env(PACKER_SCRIPTS)/packer_budget_reference.tcl
+set ::clock_tree_built 1
+read_sdc $::env(PACKER_SDC)
 read_spef $source_dir/6_final.spef
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -55,6 +64,7 @@ report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
 set strong [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0]
 set sized {}
+set sized_nets {}
 foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
     continue
@@ -70,6 +80,7 @@ foreach line [split $slew_report "\n"] {
       continue
     }
     dict set sized [get_full_name $cell] $master
+    dict set sized_nets [get_full_name [get_nets -of_objects $driver]] [get_full_name $driver]
     replace_cell $cell $strong
   }
 }
@@ -113,6 +124,27 @@ foreach line [split $slew_report "\n"] {
   }
 }
 puts "packer eco: [dict size $long_nets] nets stay over the limit"
+
+# A sized driver's net is routed again, since its pins moved, and run 27's
+# came back longer than before: two such nets across a bank row reached 354
+# and 321 ps in sign-off. So each sized driver's net that crosses a bank row
+# is split there too.
+dict for {name pin} $sized_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $long_nets $name] || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set on_bank 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set on_bank 1
+    }
+  }
+  if {!$on_bank} {
+    dict set long_nets $name $pin
+  }
+}
+puts "packer eco: [dict size $long_nets] nets to split where they cross a bank row, with the sized drivers' nets"
 set bank_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -151,7 +183,7 @@ dict for {name pin} $long_nets {
   set net [$block findNet $name]
   set crossing [bank_crossing $net $bank_boxes]
   if {$crossing eq ""} {
-    puts "packer eco: $name stays over the limit at $pin and crosses no bank"
+    puts "packer eco: $name at $pin crosses no bank"
     continue
   }
   lassign $crossing x low high
@@ -186,13 +218,15 @@ puts "packer eco: $split_count nets split at their bank crossings"
 # Repair the hold and setup paths that detailed routing moved
 # Routed clock and data wires differ from the global routes' estimate by up
 # to 15 ps on the bank and ingress paths (run 20), so the last misses are
-# repaired here on the extracted parasitics. Sign-off's extraction read hold
-# up to 0.3 ps worse than the flow's after a repair to 5 ps (run 20b: +4.7 ps
-# at FF), so hold is repaired to 8 ps. Release 1.2 asks for +10 ps of setup
+# repaired here on the extracted parasitics. Sign-off read hold 0.3 ps worse
+# than the flow after a repair to 5 ps (run 20b: +4.7 ps at FF), and 3.4 ps
+# worse on a flit register's scan path after a repair to 8 ps (run 27: +4.6
+# ps against the flow's +8.0), so hold is repaired to 12 ps, for release
+# 1.2's +5 ps at FF in sign-off. Release 1.2 asks for +10 ps of setup
 # at SS in sign-off, and the route after this repair took up to 13 ps from
 # it (run 26), so setup is repaired to 15 ps.
 unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
-repair_timing -setup -hold -setup_margin 15 -hold_margin 8 -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -setup -hold -setup_margin 15 -hold_margin 12 -skip_pin_swap -skip_gate_cloning -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -206,11 +240,11 @@ for {set round 1} {$round <= 3} {incr round} {
   set misses {}
   foreach pin [all_registers -data_pins] {
     set hold [get_property $pin slack_min]
-    if {$hold ne "INF" && $hold < 8 && [get_property $pin slack_max] > 60} {
+    if {$hold ne "INF" && $hold < 12 && [get_property $pin slack_max] > 60} {
       lappend misses $pin
     }
   }
-  puts "packer eco: hold round $round, [llength $misses] data pins under 8 ps with setup to spare"
+  puts "packer eco: hold round $round, [llength $misses] data pins under 12 ps with setup to spare"
   if {[llength $misses] == 0} {
     break
   }

@@ -28,11 +28,12 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # Sign-off read hold on the input ports' paths up to 4.8 ps under this
-# extraction (run 22: +3.1 ps at FF where the flow read +7.9 ps), so hold is
-# mended to 10 ps here, and no swap for setup or slew may leave less. Setup
+# extraction (run 22: +3.1 ps at FF where the flow read +7.9 ps), and 3.4 ps
+# under it on a flit register's scan path (run 27: +4.6 ps against +8.0), so
+# hold is mended to 12 ps here, and no swap for setup or slew may leave less. Setup
 # must end at +10 ps at SS in sign-off, so it is mended to 13 ps.
 set setup_margin 13.0
-set hold_margin 10.0
+set hold_margin 12.0
 set slew_limit 300.0
 set block [ord::get_db_block]
 set masters {}

@@ -1,8 +1,16 @@
 # Packer timing repair after the clock tree
 
 # Read the constraints again with the tree built, so that port budgets count
-# from the mean arrival at the top's registers
+# from the mean arrival at the top's registers. The registers' arrivals are
+# measured on the placement's wire estimate: read before it, as up to run 27,
+# the constraints took a far spare flop as the reference, which sat at the
+# mean without wires and 16 ps before it once routed.
+# packer_budget_reference.tcl picks one register for the inputs and one for
+# the outputs, each on the side of both corners' means that keeps the flow's
+# budgets at least as tight as sign-off's.
+source $::env(PACKER_SCRIPTS)/packer_budget_reference.tcl
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(PACKER_SDC)
 estimate_parasitics -placement
 report_clock_skew
