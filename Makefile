@@ -21,6 +21,7 @@ include flow/views.mk
 include model/model.mk
 include scripts/checks.mk
 include flow/eco.mk
+include flow/pictures.mk
 
 # Landing checks
 ci test:
