@@ -358,6 +358,25 @@ any other swap. A route of only the changed nets, which would keep the
 other wires, stopped with DRT-1231 on pins of untouched nets in every try
 (runs 21 and 22).
 
+Sign-off times each corner in a session of its own, and the constraints'
+``at_mean_arrival`` then takes the register nearest that corner's mean
+arrival as the budgets' reference. The flow loads the slow and fast corners
+together, where the same call takes the one register nearest both means, and
+up to run 27 it did so while the clock tree stage read the constraints, before
+any wire estimate. Run 27's reference was a far spare flop, at the mean
+without wires and 14.6 ps before the slow mean once routed, so the flow timed
+the inputs about 16 ps earlier at SS than sign-off and read +15.8 ps on a path
+that sign-off failed at -0.6 ps. From release 1.2 the flow's hooks define
+``packer_budget_reference`` (``flow/scripts/packer_budget_reference.tcl``),
+which the constraints call where it exists: it takes one register for the
+inputs, no earlier than the slow mean and no later than the fast one, and one
+for the outputs, the other way round, so that each budget is at least as
+tight in the flow as in sign-off at the corner that decides it. The clock
+tree stage calls it on the placement's wire estimate, and the ECO stage reads
+the constraints again on the routed parasitics, so that its repairs see the
+registers that sign-off will pick. On run 27's routed top the two registers
+were within 1.4 and 2.4 ps of both means.
+
 ``ring_clk`` has its own pin on the north edge and its own trunks along the
 outer strips. Its bank pins hang on the express trunk and are balanced like
 the taps, so that each bank's ring registers land with the top's.
@@ -490,11 +509,30 @@ pin register (16 ps). On that placement the rule by enables splits the four
 ``ring_clk`` root buffer, since a clock port's net is a signal net in the
 database, so clock ports are now left out.
 
+Run 27 showed the same fault on a path that the rule by enables leaves:
+``ingress1_valid`` reaches ``u_status_counters/stall_seen`` through four
+cells, and sat behind an HB4xp67 and a BUFx4 (187 ps) that lane 1's pin
+register, one AND gate behind the port buffer, needed; sign-off read -0.6 ps
+there at SS. So the twin also takes each load whose every register and clock
+gate lies at least three cells from the port buffer within the four gates
+looked at: its own cells give it most of the hold delay that a pin register
+needs. A load that reaches an output, a bank pin or more gates stays. A dry
+run of the script on run 27's placed database moves one load more on each of
+the four ``ingress*_valid`` buffers (on ``ingress1_valid`` the one toward
+``stall_seen``, four cells on) and a second one on ``ingress2_valid``, and
+splits no other port.
+
 Release 1.2 asks for setup of at least +10 ps at SS in the top's sign-off,
 and hold of at least +5 ps at FF at both levels and flat. Release 1.1's next
 worst setup paths, after the enable, were at +10.3 to +15.6 ps (lane 3's
 tag register into its skid buffer), so the ECO stage repairs setup to 15 ps
-on its extraction and the threshold swaps after it to 13 ps.
+on its extraction and the threshold swaps after it to 13 ps. Sign-off read
+hold 3.4 ps under the flow on a flit register's scan path (run 27: +4.6 ps
+at FF against +8.0 ps), so from run 28 both stages repair hold to 12 ps.
+A driver that the ECO sizes up has its net routed again, and two such nets
+across a bank row came back longer in run 27 (354 and 321 ps of slew in
+sign-off, over its 320 ps), so from run 28 each sized driver's net that
+crosses a bank row is split there like the nets that stay over the limit.
 
 Latency
 =======

@@ -23,6 +23,11 @@ foreach inst [$block getInsts] {
 # Make the change
 source $::env(PACKER_SCRIPTS)/packer_eco_errors4.tcl
 
+# List the changed nets for the layout picture
+set handle [open $::env(RESULTS_DIR)/errors4_nets.txt w]
+puts $handle [join [lsort [dict keys $eco_touched]] "\n"]
+close $handle
+
 # Stop if any cell was added, removed, moved, resized or flipped
 set cells_after {}
 foreach inst [$block getInsts] {
