@@ -177,11 +177,40 @@ proc bank_crossing {net bank_boxes} {
     [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]]
 }
 
+# Where a net whose route runs in a channel between two banks passes their
+# row: the driver's x and the row's lowest and highest y, dbu. Run 28 had ten
+# such nets from the north strip to the spine, 225 um long each.
+proc channel_crossing {net bank_boxes} {
+  set ys {}
+  set driver_x ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    lappend ys $y
+    if {[$iterm isOutputSignal]} {
+      set driver_x $x
+    }
+  }
+  if {$driver_x eq "" || [llength $ys] < 2} {
+    return {}
+  }
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set top [tcl::mathfunc::max {*}$ys]
+  foreach bank $bank_boxes {
+    if {[$bank yMin] > $bottom && [$bank yMax] < $top} {
+      return [list $driver_x [$bank yMin] [$bank yMax]]
+    }
+  }
+  return {}
+}
+
 set micron [$block getDbUnitsPerMicron]
 set split_count 0
 dict for {name pin} $long_nets {
   set net [$block findNet $name]
   set crossing [bank_crossing $net $bank_boxes]
+  if {$crossing eq ""} {
+    set crossing [channel_crossing $net $bank_boxes]
+  }
   if {$crossing eq ""} {
     puts "packer eco: $name at $pin crosses no bank"
     continue
