@@ -96,7 +96,7 @@ dict for {name master} $sized {
 # one, 200 um in all on M2 and M3, where no driver size helps (run 20b: 8 pins
 # at 325 to 407 ps in sign-off). Such a net gets a BUFx12f at each end of its
 # crossing, just outside the bank row, so that no piece of it is longer than
-# the crossing itself. Nets on a bank pin or a port stay as they are.
+# the crossing itself. Nets on a bank pin or an output port stay as they are.
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
@@ -110,7 +110,7 @@ foreach line [split $slew_report "\n"] {
     continue
   }
   set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+  if {$net eq "NULL" || [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getIoType}] OUTPUT] >= 0} {
     continue
   }
   set on_bank 0
@@ -190,6 +190,11 @@ proc channel_crossing {net bank_boxes} {
       set driver_x $x
     }
   }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
   if {$driver_x eq "" || [llength $ys] < 2} {
     return {}
   }
@@ -222,24 +227,47 @@ dict for {name pin} $long_nets {
       set driver $iterm
     }
   }
-  lassign [$driver getAvgXY] ok driver_x driver_y
+  if {$driver ne ""} {
+    lassign [$driver getAvgXY] ok driver_x driver_y
+  } else {
+    # An input port drives the net (run 28: scan_in[23] on the south edge,
+    # 242 um to its port buffer in the spine, 375 ps)
+    set port_box [[lindex [$net getBTerms] 0] getBBox]
+    set driver_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  }
   set ends [list [expr {$high + 1.5 * $micron}] [expr {$low - 1.5 * $micron}]]
   if {$driver_y < $low} {
     set ends [lreverse $ends]
   }
-  set current [get_nets -of_objects $pin]
+
+  # Only the loads beyond the row go behind the two buffers. Run 28's first
+  # try put every load there, so a spine load of a net from the spine to the
+  # north strip went up through the channel and back (-79 ps at SS).
+  set far {}
+  set near 0
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] ok load_x load_y
+    if {($driver_y < $low && $load_y > $high) || ($driver_y >= $low && $load_y < $low)} {
+      lappend far $load
+    } else {
+      incr near
+    }
+  }
+  if {[llength $far] == 0} {
+    puts "packer eco: $name at $pin has no load beyond the bank row"
+    continue
+  }
   foreach y $ends side {a b} {
     set buffer_name eco_cross_${split_count}_$side
-    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $current \
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $far \
       -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
       -buffer_name $buffer_name -net_name ${buffer_name}_net]
     if {$buffer eq "" || $buffer eq "NULL"} {
-      error "insert_buffer added no buffer on [get_full_name $current]"
+      error "insert_buffer added no buffer for the far loads of $name"
     }
-    set current [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
   }
-  puts [format "packer eco: %s at %s split at x %.1f, y %.1f and %.1f um" $name $pin \
-    [expr {double($x) / $micron}] {*}[lmap y $ends {expr {double($y) / $micron}}]]
+  puts [format "packer eco: %s at %s split at x %.1f, y %.1f and %.1f um, %d loads beyond and %d before" $name $pin \
+    [expr {double($x) / $micron}] {*}[lmap y $ends {expr {double($y) / $micron}}] [llength $far] $near]
   incr split_count
 }
 puts "packer eco: $split_count nets split at their bank crossings"
