@@ -3,7 +3,7 @@
 # Nets from the north strip to the spine cross a bank row, and their routes
 # there run longer than the global routes promised, so a few drivers reach
 # over sign-off's 320 ps (run 15: 8 pins at SS, up to 363 ps). The ECO
-# sizes up the drivers of every pin over 280 ps on the extracted parasitics,
+# sizes up the drivers of every pin over 300 ps on the extracted parasitics,
 # splits the nets that stay over at their bank crossings, repairs the setup
 # and hold that detailed routing moved and rips up the nets that changed.
 # packer_eco_route.tcl routes them in detail and keeps every other wire, and
@@ -28,7 +28,11 @@ read_sdc $::env(PACKER_SDC)
 read_spef $source_dir/6_final.spef
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-set_max_transition 280 [current_design]
+
+# Sign-off's extraction gave the same slews as the flow's on run 27's top,
+# so the ECO acts on pins over 300 ps. Run 28 sized a driver whose pin read
+# 280.4 ps, and its net came back from the ECO's route at 438 ps.
+set_max_transition 300 [current_design]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators
@@ -210,6 +214,7 @@ proc channel_crossing {net bank_boxes} {
 
 set micron [$block getDbUnitsPerMicron]
 set split_count 0
+set split_ports {}
 dict for {name pin} $long_nets {
   set net [$block findNet $name]
   set crossing [bank_crossing $net $bank_boxes]
@@ -265,6 +270,10 @@ dict for {name pin} $long_nets {
     if {$buffer eq "" || $buffer eq "NULL"} {
       error "insert_buffer added no buffer for the far loads of $name"
     }
+    if {$driver eq "" && $side eq "a"} {
+      lappend split_ports [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]] \
+        [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    }
   }
   puts [format "packer eco: %s at %s split at x %.1f, y %.1f and %.1f um, %d loads beyond and %d before" $name $pin \
     [expr {double($x) / $micron}] {*}[lmap y $ends {expr {double($y) / $micron}}] [llength $far] $near]
@@ -283,7 +292,19 @@ puts "packer eco: $split_count nets split at their bank crossings"
 # at SS in sign-off, and the route after this repair took up to 13 ps from
 # it (run 26), so setup is repaired to 15 ps.
 unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
+
+# Keep hold delay off a split input port's net and its crossing. Run 28's
+# repair put an HB4xp67 at scan_in[23] into its first split buffer, 184 ps
+# at SS once routed, and the port's path into bank 3 missed setup by 63 ps.
+# Behind the second split buffer a delay cell drives a port buffer's small
+# pin instead.
+foreach net $split_ports {
+  set_dont_touch $net
+}
 repair_timing -setup -hold -setup_margin 15 -hold_margin 12 -skip_pin_swap -skip_gate_cloning -verbose
+foreach net $split_ports {
+  unset_dont_touch $net
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

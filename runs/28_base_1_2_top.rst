@@ -1,0 +1,187 @@
+Base 1.2: the top from synthesis, with sign-off's budget registers
+====================================================================
+
+Run 28 builds release 1.2's top again, from synthesis, on run 27's signed-off
+bank, in run 27's working folder. Three faults of run 27's top were fixed
+first, each from its cause.
+
+The budgets' reference register
+-------------------------------
+
+Run 27's flow read +15.8 ps of setup at SS on ``ingress1_valid`` into
+``u_status_counters/stall_seen``, and sign-off read -0.6 ps on the same path
+with the same arrivals at every cell. The two differ only in the input
+delay's reference register. The flow's constraints were read at the clock
+tree stage before the placement's wire estimate, so ``at_mean_arrival``
+measured the tree without wires and took a far spare flop,
+``spare_far6_sdfhx1_0``, with both corners loaded. Sign-off loads one corner
+at a time and picked ``lane[1].u_ingress_port/skid_data[0][30]`` at SS and
+``u_status_counters/elements[17]`` at FF. A probe on run 27's routed top,
+with the flow's parasitics at both corners, gave each register's distance
+from the corner's mean::
+
+    means slow 510.2 ps, fast 308.2 ps
+    spare_far6_sdfhx1_0/CLK                      -14.6 ps (slow)  -5.3 ps (fast)
+    lane[1].u_ingress_port/skid_data[0][30]/CLK   +0.0 ps (slow) -11.9 ps (fast)
+    u_status_counters/elements[17]/CLK            -5.4 ps (slow)  +0.0 ps (fast)
+
+So the flow timed the inputs 14.6 ps early at SS. The constraints now call
+``packer_budget_reference`` where the flow's hooks define it
+(``flow/scripts/packer_budget_reference.tcl``). It gives the inputs a
+register no earlier than the slow mean and no later than the fast one, and
+the outputs the reverse, so that each budget is at least as tight as
+sign-off's at its deciding corner. The clock tree stage reads the
+constraints after the placement's wire estimate, and the ECO stage reads
+them again on the routed parasitics. On run 27's routed top the procedure
+picked::
+
+    packer_budget_reference: clk inputs from lane[1].u_ingress_port/pin_data[210]$_DFF_P_/CLK, +0.3 ps from the slow mean and -1.4 ps from the fast one
+    packer_budget_reference: clk outputs from u_status_counters/ingress_drops[7]$_SDFF_PP0_/CLK, -2.4 ps from the slow mean and +2.4 ps from the fast one
+
+OpenSTA keeps one reference register for a port's early and late delays (a
+test on a three-flop netlist showed the last call's register used for both),
+so the two sides of one port cannot take different registers.
+
+The port split by cell depth
+----------------------------
+
+On the same path the port net carried an HB4xp67 and a BUFx4 (187 ps) ahead
+of ``input552``, which drives lane 1's pin register through one AND gate and
+the stall logic through four cells. The rule by clock gate enables left the
+stall load there. The split now also moves each load whose every register
+lies three or more cells on. A dry run on run 27's placed database, and the
+clock tree stage of this run, moved the same loads::
+
+    port split: ingress1_valid, 1 loads stay on input552 and 2 move to input552_direct: lane\[1\].u_ingress_port/_2893_/B (clock gate enable), _15_/A2 (registers 4 or more cells on)
+    port split: ingress2_valid, 1 loads stay on input825 and 3 move to input825_direct: lane\[2\].u_ingress_port/_3394_/A (registers 3 or more cells on), lane\[2\].u_ingress_port/_2842_/B (clock gate enable), _16_/B2 (registers 3 or more cells on)
+    port split: 4 port buffers split
+
+The ECO's slews and hold margin
+-------------------------------
+
+Run 27's two slews over 320 ps in sign-off (``place12664/A`` 353.6 ps and
+``place12670/A`` 320.6 ps) sat on nets whose drivers the ECO had sized up.
+Their routes were ripped up with the new pins and came back longer, and the
+split at bank crossings only took nets that were over the limit before the
+route. The ECO now also splits each sized driver's net that crosses a bank
+row. Sign-off read hold 3.4 ps under the flow on a flit register's scan path
+(+4.6 ps against +8.0 ps), so the ECO and the threshold swaps now repair hold
+to 12 ps.
+
+The new ECO script was tried alone on run 27's routed base (4 threads, in a
+scratch folder). With the constraints read on the routed parasitics, the
+flow's figures before repair moved from +6.9 and -12.6 ps to -9.2 and -6.1
+ps, which is sign-off's side. It split 52 nets, 29 of them for their sized
+drivers, and the 12 ps margin took 750 hold buffers (340 at 8 ps in run 27),
+most on scan inputs fed straight from the flop before::
+
+    packer eco: 52 nets to split where they cross a bank row, with the sized drivers' nets
+    [INFO RSZ-0032] Inserted 750 hold buffers.
+    worst slack max 15.7
+    worst slack min -1.3
+    packer eco: 3 delay cells at data pins
+    worst slack min 12.0
+    packer eco: 1741 nets changed and ripped up
+
+The ERRORS[4] stage on a routed base
+------------------------------------
+
+``packer_eco_errors4_run.tcl`` ran on run 27's final top (2 threads, scratch
+folder), the first time on a routed base. It took the 15 spare cells into
+use, changed the pins of 30 nets, and timed the new nets on the base's
+parasitics with the new wires estimated::
+
+    eco errors4: eco_errors4_flag_next        setup   274.2 ps, hold    42.2 ps
+    eco errors4: eco_errors4_snapshot_next    setup   738.6 ps, hold    51.0 ps
+    packer eco route: 11 kept nets end on a pin at a gcell line
+
+That scratch route was stopped in its optimization iterations (553 violations
+after the first), to give the cores to this run's ECO.
+
+The base top
+------------
+
+The top ran from synthesis at 12 threads, the default of ``make signoff``:
+synthesis 1 min, floorplan and placement 14 min, the clock tree stage 5 min,
+global routing with its hold padding 33 min, detailed routing 41 min (6,867,
+758, 306, 9 and 0 violations) and the finish 10 min. The clock tree stage
+picked its reference registers on the placement's estimate::
+
+    packer_budget_reference: clk inputs from lane[0].u_ingress_port/skid_data[0][74]$_DFFE_PP_/CLK, +5.7 ps from the slow mean and -1.0 ps from the fast one
+    packer_budget_reference: clk outputs from spare_far6_sdfhx1_0/CLK, -3.0 ps from the slow mean and +2.3 ps from the fast one
+
+The base's final report read setup +0.2 ps at SS on those registers. The ECO
+stage then picked them again on the routed parasitics::
+
+    packer_budget_reference: clk inputs from lane[0].u_ingress_port/skid_data[0][7]$_DFFE_PP_/CLK, +4.1 ps from the slow mean and -4.0 ps from the fast one
+    packer_budget_reference: clk outputs from u_ring_bridge/up_hold[154]$_DFFE_PP_/CLK, -3.3 ps from the slow mean and +3.2 ps from the fast one
+
+ECO tries
+---------
+
+The first try (28a) sized 94 drivers, split 47 nets and added 814 hold
+buffers (setup +24.3 ps and hold +12.0 ps on the base's parasitics), and
+left ten nets over 280 ps whose routes run 225 um in a channel between two
+banks from the north strip to the spine, which the split by guides over a
+bank did not see. It was stopped in its route, and the split now also takes
+nets whose pins lie on both sides of a bank row.
+
+The second try (28b) split 60 nets, routed clean and kept 98.9% of the
+routed nets' wire (23,981 of 24,234 nets kept their wires, 253 were routed
+again beside the 1,912 changed nets)::
+
+    packer eco route: layer    before, um    after, um     kept, um
+    packer eco route: M2         163520.0     170439.0     160172.0
+    packer eco route: M3          81833.1      90548.4      80446.9
+    packer eco route: M4         120627.8     127054.2     119294.6
+    packer eco route: M5          32682.9      35899.9      32510.9
+    packer eco route: M6          30377.5      32062.7      29430.9
+    packer eco route: M7           2554.8       2721.6       2112.1
+
+But its threshold swaps found setup at -79.2 ps and ended at -4.6 ps, with
+hold at +7.0 ps. The worst path ran from the core reset synchronizer through
+``net10143``, whose driver sits in the spine with one load beside it and two
+in the north strip. The split had put all three loads behind its two
+buffers, so the spine load was fed back down the channel (207 ps of slew at
+the second buffer). Three cell pins stayed over 320 ps::
+
+    eco_cross_59_b15184/A                 280.00  451.10 -171.10 (VIOLATED)
+    input1185/A                           280.00  375.18  -95.18 (VIOLATED)
+    eco_cross_6_b15078/A                  280.00  349.26  -69.26 (VIOLATED)
+
+``eco_cross_59`` split a sized driver's net that had crossed bank 2's east
+edge on M5 (74 um). Its new crossing piece, a short two-pin net, was given
+M2 and M3, found bank 2's east strip full and ran 245 um through its west
+strip (167 um on M2). ``input1185`` is the port buffer of ``scan_in[23]``,
+242 um from its port on the south edge, which the split left alone because
+a port drove it. The split now moves only the loads beyond the row, and
+takes input ports' nets. The layer that the router gives a crossing piece
+is not controlled (see below).
+
+The third try (28c) split 64 nets, four of them input ports' nets, and
+routed clean (23,977 of 24,230 nets kept their wires, 253 routed again
+beside the 1,925 changed nets, 98.6% of the starting wire kept). The spine
+load of ``net10143`` stayed on its driver. Two faults remained after the
+threshold swaps::
+
+    packer vt: before: setup -82.9 ps, hold 4.2 ps
+    packer vt: after slew swaps: setup -63.3 ps, hold 6.9 ps
+    eco_cross_63_b15192/A                 280.00  438.07 -158.07 (VIOLATED)
+    eco_cross_1_b15068/A                  280.00  305.43  -25.43 (VIOLATED)
+
+``eco_cross_63`` is the same sized net as 28b's ``eco_cross_59``, with the
+same detour. The setup path is new: ``scan_in[23]`` into bank 3's scan
+input, whose split took the 242 um wire off the port net. The ECO's hold
+repair then put an HB4xp67 at the port, and into the first split buffer's
+input (a BUFx12f, 8.6 fF with its wire) it takes 184 ps at SS::
+
+    400.00  943.29 v input external delay
+    183.68 1143.14 v hold15193/Y (HB4xp67_ASAP7_75t_R)
+     40.11 1191.30 v eco_cross_6_a15077/Y (BUFx12f_ASAP7_75t_SL)
+     28.70 1241.48 v eco_cross_6_b15078/Y (BUFx12f_ASAP7_75t_SL)
+     36.14 1298.30 v input1185/Y (BUFx2_ASAP7_75t_SL)
+    -63.33   slack (VIOLATED)
+
+The repair ended at +24.3 ps of setup on its estimate, with the split's new
+nets globally routed, so this path lost at least 107 ps between that
+estimate and the routed, extracted wires.
