@@ -533,6 +533,15 @@ A driver that the ECO sizes up has its net routed again, and two such nets
 across a bank row came back longer in run 27 (354 and 321 ps of slew in
 sign-off, over its 320 ps), so from run 28 each sized driver's net that
 crosses a bank row is split there like the nets that stay over the limit.
+A split puts only the loads beyond the row behind its two buffers, and it
+also takes nets that run in a channel between two banks and nets driven by
+an input port. The router gives a split's crossing piece, a short two-pin
+net, the lowest layers it can, and where the strip beside the bank is full
+it goes round to the next one (run 28: 245 um for a 76 um crossing, 438 ps).
+Sign-off reads the same slews as the flow, so the ECO acts only on pins over
+300 ps and leaves the rest of the routed wires alone. The hold repair is kept
+off a split port's net and crossing, where a delay cell would drive the
+split buffer's large input.
 
 Latency
 =======

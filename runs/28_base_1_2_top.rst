@@ -185,3 +185,40 @@ input (a BUFx12f, 8.6 fF with its wire) it takes 184 ps at SS::
 The repair ended at +24.3 ps of setup on its estimate, with the split's new
 nets globally routed, so this path lost at least 107 ps between that
 estimate and the routed, extracted wires.
+
+Sign-off of 28c
+---------------
+
+The full sign-off of 28c (12 threads, beside the next ECO try) read::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst eco_cross_63_b15192/A 0.4381 ns (at most 0.32)
+    OPEN  slack        29 of 30 items passed
+            fail setup/func/SS: -0.057255 ns (at least 0), scan_in[23] to bank3/scan_in[0]; 1 of 10824 endpoints miss
+    FAIL  macros       7 of 8 items passed
+            fail pending/lef/bank: nothing fails under the pending row packer:macros:lef/bank: remove the row
+
+Every other check that had ended passed: placement, size, structure, design,
+crossings, equiv, grid, parasitics, corners, bench, coverage, gatesim,
+power, routing, ir, rtl, lvs, exceptions, clocks, constrained, sdc and
+mutants. The stale bank abstract of run 27 is gone, so its pending row was
+removed. The path of run 27's setup miss, ``ingress1_valid`` into
+``stall_seen``, no longer appears among the worst. Behind the one failing
+endpoint, setup at SS is +14.1 ps, over release 1.2's +10 ps, and hold at FF
+is +7.2 ps, over its +5 ps:
+
+===============================  ==============  =========================
+top, sign-off                    run 27          run 28c
+===============================  ==============  =========================
+setup at SS, worst               -0.6 ps         -57.3 ps (scan_in[23])
+setup at SS, next endpoint       \-              +14.1 ps
+hold at FF                       +4.6 ps         +7.2 ps
+slew pins over 320 ps            2               1
+bank abstract                    release 1.1's   run 27's, with spares
+===============================  ==============  =========================
+
+The fourth ECO try (28d) acts only on pins over 300 ps, so the 280.4 ps net
+of ``eco_cross_63`` keeps its routed wire, and keeps the hold repair off the
+split ports' nets and crossings. Its ECO step on the base sized 78 drivers,
+split 51 nets and put the delay cell of ``scan_in[23]`` behind the second
+split buffer, ahead of the port buffer ``input1185``.

@@ -49,6 +49,9 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 27t    packer trial, spares, split       clock tree       \-           \-          \-           \-          \-     450 spare cells; split by setup rule, stopped
 27b    packer, base 1.2, split by hold   global route     \-           \-          \-           \-          \-     split ring_clk root buffer, stopped
 27     packer, base 1.2                  GDS, sign-off    -0.6         -0.6        +4.6         0           0      24,159 cells (450 spare), SIGNOFF FAIL
+28a    packer, base 1.2, budget regs     ECO route        \-           \-          \-           0           \-     channel nets not split, stopped
+28b    packer, ECO channel splits        GDS              -4.6         -4.6        +7.0         0           0      3 slew pins over, all loads split
+28c    packer, far loads, port splits    GDS, sign-off    -57.3        -57.3       +7.2         0           \-     1 slew pin over, SIGNOFF FAIL
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -80,3 +83,4 @@ Records:
 - `25_errors4_bench.rst`: ERRORS[4] as patches on release 1.1's sources, its specification, bench run and function checks
 - `26_packer_eco_incremental_route.rst`: the cause of DRT-1231 in the top's ECO route, and the ECO that routes only the nets it changes
 - `27_base_1_2_spares.rst`: release 1.2's base with spare cells at both levels and the port split, the bank signed off, the top to its ECO, and the ERRORS[4] map checked for equivalence on the placed base
+- `28_base_1_2_top.rst`: the top from synthesis with the flow's budget registers picked as sign-off picks them, the port split by cell depth, three ECO tries and the sign-off of the third

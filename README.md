@@ -110,19 +110,29 @@ Release 1.2 is in progress on main, and its base is not signed off yet:
   `ring_clk`), placed beside the units of the data flow and where the logic
   is farthest from them, tied, kept from repair and stitched into the scan
   chains of their clocks. `make spare-report` counts them apart from the
-  logic cells. In run 27 the bank's logic lies within 21.6 um of a group
-  and the top's within 61.7 um.
-- The top's worst setup path of release 1.1 is fixed at its cause: a clock
-  gate's enable gets its own port buffer ahead of hold repair
-  (`flow/scripts/packer_port_split.tcl`; in run 27 the four ingress valids'
-  enables got one), and the ECO repairs setup to 15 ps and mends the hold
-  that its repair leaves, for release 1.2's targets of +10 ps at SS and
-  +5 ps at FF.
+  logic cells. In run 27 the bank's logic lies within 21.6 um of a group,
+  and in run 28 the top's within 62.1 um (1.91% of its cells before the
+  ECO).
+- The top's worst setup path of release 1.1 is fixed at its cause: a
+  clock gate's enable, and any load whose registers lie three or more cells
+  from the port buffer, gets its own port buffer ahead of hold repair
+  (`flow/scripts/packer_port_split.tcl`; in run 28 the four ingress valids
+  got one, with their clock gate enables and their paths into the status
+  counters). Sign-off no longer fails there.
+- The flow now picks the port budgets' reference registers the way sign-off
+  does (`flow/scripts/packer_budget_reference.tcl`). Up to run 27 it took
+  them at the clock tree stage before any wire estimate, and with both
+  corners loaded, and on run 27 it timed the inputs 16 ps earlier at SS
+  than sign-off. The flow now takes one register for the inputs and one for
+  the outputs, on the side of both corners' means that keeps its budgets at
+  least as tight as sign-off's, and the ECO picks them again on the routed
+  wires.
 - The top's timing ECO routes only the nets that it changed and keeps every
-  other wire (run 26: 353 nets routed, 95.6% of the wire kept, no
-  violations). The cause of DRT-1231 was kept wires with a vertex exactly on
-  a gcell line over their own pin, with the pin's access point across it;
-  the routing step rips up those few nets first.
+  other wire (run 26: 353 nets routed, 95.6% of the wire kept; run 28:
+  1,925 nets routed and 23,977 of 24,230 kept, no violations). The cause of
+  DRT-1231 was kept wires with a vertex exactly on a gcell line over their
+  own pin, with the pin's access point across it; the routing step rips up
+  those few nets first.
 - ERRORS[4] (Interface specification, Credits) is specified, and comes as
   patches in `eco/` on the frozen `rtl/` and `tb/`; `make eco-sources` writes
   the patched copy, which is release 1.2's RTL, to `build/eco/src`. Its
@@ -132,20 +142,21 @@ Release 1.2 is in progress on main, and its base is not signed off yet:
   final top and routes it incrementally; `signoff/packer_eco.toml` judges it,
   with a frozen base and a bound of 80 nets routed again. Sign-off's
   equivalence check proved the map equal to the patched synthesis on the
-  placed base (run 27); the stage has not yet run on a routed base.
-- Run 27 built the base in a working folder. The bank got SIGNOFF PASS (28
+  placed base (run 27), and the map ran on run 27's routed top (run 28);
+  the change has not yet been routed and signed off on a signed-off base.
+- Run 27 built the bank with spare cells, and it got SIGNOFF PASS (28
   passed; setup +20.5 ps, hold +10.3 ps; 0.16 mW more power for its
-  spares). The top was routed, its ECO kept 98.8% of the wire that it
-  started from, and the flow read setup +15.8 ps and hold +8.0 ps. A partial
-  sign-off of the top (logic, timing and layout checks) read setup -0.6 ps
-  at SS, hold +4.6 ps at FF and port register skew 43.4 ps, and failed:
-  the top was built on release 1.1's bank abstract, which a stale synthesis
-  database carried (the flow now reruns the top's synthesis when the bank's
-  LEF changes); two nets across a bank row keep a slew over 320 ps; and one
-  input path, `ingress1_valid` into the stall counter's register, reads
-  -0.6 ps at SS in sign-off against +15.8 ps in the flow. So release 1.2's
-  base top is not signed off, its +10 ps setup target is not met yet, and
-  `make packer-errors4` has not run on a routed base.
+  spares). Run 28 built the top again from synthesis on that bank. Its
+  third ECO try (28c) passed every sign-off check but two: setup at SS
+  misses by 57.3 ps on `scan_in[23]` into bank 3's scan input, where the
+  ECO's hold repair put a delay cell into a split buffer's input, and one
+  pin, `eco_cross_63_b15192/A`, reads 438 ps of slew against 320 ps, on a
+  net that the ECO sized at 280.4 ps and whose crossing piece the router
+  took 245 um round a full strip. Both are fixed in the ECO for the next
+  try (pins over 300 ps only, no hold delay on a split port's net), which
+  has not run to sign-off yet. So release 1.2's base top is not signed off,
+  and `signoff/pending` lists what fails with its figures
+  (`runs/28_base_1_2_top.rst`).
 
 Release 1.1:
 
