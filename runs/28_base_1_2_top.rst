@@ -198,10 +198,17 @@ The full sign-off of 28c (12 threads, beside the next ECO try) read::
     FAIL  macros       7 of 8 items passed
             fail pending/lef/bank: nothing fails under the pending row packer:macros:lef/bank: remove the row
 
-Every other check that had ended passed: placement, size, structure, design,
-crossings, equiv, grid, parasitics, corners, bench, coverage, gatesim,
-power, routing, ir, rtl, lvs, exceptions, clocks, constrained, sdc and
-mutants. The stale bank abstract of run 27 is gone, so its pending row was
+Every other check passed: placement, size, structure, design, crossings,
+equiv, grid, parasitics, corners, bench, coverage, gatesim, power, routing,
+ir, rtl, lvs, exceptions, clocks, constrained, sdc, mutants, drc (190 of
+946 windows, 43 min) and levels. The goals check failed on the setup goal
+and on the hold goal's pending row, under which nothing failed any more, and
+the record check on the figures that differ from release 1.1's by more than
+2% (the run was made without ``--record``)::
+
+    fail setup_slack_func_SS_ns: -0.057255 (at least 0.01)
+    fail cell_area_um2: 3525.3, recorded as 3309.3 (within 66.2)
+    fail wire_length_um: 4.5835e+05, recorded as 4.4436e+05 (within 8.89e+03) The stale bank abstract of run 27 is gone, so its pending row was
 removed. The path of run 27's setup miss, ``ingress1_valid`` into
 ``stall_seen``, no longer appears among the worst. Behind the one failing
 endpoint, setup at SS is +14.1 ps, over release 1.2's +10 ps, and hold at FF
@@ -213,6 +220,9 @@ top, sign-off                    run 27          run 28c
 setup at SS, worst               -0.6 ps         -57.3 ps (scan_in[23])
 setup at SS, next endpoint       \-              +14.1 ps
 hold at FF                       +4.6 ps         +7.2 ps
+cell area (release 1.1 3,309.3)  \-              3,525.3 um2
+wire length (1.1 444,360 um)     \-              458,350 um
+power (release 1.1 231 mW)       233.5 mW        233.55 mW
 slew pins over 320 ps            2               1
 bank abstract                    release 1.1's   run 27's, with spares
 ===============================  ==============  =========================

@@ -51,7 +51,7 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 27     packer, base 1.2                  GDS, sign-off    -0.6         -0.6        +4.6         0           0      24,159 cells (450 spare), SIGNOFF FAIL
 28a    packer, base 1.2, budget regs     ECO route        \-           \-          \-           0           \-     channel nets not split, stopped
 28b    packer, ECO channel splits        GDS              -4.6         -4.6        +7.0         0           0      3 slew pins over, all loads split
-28c    packer, far loads, port splits    GDS, sign-off    -57.3        -57.3       +7.2         0           \-     1 slew pin over, SIGNOFF FAIL
+28c    packer, far loads, port splits    GDS, sign-off    -57.3        -57.3       +7.2         0           0      1 slew pin over, SIGNOFF FAIL
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
