@@ -278,6 +278,7 @@ Known weaknesses, found by the mutant check, a review or reasoning:
 | `make eco-sources` | release 1.2's RTL and bench: `rtl/`, `tb/`, `sim/` and `design.json` copied to `build/eco/src`, checked against `eco/base.sha256` and patched with `eco/*.patch` |
 | `make packer-errors4-synth`, `make packer-errors4` | the patched RTL synthesized as the top's errors4 variant, and ERRORS[4] made on spare cells of the base's final top, routed incrementally and finished |
 | `make signoff-packer-errors4` | sign-off of the top with ERRORS[4] (`signoff/packer_eco.toml`) |
+| `make packer-picture`, `make bank-picture`, `make errors4-picture` | a picture of each final layout with its spare groups marked and named, the worst setup path at SS and, for ERRORS[4], its changed nets (`PICTURE_NETS` names a list of nets for the others) |
 | `make signoff` | every level to GDS, the sign-off runs, `make views`, then `make checks` |
 
 `make signoff`, typed as it stands in a clean clone with an empty `build/`,
