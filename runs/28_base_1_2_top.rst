@@ -232,3 +232,82 @@ of ``eco_cross_63`` keeps its routed wire, and keeps the hold repair off the
 split ports' nets and crossings. Its ECO step on the base sized 78 drivers,
 split 51 nets and put the delay cell of ``scan_in[23]`` behind the second
 split buffer, ahead of the port buffer ``input1185``.
+
+The fourth try (28d) routed clean (23,998 of 24,245 nets kept their wires,
+247 routed again beside the 1,884 changed nets) and left no cell pin over
+320 ps; the worst was 314.3 ps on ``eco_cross_11_b15088/A``. But the path
+of ``scan_in[23]`` into bank 3 still missed setup after the threshold
+swaps, now with the delay cell behind the second split buffer::
+
+    400.00  943.28 v input external delay
+     26.79  997.96 v eco_cross_6_a15077/Y (BUFx12f_ASAP7_75t_SL)
+     27.62 1046.78 v eco_cross_6_b15078/Y (BUFx12f_ASAP7_75t_SL)
+    157.47 1210.88 v hold15167/Y (HB4xp67_ASAP7_75t_R)
+     42.86 1257.94 v input1185/Y (BUFx2_ASAP7_75t_SL)
+    -23.80   slack (VIOLATED)
+
+A sign-off of 28d (stopped in its DRC check) read the same miss at
+-18.3 ps, and passed electrical, so no pin is over 320 ps any more, and
+every other check up to routing, IR and power. A probe on 28d's final
+database found that the endpoint has +94.8 ps of hold at FF, so its delay
+cell was never needed at that size, and in its LVT flavor the path meets
+both checks::
+
+    base: setup -23.798740 hold 94.791672
+    HB4xp67_ASAP7_75t_L: setup 18.041124 hold 85.022293
+
+The threshold swaps had tried that cell but refused it, because the
+platform's ``*xp*`` dont-use pattern bars every flavor of HB4xp67 but the
+RVT one that the repair is given. The swaps now take the delay cell's other
+flavors, which share its footprint.
+
+The fifth try (28e) is 28d's ECO database with the swap stage run again on
+it alone, then the finish and GDS stages (the ECO's own steps and route are
+the same scripts as 28d's, so a make from an empty folder repeats them)::
+
+    packer vt: before: setup -43.1 ps, hold 7.0 ps
+    packer vt: after setup swaps: setup 18.0 ps, hold 7.0 ps
+    packer vt: hold15167 HB4xp67_ASAP7_75t_R -> HB4xp67_ASAP7_75t_L
+    packer vt: 44 cells swapped
+
+Sign-off of 28e
+---------------
+
+The first sign-off run of 28e (14 threads) was stopped after its slack and
+electrical checks, which passed but failed on the pending rows of the misses
+that were gone. The rows were removed and the run started again, with
+``--record``. Setup at SS is +23.1 ps (lane 1's skid buffer) and hold at FF
++7.2 ps, in both modes:
+
+===============================  ==============  ==============  ==============
+top, sign-off                    release 1.1     run 27          run 28e
+===============================  ==============  ==============  ==============
+setup at SS                      +6.6 ps         -0.6 ps         +23.1 ps
+hold at FF                       +5.1 ps         +4.6 ps         +7.2 ps
+slew pins over 320 ps            0               2               0
+spare cells                      0               450             450
+===============================  ==============  ==============  ==============
+cell area                        3,309.3 um2     \-              3,515.7 um2
+wire length                      444,355 um      \-              458,213 um
+power (workload, TT)             231.08 mW       233.5 mW        233.55 mW
+===============================  ==============  ==============  ==============
+
+The run's closing lines::
+
+    PASS  drc          3 of 3 items passed, 2128 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS packer: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its ``--record`` wrote the top's rows of ``runs/signoff.csv``, and the
+bank's rows were taken from run 27's ``--record`` run of the bank, so the
+file holds release 1.2's base at both levels. The cell area grows by 6.2%
+over release 1.1's: the 450 spare cells, the 815 hold cells of the ECO's
+12 ps margin, and the split buffers. Power grows by 1.1%.
+
+Not run on this base: ``make checks`` (flat timing, clock insertion,
+budgets, views against flat timing, scan shift, four-state reset), ``make
+views``, and the ERRORS[4] ECO, whose map ran on 28d's top and which was
+stopped in its route when 28d's sign-off was. The base's figures above are
+from one working folder; a ``make`` from an empty folder runs the same
+scripts, but with 28e's swap stage as part of the one ECO stage, and that
+was not run.

@@ -52,6 +52,8 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 28a    packer, base 1.2, budget regs     ECO route        \-           \-          \-           0           \-     channel nets not split, stopped
 28b    packer, ECO channel splits        GDS              -4.6         -4.6        +7.0         0           0      3 slew pins over, all loads split
 28c    packer, far loads, port splits    GDS, sign-off    -57.3        -57.3       +7.2         0           0      1 slew pin over, SIGNOFF FAIL
+28d    packer, ECO at 300 ps, port hold  GDS, sign-off    -18.3        -18.3       \-           0           \-     no slew over, stopped in DRC
+28e    packer, swaps of the HB4xp67      GDS, sign-off    0 (+23.1)    0           +7.2         0           0      SIGNOFF PASS
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:

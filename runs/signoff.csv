@@ -3,33 +3,33 @@ bank,bench_drain_flits_per_kcycle,1000
 bank,bench_random_elements_per_kcycle,4000
 bank,bench_spread_elements_per_kcycle,4000
 bank,bench_write_to_flit_cycles,9
-bank,cell_area_um2,3402.1
+bank,cell_area_um2,3468.09
 bank,core_area_um2,5881.46
 bank,die_area_um2,6218.31
 bank,excepted_endpoints,272
 bank,exceptions,6
-bank,hold_slack_ns,0.009179
+bank,hold_slack_ns,0.01029
 bank,max_delays_ns,0.8888
 bank,period_ns,0.8888
-bank,power_mw,26.6651
-bank,setup_slack_ns,0.020959
+bank,power_mw,26.8251
+bank,setup_slack_ns,0.020451
 bank,synth_cells,19922
-bank,timed_endpoints,17948
-bank,wire_length_um,144874
+bank,timed_endpoints,18084
+bank,wire_length_um,148773
 packer,bench_drain_flits_per_kcycle,1000
 packer,bench_random_elements_per_kcycle,4000
 packer,bench_spread_elements_per_kcycle,4000
 packer,bench_write_to_flit_cycles,9
-packer,cell_area_um2,3309.31
+packer,cell_area_um2,3515.72
 packer,core_area_um2,88249.8
 packer,die_area_um2,89616.8
 packer,excepted_endpoints,1036
 packer,exceptions,8
-packer,hold_slack_ns,0.005102
+packer,hold_slack_ns,0.007242
 packer,max_delays_ns,0.8888
 packer,period_ns,0.8888
-packer,power_mw,231.083
-packer,setup_slack_ns,0.006563
+packer,power_mw,233.553
+packer,setup_slack_ns,0.023135
 packer,synth_cells,15786
-packer,timed_endpoints,22796
-packer,wire_length_um,444355
+packer,timed_endpoints,22916
+packer,wire_length_um,458213

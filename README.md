@@ -146,17 +146,18 @@ Release 1.2 is in progress on main, and its base is not signed off yet:
   the change has not yet been routed and signed off on a signed-off base.
 - Run 27 built the bank with spare cells, and it got SIGNOFF PASS (28
   passed; setup +20.5 ps, hold +10.3 ps; 0.16 mW more power for its
-  spares). Run 28 built the top again from synthesis on that bank. Its
-  third ECO try (28c) passed every sign-off check but two: setup at SS
-  misses by 57.3 ps on `scan_in[23]` into bank 3's scan input, where the
-  ECO's hold repair put a delay cell into a split buffer's input, and one
-  pin, `eco_cross_63_b15192/A`, reads 438 ps of slew against 320 ps, on a
-  net that the ECO sized at 280.4 ps and whose crossing piece the router
-  took 245 um round a full strip. Both are fixed in the ECO for the next
-  try (pins over 300 ps only, no hold delay on a split port's net), which
-  has not run to sign-off yet. So release 1.2's base top is not signed off,
-  and `signoff/pending` lists what fails with its figures
-  (`runs/28_base_1_2_top.rst`).
+  spares). Run 28 built the top again from synthesis on that bank, in five
+  ECO tries (`runs/28_base_1_2_top.rst`). The fifth (28e) got SIGNOFF PASS
+  at the top with setup +23.1 ps at SS and hold +7.2 ps at FF, over release
+  1.2's +10 and +5 ps, and no slew over 320 ps. Its ECO is the fourth try's
+  with the threshold swaps run again after they were allowed to change the
+  HB4xp67 delay cell's flavor; a make from an empty folder runs the same
+  scripts in one go, which was not done.
+- Not done yet for release 1.2: `make checks` and `make views` on this
+  base, the ERRORS[4] ECO on it with its sign-off (the map ran on run 28d's
+  top and was stopped in its route), one clean `make signoff` with the ECO
+  in it, and the README's table, integration notes, pin order and pictures
+  of release 1.2.
 
 Release 1.1:
 
