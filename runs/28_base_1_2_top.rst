@@ -286,7 +286,6 @@ setup at SS                      +6.6 ps         -0.6 ps         +23.1 ps
 hold at FF                       +5.1 ps         +4.6 ps         +7.2 ps
 slew pins over 320 ps            0               2               0
 spare cells                      0               450             450
-===============================  ==============  ==============  ==============
 cell area                        3,309.3 um2     \-              3,515.7 um2
 wire length                      444,355 um      \-              458,213 um
 power (workload, TT)             231.08 mW       233.5 mW        233.55 mW
