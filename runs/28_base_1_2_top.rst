@@ -208,8 +208,9 @@ the record check on the figures that differ from release 1.1's by more than
 
     fail setup_slack_func_SS_ns: -0.057255 (at least 0.01)
     fail cell_area_um2: 3525.3, recorded as 3309.3 (within 66.2)
-    fail wire_length_um: 4.5835e+05, recorded as 4.4436e+05 (within 8.89e+03) The stale bank abstract of run 27 is gone, so its pending row was
-removed. The path of run 27's setup miss, ``ingress1_valid`` into
+    fail wire_length_um: 4.5835e+05, recorded as 4.4436e+05 (within 8.89e+03)
+
+The stale bank abstract of run 27 is gone, so its pending row was removed. The path of run 27's setup miss, ``ingress1_valid`` into
 ``stall_seen``, no longer appears among the worst. Behind the one failing
 endpoint, setup at SS is +14.1 ps, over release 1.2's +10 ps, and hold at FF
 is +7.2 ps, over its +5 ps:
