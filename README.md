@@ -153,6 +153,10 @@ Release 1.2 is in progress on main, and its base is not signed off yet:
   with the threshold swaps run again after they were allowed to change the
   HB4xp67 delay cell's flavor; a make from an empty folder runs the same
   scripts in one go, which was not done.
+- `doc/images/packer_base12_marked.png`, written by `make packer-picture`
+  from run 28e's final top, marks the 30 spare groups and the flow's worst
+  setup path at SS (+18.0 ps in the flow's extraction, `scan_in[23]` into
+  bank 3).
 - Not done yet for release 1.2: `make checks` and `make views` on this
   base, the ERRORS[4] ECO on it with its sign-off (the map ran on run 28d's
   top and was stopped in its route), one clean `make signoff` with the ECO
