@@ -35,10 +35,12 @@ bench:
 # Two jobs let the bank's sign-off run beside the top's flow, 3 and 12
 # threads on the 15 cores. Placement and routing depend on the thread count,
 # so these defaults are the release's and a plain make signoff repeats it.
+# The ERRORS[4] ECO then takes the signed-off top in metal only, and its
+# sign-off run, the views and the checks follow.
 signoff:
 	$(MAKE) -j2 signoff-packer
-	$(MAKE) -j2 views
-	$(MAKE) -j2 -k checks
+	$(MAKE) -j2 signoff-packer-errors4 views
+	$(MAKE) -j2 -k checks views-errors4
 
 # Sign-off runs write their figures to runs/signoff.csv
 SIGNOFF_CORES ?= 10

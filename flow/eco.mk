@@ -81,6 +81,17 @@ $(ERRORS4_RESULTS)/6_final.gds: $(PACKER_ECO_RESULTS)/6_final.gds $(ERRORS4_RESU
 	$(PACKER_MAKE) FLOW_VARIANT=errors4 do-finish
 	$(PACKER_MAKE) FLOW_VARIANT=errors4 do-gds
 
-# Sign-off of the top with the change, after the bank's
-signoff-packer-errors4: packer-errors4 signoff-bank
-	signoff run signoff/packer_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/packer_eco
+# Sign-off of the top with the change. Its levels check reads the bank's
+# sign-off run, so make signoff-bank comes first (make signoff runs it with
+# the base top's). The run's folder is named like the base top's, so that
+# the views of the changed top come from it by the same rules.
+ERRORS4_SIGNOFF = build/signoff-errors4
+
+signoff-packer-errors4: packer-errors4
+	signoff run signoff/packer_eco.toml -j $(SIGNOFF_CORES) --record --out $(ERRORS4_SIGNOFF)/packer
+
+# Hand-off views of the changed top, beside the base's
+.PHONY: views-errors4
+views-errors4:
+	$(MAKE) views-packer VIEWS_DIR=build/views/errors4 VIEWS_PACKER_FINAL=$(ERRORS4_RESULTS) \
+	  VIEWS_SIGNOFF=$(ERRORS4_SIGNOFF)
