@@ -746,7 +746,9 @@ since synthesis merged it into the counter's update.
      - Base nets that it reads
    * - sticky flag on ``clk``, set when ``credit_pin`` is high and
        ``credit_accept`` low, cleared by reset or counter clear
-     - SDFHx1, OA21, NOR2, INV, beside the status counters
+     - SDFHx1, OA21, NOR2, INV, beside the status counters, and a BUFx4 of
+       the open group, 30 um from ``credit_pin``, that drives the 130 um
+       branch to them
      - ``credit_pin``'s QN, the OA31 output that equals ``credit_accept``
        (``u_release_control/_0417_``), the status counters' reset-or-clear
        NAND2 (``u_status_counters/_0696_``)
@@ -766,12 +768,18 @@ since synthesis merged it into the counter's update.
      - the two address terms under which bits 0 to 3 of ERRORS are read,
        the old input of the OA21 ahead of ``node_data[4]``
 
-That is 15 spare cells in three groups, with 3 flops of which one is on
-``ring_clk``, and 30 nets whose pins change, tie nets included
-(``flow/scripts/packer_eco_errors4.tcl`` on the first placement of release
-1.2's base). The longest new wires run from the release logic to the status
-counters, about 70 to 100 um, which a spare BUFx4 can repeat if their slew
-or setup needs it.
+That is 16 spare cells in four groups, with 3 flops of which one is on
+``ring_clk``, and 32 nets whose pins change, tie nets included
+(``flow/scripts/packer_eco_errors4.tcl`` on run 28e's final top). The
+longest new wires run from the release logic to the status counters. Without
+the buffer, the branch from ``credit_pin``'s QN took that net's loads to 416
+ps of slew at SS, over the 320 ps limit (run 29a).
+
+The map runs with incremental global routing already open, so that the
+global router sees each new net as it is created and gives it guides. Nets
+created before ``global_route -start_incremental`` got no guides, and the
+detailed router left all 12 of them without wires (run 29a). The routing
+step now stops on any net of two or more pins that has no wire.
 
 The ECO then routes only the nets whose pins changed, with the other wires
 kept, by the timing ECO's routing step (``flow/scripts/packer_eco_route.tcl``,
@@ -782,10 +790,12 @@ the changed ones (138 beside 215 in run 26). The result is timed at the
 sign-off corners, and any miss is mended with metal and spare cells alone:
 a spare buffer on a long wire, or another spare gate nearer its loads. Its
 sign-off configuration freezes the base's final database (``base_layers``,
-``placement``, ``clock_tree``, ``pins`` and ``outline``), lists the spare
-groups that it took into use under ``except``, and bounds the nets routed
-again at 80, the patch's 30 with room for the router's, so that an ECO that
-routes everything again fails.
+``placement``, ``clock_tree``, ``pins`` and ``outline``). No cell changes
+place or master, so nothing is listed under ``except``, and the spare cells
+taken into use are listed in the run record. A goal bounds the nets routed
+again at 80, the patch's 32 with room for the router's, so that an ECO that
+routes everything again fails. The holding bit crosses to ``ring_clk`` like
+the bridge's own holding registers and is listed with their scheme.
 
 The functional change travels as a patch in ``eco/``, which ``make``
 applies to a copy of ``rtl/`` and ``tb/`` in the build folder. The

@@ -16,8 +16,13 @@ gds = "build/packer/results/asap7/packer/errors4/6_final.gds"
 [frozen]
 start = "build/packer/results/asap7/packer/eco/6_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
-except = ["spare_status_*", "spare_bridge_*", "spare_node0_*"]
-reason = "ERRORS[4] takes spare flops and gates of the groups beside the status counters, the ring bridge and node 0 into use (flow/scripts/packer_eco_errors4.tcl); their places and masters stay, and only their pins' nets change"
+
+# The holding bit of ERRORS[4] is a spare flop beside the ring bridge, loaded
+# and read like the bridge's own holding registers
+[[crossing]]
+scheme = "qualified"
+from = ["spare_bridge_sdfhx1_1"]
+reason = "ERRORS[4]'s holding bit, loaded under the keep term of up_hold and sampled on ring_clk by its snapshot bit only with the synchronized request's strobe, as up_data_ring samples up_hold"
 
 # The patch changes the pins of 30 nets, tie nets included. The routing step
 # also routes again the kept nets whose wire ends on their own pin at a

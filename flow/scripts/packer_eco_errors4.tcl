@@ -81,8 +81,13 @@ set read_old [eco_pin_net u_top_ring_node/_0986_ A2]
 # Sticky flag beside the status counters:
 # D = !(reset or clear) & (flag | (credit_pin & !credit_accept))
 set flag_n [eco_pin_net spare_status_sdfhx1_0 QN]
+# credit_pin's QN drives the flag through a spare buffer of the open
+# group, 30 um from the flop, since the 155 um branch to the status group
+# took its other loads over the slew limit (416 ps at SS).
+set credit_pin_far [eco_output spare_open_bufx4_0 Y eco_errors4_credit_pin_n]
+eco_connect spare_open_bufx4_0 A $credit_pin_n
 set flag_keep [eco_output spare_status_oa21x2_0 Y eco_errors4_flag_keep_n]
-eco_connect spare_status_oa21x2_0 A1 $credit_pin_n
+eco_connect spare_status_oa21x2_0 A1 $credit_pin_far
 eco_connect spare_status_oa21x2_0 A2 $credit_accept
 eco_connect spare_status_oa21x2_0 B $flag_n
 set flag_next [eco_output spare_status_nor2x1_0 Y eco_errors4_flag_next]

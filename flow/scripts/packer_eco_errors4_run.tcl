@@ -20,7 +20,10 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Make the change
+# Make the change with incremental global routing open, so that the
+# router sees the new nets as they are created and gives them guides
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 source $::env(PACKER_SCRIPTS)/packer_eco_errors4.tcl
 
 # List the changed nets for the layout picture
@@ -53,8 +56,6 @@ report_checks -through [get_nets eco_errors4_flag_next] -path_delay max -format 
 report_checks -through [get_nets eco_errors4_snapshot_next] -path_delay min -format full_clock_expanded -digits 1
 
 # Route the changed nets globally, keeping every other net's guides
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 foreach name [dict keys $eco_touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {

@@ -165,6 +165,20 @@ dict for {name segments} $texts_before {
 }
 puts "packer eco route: [dict size $texts_before] nets came with wires, [expr {[dict size $texts_before] - $rerouted}] kept them and $rerouted were routed again"
 puts "packer eco route: [expr {[dict size $texts_after] - [dict size $texts_before] + $unrouted}] nets came without wires, $unrouted nets left without"
+
+# Stop on any net of two or more pins that has no wire, new nets included
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend open_nets [$net getName]
+  }
+}
+if {$open_nets ne ""} {
+  error "packer eco route: [llength $open_nets] nets of two or more pins have no wire: [lrange $open_nets 0 19]"
+}
 puts [format "packer eco route: %-6s %12s %12s %12s" layer "before, um" "after, um" "kept, um"]
 foreach layer [lsort [dict keys $lengths_after]] {
   set kept 0.0
