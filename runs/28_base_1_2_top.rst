@@ -304,10 +304,79 @@ file holds release 1.2's base at both levels. The cell area grows by 6.2%
 over release 1.1's: the 450 spare cells, the 815 hold cells of the ECO's
 12 ps margin, and the split buffers. Power grows by 1.1%.
 
-Not run on this base: ``make checks`` (flat timing, clock insertion,
-budgets, views against flat timing, scan shift, four-state reset), ``make
-views``, and the ERRORS[4] ECO, whose map ran on 28d's top and which was
-stopped in its route when 28d's sign-off was. The base's figures above are
-from one working folder; a ``make`` from an empty folder runs the same
-scripts, but with 28e's swap stage as part of the one ECO stage, and that
-was not run.
+``make checks`` on 28e
+----------------------
+
+``make -j2 -k checks`` ran on 28e and run 27's bank, with the sign-off
+runs above as its inputs. Every check passed but the bank budgets in
+functional mode, which fail four groups on banks 3 and 7::
+
+    bank3  scan_in        slack    -57.6 ps, top side   679.8 of   622.2 ps at scan_in[0]
+    bank3  read           slack    -20.7 ps, top side   598.4 of   577.7 ps at read_line[4]
+    bank7  read           slack    -17.0 ps, top side   594.7 of   577.7 ps at read_line[4]
+    bank3  scan_out       slack    -11.0 ps, top side   633.2 of   622.2 ps at scan_out[0]
+    6 passed, 4 failed
+
+Release 1.1 met every group, the least by +29.9 ps (bank 3's
+``read_line[6]``). Sign-off does not see these misses, because it times the
+top against the bank's views, and the bank uses less of the cycle inside
+than its budget gives it: the whole path from ``scan_in[23]`` into bank 3
+has +8.9 ps of setup in flat timing at SS, and ``read_line[4]`` into bank 3
++39.7 ps. A flat probe of the two paths gave the causes:
+
+- ``scan_in[23]`` into bank 3's first scan flop runs through the ECO's two
+  split buffers, then ``hold15167`` (HB4xp67, 118.6 ps at SS) and the port
+  buffer. The hold cell is there because bank 3's port registers are clocked
+  after the top's reference register at FF, and it spends the bank's setup
+  budget at SS.
+- ``read_line[4]`` leaves the release logic through an INVx4 and a chain of
+  six placement buffers, BUFx2 and BUFx3 in turn, whose BUFx2 stages drive
+  19 to 23 fF at 131 to 154 ps of slew. The path to the farthest banks, 3
+  and 7, takes 506 ps from the register to the bank pin.
+
+The ECO repairs the top's own slack, which counts the bank's views, so
+neither path was repaired. A fix needs the ECO to hold each bank pin to its
+budget, with a constraint at the pin of the capture clock's arrival plus the
+budget, so that repair sizes the chain and the hold repair prefers a cell
+that costs less setup. That was not tried in this run.
+
+The other figures of the checks, against release 1.1's (run 23):
+
+===========================================  ==================  ==================
+check                                        release 1.1         run 28e
+===========================================  ==================  ==================
+flat setup, SS / TT / FF                     +10.3 / +230.7 /    +23.1 / +215.8 /
+                                             +346.5 ps           +298.7 ps
+flat hold, SS / TT / FF                      +16.3 / +13.0 /     +30.1 / +16.1 /
+                                             +6.6 ps             +7.2 ps
+``clk`` insertion, SS / TT / FF              565.5 / 434.3 /     569.7 / 439.1 /
+                                             361.8 ps            366.1 ps
+``clk`` skew, SS / TT / FF                   63.2 / 57.3 /       73.9 / 71.3 /
+                                             62.5 ps             71.1 ps
+``ring_clk`` insertion, SS                   440.5 ps            439.6 ps
+``ring_clk`` skew, SS / TT / FF              47.8 / 54.5 /       47.6 / 56.8 /
+                                             57.3 ps             64.5 ps
+bank budgets, func / shift                   8 / 8 placements    4 groups over /
+                                                                 8 placements
+views against flat timing                    72 of 72            72 of 72
+SLVT share, bank / top                       7.7% / 13.9%        7.7% / 13.1%
+scan shift, four-state reset, bridge bench   passed              passed
+spare cells, bank / top (``spare-report``)   none                493 / 450, logic
+                                                                 within 21.6 /
+                                                                 62.1 um
+top's own power, TT (``make power-groups``)  17.76 mW            18.95 mW
+hold buffers (``make hold-buffers``)         1,567               2,428
+===========================================  ==================  ==================
+
+The ``clk`` skew grows because the top's earliest sinks, the flit registers
+on the express trunk, stay at 495.9 ps while the latest, a lane's skid
+buffer, comes at 569.7 ps. The top's own power grows by 1.19 mW, over release
+1.1's 18.5 mW target: the clock network by 0.82 mW (444 padding stages
+against 296, and 24 more leaf buffers for the spare flops' clock pins), the
+hold buffers by 0.17 mW (2,428 against 1,567, from the 12 ps hold margin),
+and the registers and logic by 0.20 mW with the spare cells. Why the tree
+builder placed 148 more padding stages was not established.
+
+Not run on this base: ``make views``. The base's figures above are from
+one working folder; a ``make`` from an empty folder runs the same scripts,
+but with 28e's swap stage as part of the one ECO stage (run 30).
