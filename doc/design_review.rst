@@ -649,8 +649,9 @@ covers it.
        their slacks, and leaves clock ports alone. A twin load that later misses
        hold gets its own delay cell behind the twin.
      - The tree stage's log (each split and its loads) and the top's sign-off
-       setup at SS on the first routed top with the split.
-     - fixed in the flow; open until that top
+       setup at SS on the first routed top with the split: run 28 split the
+       four ingress valids, and run 28e's sign-off reads +23.1 ps at SS.
+     - fixed by run 28e
    * - E2
      - The ECO stage repaired setup to 5 ps and the threshold swaps to 3 ps,
        below release 1.2's +10 ps target at SS, and routing can move a path by
@@ -658,8 +659,10 @@ covers it.
      - serious
      - The ECO stage repairs setup to 15 ps and the swaps to 13 ps. The plan
        states the targets.
-     - The top's sign-off setup at SS.
-     - fixed in the flow; open until that top
+     - The top's sign-off setup at SS: +23.1 ps in run 28e. The ECO's hold
+       cells cost bank budgets, though (run 28e's ``make budget-check``:
+       bank 3's ``scan_in[0]`` 57.6 ps over, behind an HB4xp67).
+     - fixed by run 28e; the budgets are open
    * - E3
      - The flow's global connection skips dont_touch cells, so the 425 spare
        gates of each bank and the 390 of the top would keep their supply pins
@@ -690,8 +693,11 @@ covers it.
        over their own pin, the access point across it) and the ECO rips up those
        few nets before it routes; on release 1.1's base it routed 353 nets clean
        and kept 95.6% of the wire.
-     - Run 26; the ECO's ``nets_rerouted`` goal.
-     - fixed by run 26
+     - Run 26; the ECO's ``nets_rerouted`` goal. On run 28e's top the
+       ERRORS[4] route (run 29a) took up 143 kept nets, 69 of them clock
+       nets far from the change whose pin access moved, over the goal's
+       80.
+     - fixed by run 26; the bound is open
    * - E6
      - ERRORS[4] rebuilt as whole fan-in cones needs a 6-bit compare (about 22
        gates) and a 9-way read mux, more AO21, OA21 and AO22 spares than the
@@ -721,8 +727,10 @@ covers it.
      - The plan gives about 1.5 uW a flop at TT, 0.9 mW for the die's 586 clk
        spare flops, and takes insertion and skew from the first routed top.
      - ``make clock-insertion`` and ``make power-groups`` on the first routed
-       top with spares.
-     - fixed in the plan
+       top with spares: on run 28e the ``clk`` skew is 73.9 ps at SS against
+       63.2 ps, and the top's clock network 0.82 mW above release 1.1's,
+       most of it in 148 more padding stages whose cause was not established.
+     - fixed in the plan; measured by run 28e
    * - E9
      - The greatest distance to a group was given only for the top and at global
        placement, and the greedy choice was called the least possible.

@@ -13,10 +13,12 @@ register ring on its own 200 MHz clock.
 Release 1.2, in progress, adds spare cells to both levels, fixes the top's
 worst setup path at its cause and makes the first functional change,
 ERRORS[4], as a metal-only ECO on spare cells (`doc/plan.rst`, Spare cells
-and Late changes). It is not signed off yet, so every figure below is
-release 1.1's.
+and Late changes). It is not signed off yet, so the released figures are
+still release 1.1's. The table's column for release 1.2's base gives the
+work in progress: its bank (run 27) and top (run 28e) are each signed off,
+but its bank budgets fail and its ECO is not signed off (Status).
 
-Every figure in the table below is release 1.1's, from run 23: one
+Every figure in the table's column for release 1.1 comes from run 23: one
 uninterrupted `make signoff`, typed as it stands, at commit 690371d in a
 clean clone with an empty build folder. It built both levels, ran both
 sign-off runs with `--record`, `make views` and `make checks`, and took
@@ -40,41 +42,71 @@ register along the east end and the outer strips.
 
 ## Targets and results
 
-Figures come from the sign-off runs of run 23 and from the project's flat
+Release 1.1's figures come from the sign-off runs of run 23 and from the project's flat
 scripts on their netlists and parasitics, which that make ran, or from the
 measurement scripts on its databases where the table says so. Timing is at
 the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner (FF)
 for hold, with 5% derates and the uncertainty. Figures that rest on the
 abstract register-file model are estimates. Run records are in `runs/`.
+Release 1.2's base figures come from the sign-off runs of runs 27 and 28e
+and from `make checks`, `make power-groups` and `make hold-buffers` on them
+(`runs/28_base_1_2_top.rst`).
 
-| target | limit | release 1.1 (run 23) | release 1.0 (run 16) | source |
-|---|---|---|---|---|
-| core clock, bank | 888.8 ps | setup +21.0 ps, hold +9.2 ps | setup +21.0 ps, hold +9.2 ps | sign-off |
-| core clock, top | 888.8 ps | setup +6.6 ps, hold +5.1 ps | setup +22.4 ps, hold +2.0 ps | sign-off |
-| flat setup and hold | clean; hold at least +5 ps at FF (1.1) | setup +10.3 ps (SS), +230.7 ps (TT), +346.5 ps (FF); hold +16.3 ps (SS), +13.0 ps (TT), +6.6 ps (FF); every bank boundary met; the same hold in shift mode | setup +21.0, +230.7, +321.2 ps; hold +15.9, +12.9, +2.0 ps | `make flat-timing` |
-| insertion delay, `clk` | at most 595 ps; 560 ps (1.1) | 565.5 ps (SS), 434.3 ps (TT), 361.8 ps (FF) | 594.9, 466.1, 398.0 ps | `make clock-insertion` |
-| skew, `clk` | at most 100 ps | 63.2 ps (SS), 57.3 ps (TT), 62.5 ps (FF) | 52.4, 56.3, 63.0 ps | `make clock-insertion` |
-| insertion delay and skew, `ring_clk` | 595 ps (560 ps for 1.1), 100 ps | 440.5 and 47.8 ps (SS), 338.9 and 54.5 ps (TT), 281.5 and 57.3 ps (FF) | 481.2 and 38.6, 389.8 and 58.7, 337.4 and 68.6 ps | `make clock-insertion` |
-| port register skew, `clk`, top | 44.4 ps; 35 ps (1.1) | 24.9 ps (SS), 17.7 ps (TT), 27.5 ps (FF) | 24.2, 37.6, 43.9 ps | sign-off `clocks` |
-| clock pin slew, TT | 60 ps | top 23.4 ps, bank 21.0 ps | top 29.0 ps, bank 21.0 ps | sign-off `clocks` |
-| hold buffers, top | at most 3,500 (1.1), flow's buffer limit | 1,567 | 7,312, with the limit at 50% | `make hold-buffers` |
-| power of the top alone, TT, workload | at most 18.5 mW (1.1) | 17.76 mW | 20.55 mW | `make power-groups` |
-| bank views against flat timing | within 15 ps of setup and 5 ps of hold (1.1) | 72 of 72 groups; views at most 12.8 ps optimistic in setup, 1.2 ps in hold | views up to 57.6 ps optimistic in setup, 11.8 ps in hold | `make view-flat` |
-| spread throughput | at least 4,000 elements per kcycle | 4,000 | 4,000 | bench `test=workload` |
-| random throughput | at least 3,000 elements per kcycle | 4,000 | 4,000 | bench `test=workload` |
-| drain | at least 1,000 flits per kcycle | 1,000 | 1,000 | bench `test=workload` |
-| write to flit | at most 10 cycles | 9 | 9 | bench `test=workload` |
-| bank size | about 20,000 cells | 19,922 synthesized, 24,773 placed (sign-off's count) | the same | sign-off |
-| top size | about 16,000 cells; at most 25,000 placed (1.1) | 15,786 synthesized, 22,799 placed | 15,786 and 28,452 | sign-off |
-| total placed cells | about 176,000 | 175,162 synthesized (eight banks and the top), 220,983 placed | 175,162 and 226,636 | sign-off |
-| bank starting utilization | 53% | 53.5% of the 82.51 x 71.28 um core | the same | `runs/04_bank_place_depth7.rst` |
-| outline | 2:1, die at most 89,620 and 6,220 um2 | die 423.36 x 211.68 um (89,617 um2), bank 84.672 x 73.44 um (6,218 um2) | the same | sign-off |
-| plain channels | at most 12 um | 10.368 um | the same | `runs/05_packer_place_depth7.rst` |
-| SLVT share | at most 28% | bank 7.7%, top 13.9% | bank 7.7%, top 11.1% | `make slvt-share` |
-| static IR drop | 0.8% bank, 2.2% top | bank 0.67% (VDD), top 1.70% (VSS) and 1.58% (VDD); estimates | bank 0.67%, top 1.24% (VSS) and 0.82% (VDD) as recorded in run 15; its layout reads 1.70% and 1.59% under today's `signoff` | sign-off `ir` |
-| scan chains | at most 1,200 flops, one clock each | every chain of both routed levels shifts (19 and 112 checks) | the same | `make scan-shift-bank scan-shift-packer` |
-| coverage | 90% lines and branches | top run 99.7% lines, 99.6% branches; bank run 100% and 100% | the same | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 control | top run 29 of 30, 19 of 20 control; bank run 29 of 30, 20 of 20 | the same | sign-off `mutants` |
+| target | limit | release 1.2 base (runs 27, 28e) | release 1.1 (run 23) | release 1.0 (run 16) | source |
+|---|---|---|---|---|---|
+| core clock, bank | 888.8 ps | setup +20.5 ps, hold +10.3 ps | setup +21.0 ps, hold +9.2 ps | setup +21.0 ps, hold +9.2 ps | sign-off |
+| core clock, top | 888.8 ps | setup +23.1 ps, hold +7.2 ps | setup +6.6 ps, hold +5.1 ps | setup +22.4 ps, hold +2.0 ps | sign-off |
+| flat setup and hold | clean; hold at least +5 ps at FF (1.1) | setup +23.1 ps (SS), +215.8 ps (TT), +298.7 ps (FF); hold +30.1 ps (SS), +16.1 ps (TT), +7.2 ps (FF); every bank boundary met; the same hold in shift mode | setup +10.3 ps (SS), +230.7 ps (TT), +346.5 ps (FF); hold +16.3 ps (SS), +13.0 ps (TT), +6.6 ps (FF); every bank boundary met; the same hold in shift mode | setup +21.0, +230.7, +321.2 ps; hold +15.9, +12.9, +2.0 ps | `make flat-timing` |
+| insertion delay, `clk` | at most 595 ps; 560 ps (1.1) | 569.7 ps (SS), 439.1 ps (TT), 366.1 ps (FF) | 565.5 ps (SS), 434.3 ps (TT), 361.8 ps (FF) | 594.9, 466.1, 398.0 ps | `make clock-insertion` |
+| skew, `clk` | at most 100 ps | 73.9 ps (SS), 71.3 ps (TT), 71.1 ps (FF) | 63.2 ps (SS), 57.3 ps (TT), 62.5 ps (FF) | 52.4, 56.3, 63.0 ps | `make clock-insertion` |
+| insertion delay and skew, `ring_clk` | 595 ps (560 ps for 1.1), 100 ps | 439.6 and 47.6 ps (SS), 342.5 and 56.8 ps (TT), 290.3 and 64.5 ps (FF) | 440.5 and 47.8 ps (SS), 338.9 and 54.5 ps (TT), 281.5 and 57.3 ps (FF) | 481.2 and 38.6, 389.8 and 58.7, 337.4 and 68.6 ps | `make clock-insertion` |
+| port register skew, `clk`, top | 44.4 ps; 35 ps (1.1) | 40.8 ps (SS), 30.4 ps (TT), 25.2 ps (FF) | 24.9 ps (SS), 17.7 ps (TT), 27.5 ps (FF) | 24.2, 37.6, 43.9 ps | sign-off `clocks` |
+| clock pin slew, TT | 60 ps | top 29.3 ps, bank 23.1 ps | top 23.4 ps, bank 21.0 ps | top 29.0 ps, bank 21.0 ps | sign-off `clocks` |
+| hold buffers, top | at most 3,500 (1.1), flow's buffer limit | 2,428 | 1,567 | 7,312, with the limit at 50% | `make hold-buffers` |
+| power of the top alone, TT, workload | at most 18.5 mW (1.1) | 18.95 mW | 17.76 mW | 20.55 mW | `make power-groups` |
+| bank views against flat timing | within 15 ps of setup and 5 ps of hold (1.1) | 72 of 72 groups; views at most 14.8 ps optimistic in setup, 1.1 ps in hold | 72 of 72 groups; views at most 12.8 ps optimistic in setup, 1.2 ps in hold | views up to 57.6 ps optimistic in setup, 11.8 ps in hold | `make view-flat` |
+| bank port budgets, func and shift | every group of every placement within its budget | **4 groups over on banks 3 and 7 in func** (bank 3 `scan_in[0]` -57.6 ps, `read_line[4]` -20.7 and -17.0 ps, bank 3 `scan_out[0]` -11.0 ps); shift met | every group met, least +29.9 ps | every group met, least +8.1 ps | `make budget-check` |
+| spread throughput | at least 4,000 elements per kcycle | 4,000 | 4,000 | 4,000 | bench `test=workload` |
+| random throughput | at least 3,000 elements per kcycle | 4,000 | 4,000 | 4,000 | bench `test=workload` |
+| drain | at least 1,000 flits per kcycle | 1,000 | 1,000 | 1,000 | bench `test=workload` |
+| write to flit | at most 10 cycles | 9 | 9 | 9 | bench `test=workload` |
+| bank size | about 20,000 cells | 19,922 synthesized, 25,267 placed with 493 spare cells | 19,922 synthesized, 24,773 placed (sign-off's count) | the same | sign-off |
+| top size | about 16,000 cells; at most 25,000 placed (1.1) | 15,786 synthesized, 24,462 placed with 450 spare cells | 15,786 synthesized, 22,799 placed | 15,786 and 28,452 | sign-off |
+| total placed cells | about 176,000 | 175,162 synthesized, 226,598 placed | 175,162 synthesized (eight banks and the top), 220,983 placed | 175,162 and 226,636 | sign-off |
+| bank starting utilization | 53% | the same | 53.5% of the 82.51 x 71.28 um core | the same | `runs/04_bank_place_depth7.rst` |
+| outline | 2:1, die at most 89,620 and 6,220 um2 | the same | die 423.36 x 211.68 um (89,617 um2), bank 84.672 x 73.44 um (6,218 um2) | the same | sign-off |
+| plain channels | at most 12 um | the same | 10.368 um | the same | `runs/05_packer_place_depth7.rst` |
+| SLVT share | at most 28% | bank 7.7%, top 13.1% | bank 7.7%, top 13.9% | bank 7.7%, top 11.1% | `make slvt-share` |
+| static IR drop | 0.8% bank, 2.2% top | bank 0.61% (VDD), top 1.71% (VSS) and 1.59% (VDD); estimates | bank 0.67% (VDD), top 1.70% (VSS) and 1.58% (VDD); estimates | bank 0.67%, top 1.24% (VSS) and 0.82% (VDD) as recorded in run 15; its layout reads 1.70% and 1.59% under today's `signoff` | sign-off `ir` |
+| scan chains | at most 1,200 flops, one clock each | every chain of both routed levels shifts (19 and 112 checks) | every chain of both routed levels shifts (19 and 112 checks) | the same | `make scan-shift-bank scan-shift-packer` |
+| coverage | 90% lines and branches | the same | top run 99.7% lines, 99.6% branches; bank run 100% and 100% | the same | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 control | the same | top run 29 of 30, 19 of 20 control; bank run 29 of 30, 20 of 20 | the same | sign-off `mutants` |
+| spare cells | about 2% of each level's cells, every logic cell near a group | bank 493 (1.95%), logic within 21.6 um of a group; top 450 (1.84%), within 62.1 um | none | none | `make spare-report` |
+| ERRORS[4], metal-only ECO | sign-off of `signoff/packer_eco.toml`, at most 80 nets routed again | not signed off: run 29a left its 12 new nets unrouted and routed 143 kept nets again; run 29b below | \- | \- | `make signoff-packer-errors4` |
+
+Worse in release 1.2's base than in release 1.1:
+- The bank budgets in functional mode (four groups over, Status). The ECO's
+  hold cell on `scan_in[23]` and the placement buffers on `read_line[4]`
+  spend budget that sign-off does not miss, because the bank's own paths
+  are short.
+- Port register skew of the top at SS, 40.8 ps against 24.9 ps, within
+  sign-off's 44.4 ps but over release 1.1's 35 ps: the port registers' mean
+  arrival rose from 492.0 to 503.4 ps, while the flit registers on the
+  express trunk stay early (`flit_data[388]` at 462.6 ps).
+- `clk` insertion at SS, 569.7 ps against 565.5 ps (pending, below), and
+  skew 73.9 ps against 63.2 ps, within 100 ps: a lane's skid buffer is now
+  the latest sink.
+- The top's own power at TT, 18.95 mW against 17.76 mW, over release 1.1's
+  18.5 mW target: the clock network takes 0.82 mW more (444 padding stages
+  against 296, whose cause was not established, and more leaf buffers for
+  the 60 spare flops), the hold buffers 0.17 mW and the spare cells 0.2 mW.
+- Hold buffers of the top, 2,428 against 1,567, within 3,500: the ECO
+  repairs hold to 12 ps, for release 1.2's +5 ps at FF.
+- The top's clock pin slew at TT, 29.3 ps against 23.4 ps, within 60 ps, at
+  a far group's spare flop. The bank views' setup optimism, 14.8 ps against
+  12.8 ps, within 15 ps. Flat setup at TT and FF and `ring_clk` skew at TT
+  and FF, each within its limit. The top's IR drop, 0.01 points higher on
+  each rail.
 
 Worse than release 1.0:
 - Setup at SS in the top, +6.6 ps against +22.4 ps. The worst path runs from
@@ -102,66 +134,66 @@ listed in `signoff/pending`.
 
 ## Status
 
-Release 1.2 is in progress on main, and its base is not signed off yet:
+Release 1.2 is in progress on main. Its base is signed off at both levels,
+but it fails one project check, and the ERRORS[4] ECO is not signed off:
 
 - Spare cells at both levels (`doc/plan.rst`, Spare cells): 17 groups of 29
-  cells in the bank (493, 2.0% of its placed cells; 68 flops, 2 of them on
-  `ring_clk`) and 30 groups of 15 at the top (450; 60 flops, 2 on
+  cells in the bank (493, 1.95% of its cells; 68 flops, 2 of them on
+  `ring_clk`) and 30 groups of 15 at the top (450, 1.84%; 60 flops, 2 on
   `ring_clk`), placed beside the units of the data flow and where the logic
   is farthest from them, tied, kept from repair and stitched into the scan
   chains of their clocks. `make spare-report` counts them apart from the
-  logic cells. In run 27 the bank's logic lies within 21.6 um of a group,
-  and in run 28 the top's within 62.1 um (1.91% of its cells before the
-  ECO).
-- The top's worst setup path of release 1.1 is fixed at its cause: a
-  clock gate's enable, and any load whose registers lie three or more cells
-  from the port buffer, gets its own port buffer ahead of hold repair
-  (`flow/scripts/packer_port_split.tcl`; in run 28 the four ingress valids
-  got one, with their clock gate enables and their paths into the status
-  counters). Sign-off no longer fails there.
-- The flow now picks the port budgets' reference registers the way sign-off
-  does (`flow/scripts/packer_budget_reference.tcl`). Up to run 27 it took
-  them at the clock tree stage before any wire estimate, and with both
-  corners loaded, and on run 27 it timed the inputs 16 ps earlier at SS
-  than sign-off. The flow now takes one register for the inputs and one for
-  the outputs, on the side of both corners' means that keeps its budgets at
-  least as tight as sign-off's, and the ECO picks them again on the routed
-  wires.
+  logic cells: on run 28e's base the bank's logic lies within 21.6 um of a
+  group and the top's within 62.1 um.
+- The base bank (run 27) and the base top (run 28e) each got SIGNOFF PASS,
+  the bank with setup +20.5 ps and hold +10.3 ps, the top with setup +23.1
+  ps at SS and hold +7.2 ps at FF, over release 1.2's +10 and +5 ps.
+  Release 1.1's worst setup path, an input's hold delay ahead of a clock
+  gate's enable, is fixed at its cause: such loads get a port buffer of
+  their own ahead of hold repair (`flow/scripts/packer_port_split.tcl`).
+- The flow picks the port budgets' reference registers the way sign-off
+  does (`flow/scripts/packer_budget_reference.tcl`); run 27's flow timed the
+  inputs 16 ps earlier than sign-off.
 - The top's timing ECO routes only the nets that it changed and keeps every
-  other wire (run 26: 353 nets routed, 95.6% of the wire kept; run 28:
-  1,925 nets routed and 23,977 of 24,230 kept, no violations). The cause of
-  DRT-1231 was kept wires with a vertex exactly on a gcell line over their
-  own pin, with the pin's access point across it; the routing step rips up
-  those few nets first.
-- ERRORS[4] (Interface specification, Credits) is specified, and comes as
-  patches in `eco/` on the frozen `rtl/` and `tb/`; `make eco-sources` writes
-  the patched copy, which is release 1.2's RTL, to `build/eco/src`. Its
-  bench passes with the new run `surplus_credits`, coverage 99.7% and 99.6%
-  and mutants 29 of 30 and 19 of 20 (run 25), and `make ci` runs its bench.
-  `make packer-errors4` makes the change on 15 spare cells of the base's
-  final top and routes it incrementally; `signoff/packer_eco.toml` judges it,
-  with a frozen base and a bound of 80 nets routed again. Sign-off's
-  equivalence check proved the map equal to the patched synthesis on the
-  placed base (run 27), and the map ran on run 27's routed top (run 28);
-  the change has not yet been routed and signed off on a signed-off base.
-- Run 27 built the bank with spare cells, and it got SIGNOFF PASS (28
-  passed; setup +20.5 ps, hold +10.3 ps; 0.16 mW more power for its
-  spares). Run 28 built the top again from synthesis on that bank, in five
-  ECO tries (`runs/28_base_1_2_top.rst`). The fifth (28e) got SIGNOFF PASS
-  at the top with setup +23.1 ps at SS and hold +7.2 ps at FF, over release
-  1.2's +10 and +5 ps, and no slew over 320 ps. Its ECO is the fourth try's
-  with the threshold swaps run again after they were allowed to change the
-  HB4xp67 delay cell's flavor; a make from an empty folder runs the same
-  scripts in one go, which was not done.
-- `doc/images/packer_base12_marked.png`, written by `make packer-picture`
-  from run 28e's final top, marks the 30 spare groups and the flow's worst
-  setup path at SS (+18.0 ps in the flow's extraction, `scan_in[23]` into
-  bank 3).
-- Not done yet for release 1.2: `make checks` and `make views` on this
-  base, the ERRORS[4] ECO on it with its sign-off (the map ran on run 28d's
-  top and was stopped in its route), one clean `make signoff` with the ECO
-  in it, and the README's table, integration notes, pin order and pictures
-  of release 1.2.
+  other wire (run 28e: 1,925 nets routed, 23,977 of 24,230 kept, no
+  violations). DRT-1231's cause was kept wires with a vertex exactly on a
+  gcell line over their own pin, with the pin's access point across it, and
+  the routing step rips up those few nets first (run 26).
+- `make checks` on run 28e (`runs/28_base_1_2_top.rst`): flat timing (setup
+  +23.1 ps at SS, hold +7.2 ps at FF), clock insertion, views against flat
+  timing (72 of 72), scan shift, four-state reset, SLVT share, the spare
+  report and the bridge bench pass. **The bank budgets in functional mode
+  fail** on banks 3 and 7: `scan_in[0]` of bank 3 by 57.6 ps, behind a
+  hold cell that the ECO put on `scan_in[23]`, `read_line[4]` by 20.7 and
+  17.0 ps, behind a chain of BUFx2 placement buffers, and bank 3's
+  `scan_out[0]` by 11.0 ps. Sign-off passes them, since it times the top
+  against the bank's views and the bank's own paths are shorter than its
+  share. The ECO needs to hold each bank pin to its budget; that was not
+  tried yet.
+- ERRORS[4] (Interface specification, Credits) comes as patches in `eco/`
+  on the base's `rtl/` and `tb/`; `make eco-sources` writes the patched
+  copy, which is release 1.2's RTL, to `build/eco/src`. Its bench passes
+  with the new run `surplus_credits`, coverage 99.7% and 99.6% and mutants
+  29 of 30 and 19 of 20 (run 25). `make packer-errors4` makes the change on
+  spare cells of the base's final top and routes it incrementally, and
+  `signoff/packer_eco.toml` judges it, with a frozen base and a bound of 80
+  nets routed again. Its first try on run 28e (run 29a) left the 12 new
+  nets unrouted, went over the slew limit on one net and lacked a crossing
+  entry; those are fixed (`runs/29_errors4_eco.rst`). The detailed router
+  also routes about 140 kept nets again, 69 of them clock nets far from the
+  change whose pin access moved, which is over the bound.
+- `make signoff` now applies the ECO to the signed-off top, signs it off,
+  writes the views of both the base and the changed top (`build/views` and
+  `build/views/errors4`) and runs the checks. A clean `make signoff` of
+  commit 2f72d73 from an empty folder (run 30) rebuilt run 27's bank, which
+  got SIGNOFF PASS again with the same wire and vias, and run 28's top
+  through its global route and the first pass of detailed routing with the
+  same figures. It cannot be the release, since its ECO scripts are those
+  of run 29a.
+- Not done yet for release 1.2: the budget fix in the ECO, `make views` on
+  the base, the ECO's sign-off pass, one clean `make signoff`, and the
+  README's table, integration notes and pictures of release 1.2. The pin
+  order (`doc/pins.rst`) is regenerated from run 28e's base.
 
 Release 1.1:
 
