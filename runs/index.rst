@@ -55,6 +55,8 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 28d    packer, ECO at 300 ps, port hold  GDS, sign-off    -18.3        -18.3       \-           0           \-     no slew over, stopped in DRC
 28e    packer, swaps of the HB4xp67      GDS, sign-off    0 (+23.1)    0           +7.2         0           0      SIGNOFF PASS; budgets fail
 29a    packer, ERRORS[4] on 28e          GDS, sign-off    \-           \-          \-           \-          0      12 new nets unrouted, stopped
+29b    packer, ERRORS[4], fixes          GDS, sign-off    0 (+23.1)    0           +7.2         \-          0      183 nets rerouted, SIGNOFF FAIL
+30     release 1.2 make signoff          top sign-off     \-           \-          \-           \-          \-     repeats runs 27 and 28e
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -87,4 +89,5 @@ Records:
 - `26_packer_eco_incremental_route.rst`: the cause of DRT-1231 in the top's ECO route, and the ECO that routes only the nets it changes
 - `27_base_1_2_spares.rst`: release 1.2's base with spare cells at both levels and the port split, the bank signed off, the top to its ECO, and the ERRORS[4] map checked for equivalence on the placed base
 - `28_base_1_2_top.rst`: the top from synthesis with the flow's budget registers picked as sign-off picks them, the port split by cell depth, five ECO tries, the sign-off of the fifth and `make checks` on it
-- `29_errors4_eco.rst`: the ERRORS[4] change on run 28e's top, its first map and route, what its partial sign-off found and the fixes
+- `29_errors4_eco.rst`: the ERRORS[4] change on run 28e's top, its first map and route, what its partial sign-off found, the fixes, and the sign-off of the second try with its figures before and after
+- `30_release_1_2_make_signoff.rst`: `make signoff` from an empty folder at 2f72d73, which repeats runs 27 and 28e
