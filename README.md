@@ -82,7 +82,7 @@ and from `make checks`, `make power-groups` and `make hold-buffers` on them
 | coverage | 90% lines and branches | the same | top run 99.7% lines, 99.6% branches; bank run 100% and 100% | the same | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 control | the same | top run 29 of 30, 19 of 20 control; bank run 29 of 30, 20 of 20 | the same | sign-off `mutants` |
 | spare cells | about 2% of each level's cells, every logic cell near a group | bank 493 (1.95%), logic within 21.6 um of a group; top 450 (1.84%), within 62.1 um | none | none | `make spare-report` |
-| ERRORS[4], metal-only ECO | sign-off of `signoff/packer_eco.toml`, at most 80 nets routed again | not signed off: run 29a left its 12 new nets unrouted and routed 143 kept nets again; run 29b below | \- | \- | `make signoff-packer-errors4` |
+| ERRORS[4], metal-only ECO | sign-off of `signoff/packer_eco.toml`, at most 80 nets routed again | run 29b: 16 spare cells, 32 nets, 336 um of wire, no cell changed; 29 checks pass, setup +23.1 ps, hold +7.2 ps; **fails with 183 nets routed again** | \- | \- | `make signoff-packer-errors4` |
 
 Worse in release 1.2's base than in release 1.1:
 - The bank budgets in functional mode (four groups over, Status). The ECO's
@@ -179,9 +179,18 @@ but it fails one project check, and the ERRORS[4] ECO is not signed off:
   `signoff/packer_eco.toml` judges it, with a frozen base and a bound of 80
   nets routed again. Its first try on run 28e (run 29a) left the 12 new
   nets unrouted, went over the slew limit on one net and lacked a crossing
-  entry; those are fixed (`runs/29_errors4_eco.rst`). The detailed router
-  also routes about 140 kept nets again, 69 of them clock nets far from the
-  change whose pin access moved, which is over the bound.
+  entry. With those fixed, run 29b made the change on 16 spare cells in
+  four groups, 32 nets, with no cell added, moved, resized or swapped, and
+  its sign-off passed 29 checks: `frozen` (base layers, placement, clock
+  tree, pins, outline), `equiv` against the patched synthesis, `rtl`,
+  `crossings`, `bench` with the new run, `gatesim`, LVS and DRC, with setup
+  +23.1 ps at SS and hold +7.2 ps at FF, as on the base. **It fails the
+  goal on nets routed again, 183 against 80**: the detailed router computes
+  every pin's access again and routes again each kept wire whose access
+  point moved, most of them clock nets far from the change. Two ways to
+  hold those wires failed in the tools (`runs/29_errors4_eco.rst`). Its
+  `record` check also wants a `--record` run of the ECO, which was not
+  made.
 - `make signoff` now applies the ECO to the signed-off top, signs it off,
   writes the views of both the base and the changed top (`build/views` and
   `build/views/errors4`) and runs the checks. A clean `make signoff` of
@@ -190,10 +199,15 @@ but it fails one project check, and the ERRORS[4] ECO is not signed off:
   through its global route and the first pass of detailed routing with the
   same figures. It cannot be the release, since its ECO scripts are those
   of run 29a.
-- Not done yet for release 1.2: the budget fix in the ECO, `make views` on
-  the base, the ECO's sign-off pass, one clean `make signoff`, and the
-  README's table, integration notes and pictures of release 1.2. The pin
+- Pictures: `doc/images/bank_base12_marked.png` (run 27's bank),
+  `doc/images/packer_base12_marked.png` (run 28e's top) and
+  `doc/images/packer_errors4_marked.png` (run 29b, the changed nets in
+  cyan), each with its spare groups and the flow's worst setup path at SS,
+  from `make bank-picture`, `packer-picture` and `errors4-picture`. The pin
   order (`doc/pins.rst`) is regenerated from run 28e's base.
+- Not done yet for release 1.2: the budget fix in the ECO, a route of the
+  ERRORS[4] change within its bound, `make views` on the base, one clean
+  `make signoff` that passes, and the integration notes of release 1.2.
 
 Release 1.1:
 
