@@ -56,7 +56,7 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 28e    packer, swaps of the HB4xp67      GDS, sign-off    0 (+23.1)    0           +7.2         0           0      SIGNOFF PASS; budgets fail
 29a    packer, ERRORS[4] on 28e          GDS, sign-off    \-           \-          \-           \-          0      12 new nets unrouted, stopped
 29b    packer, ERRORS[4], fixes          GDS, sign-off    0 (+23.1)    0           +7.2         \-          0      183 nets rerouted, SIGNOFF FAIL
-30     release 1.2 make signoff          top sign-off     \-           \-          \-           \-          \-     repeats runs 27 and 28e
+30     release 1.2 make signoff          sign-off, views  0 (+23.1)    0           +7.2         0           0      repeats 27 and 28e, stopped
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:

@@ -194,11 +194,11 @@ but it fails one project check, and the ERRORS[4] ECO is not signed off:
 - `make signoff` now applies the ECO to the signed-off top, signs it off,
   writes the views of both the base and the changed top (`build/views` and
   `build/views/errors4`) and runs the checks. A clean `make signoff` of
-  commit 2f72d73 from an empty folder (run 30) rebuilt run 27's bank, which
-  got SIGNOFF PASS again with the same wire and vias, and run 28's top
-  through its global route and the first pass of detailed routing with the
-  same figures. It cannot be the release, since its ECO scripts are those
-  of run 29a.
+  commit 2f72d73 from an empty folder (run 30) rebuilt run 27's bank and
+  run 28e's top, each with SIGNOFF PASS again and the same figures, and
+  `make views` wrote the base's 22 views. It was stopped in the ERRORS[4]
+  stage, whose scripts at that commit were run 29a's, so it is not the
+  release.
 - Pictures: `doc/images/bank_base12_marked.png` (run 27's bank),
   `doc/images/packer_base12_marked.png` (run 28e's top) and
   `doc/images/packer_errors4_marked.png` (run 29b, the changed nets in
@@ -206,8 +206,9 @@ but it fails one project check, and the ERRORS[4] ECO is not signed off:
   from `make bank-picture`, `packer-picture` and `errors4-picture`. The pin
   order (`doc/pins.rst`) is regenerated from run 28e's base.
 - Not done yet for release 1.2: the budget fix in the ECO, a route of the
-  ERRORS[4] change within its bound, `make views` on the base, one clean
-  `make signoff` that passes, and the integration notes of release 1.2.
+  ERRORS[4] change within its bound, a `--record` run of its sign-off, one
+  clean `make signoff` that passes, and the integration notes of release
+  1.2.
 
 Release 1.1:
 
