@@ -329,9 +329,10 @@ Known weaknesses, found by the mutant check, a review or reasoning:
 | `make spare-report` | the spare cells of both final layouts by master and clock, those in use, and how far the logic lies from the nearest group (also in `make checks`) |
 | `make eco-sources` | release 1.2's RTL and bench: `rtl/`, `tb/`, `sim/` and `design.json` copied to `build/eco/src`, checked against `eco/base.sha256` and patched with `eco/*.patch` |
 | `make packer-errors4-synth`, `make packer-errors4` | the patched RTL synthesized as the top's errors4 variant, and ERRORS[4] made on spare cells of the base's final top, routed incrementally and finished |
-| `make signoff-packer-errors4` | sign-off of the top with ERRORS[4] (`signoff/packer_eco.toml`) |
+| `make signoff-packer-errors4` | sign-off of the top with ERRORS[4] (`signoff/packer_eco.toml`, with `--record`, into `build/signoff-errors4/packer`), after `make signoff-bank` |
+| `make views-errors4` | the hand-off views of the top with ERRORS[4] in `build/views/errors4`, after its sign-off run |
 | `make packer-picture`, `make bank-picture`, `make errors4-picture` | a picture of each final layout with its spare groups marked and named, the worst setup path at SS and, for ERRORS[4], its changed nets (`PICTURE_NETS` names a list of nets for the others) |
-| `make signoff` | every level to GDS, the sign-off runs, `make views`, then `make checks` |
+| `make signoff` | every level to GDS, the sign-off runs, the ERRORS[4] ECO on the signed-off top and its sign-off run, `make views` of the base and of the changed top (`build/views/errors4`), then `make checks` |
 
 `make signoff`, typed as it stands in a clean clone with an empty `build/`,
 repeats the release build. Its defaults are the release's thread counts:
@@ -341,7 +342,8 @@ and 10 for the top's (`SIGNOFF_CORES`), with two make jobs. Placement and
 routing depend on the thread count, so other counts give other layouts.
 Run 23, release 1.1, was `make signoff` as typed and took 5 h 30 min on 15
 cores, with a trial run of 3 to 4 threads beside it, and 3 h 14 min on
-its own. Run 16, release 1.0, took 4 h 40 min with these counts given on the
+its own. Run 30, release 1.2's base, reached the end of both sign-off runs
+and the views in 5 h 12 min with runs of 4 to 8 threads beside it. Run 16, release 1.0, took 4 h 40 min with these counts given on the
 command line (`make -j2 BANK_CORES=12 PACKER_CORES=12 SIGNOFF_BANK_CORES=3
 SIGNOFF_CORES=10 signoff`). To rebuild release 1.1, check out commit 690371d
 and type `make signoff`. To rebuild release 1.0, check out commit c96118b
