@@ -155,8 +155,8 @@ but it fails one project check, and the ERRORS[4] ECO is not signed off:
   does (`flow/scripts/packer_budget_reference.tcl`); run 27's flow timed the
   inputs 16 ps earlier than sign-off.
 - The top's timing ECO routes only the nets that it changed and keeps every
-  other wire (run 28e: 1,925 nets routed, 23,977 of 24,230 kept, no
-  violations). DRT-1231's cause was kept wires with a vertex exactly on a
+  other wire (run 28e, and run 30 again: 1,884 new nets routed and 247
+  kept nets routed again, 23,998 of 24,245 kept, no violations). DRT-1231's cause was kept wires with a vertex exactly on a
   gcell line over their own pin, with the pin's access point across it, and
   the routing step rips up those few nets first (run 26).
 - `make checks` on run 28e (`runs/28_base_1_2_top.rst`): flat timing (setup
