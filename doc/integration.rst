@@ -229,6 +229,13 @@ must wait for them rather than count cycles. The core cannot start while
 ``ring_rst_n`` is held low, because it fetches its configuration through the
 ring.
 
+At power-up, start both clocks before either reset pin rises, and hold
+``rst_n`` low until ``ring_clk`` has had three rising edges with
+``ring_rst_n`` low. Before that third edge the ring side of the bridge can
+answer the core's configuration fetch from its power-up state, and the core
+would then run with the credit limits that the ring side's flops held at
+power-up.
+
 Power
 =====
 

@@ -456,10 +456,11 @@ run. ``release_valid`` and ``release_line`` are the same registers as
 Credits
 -------
 
-The top holds one lane credit counter of CREDIT_BITS = 3 bits for each bank
-and lane, 32 in all. A counter is decremented when the lane register loads an
-element for its bank and incremented when the bank's ``laneN_credit`` pulse has
-passed the top's pin register. Both can happen in one cycle. A bank pulses ``laneN_credit`` in
+The top holds one lane credit counter of CREDIT_BITS bits for each bank and
+lane, 32 in all. The default build has QUEUE_DEPTH = 7 and CREDIT_BITS = 3. A
+counter is decremented when the lane register loads an element for its bank
+and incremented when the bank's ``laneN_credit`` pulse has passed the top's
+pin register. Both can happen in one cycle. A bank pulses ``laneN_credit`` in
 the cycle after an element leaves lane N's queue.
 
 .. list-table:: Lane credit round trip
@@ -483,8 +484,8 @@ the cycle after an element leaves lane N's queue.
    * - *x*\ +6
      - the credit can be used again
 
-The round trip R = CREDIT_ROUND_TRIP = 6, and QUEUE_DEPTH = 7 >= R is checked
-by a static assertion, so one lane can feed one bank in every cycle when the
+The round trip R = CREDIT_ROUND_TRIP = 6, and QUEUE_DEPTH >= R is checked by
+a static assertion, so one lane can feed one bank in every cycle when the
 lane credit limit is at least R. The lane credit limit is QUEUE_DEPTH at most,
 so the queues never overflow.
 
@@ -654,7 +655,8 @@ shows it.
        `Ring and core bridge`_).
      - ``ring``, enable write in the cycle of a bridge capture
    * - A ring write of a credit limit reaches the core in the cycle of a load
-     - The order is free. The load takes the old or the new limit.
+     - The order is free for each limit on its own, so one load can take the
+       old lane limit and the new egress limit.
      - None, the order being free
    * - Two writes of a clear reach node 0 before the bridge takes either
      - They are applied as one clear, after both writes.
@@ -765,9 +767,9 @@ read as snapshots (see `Ring and core bridge`_).
      - LANE_CREDITS
      - 3:0
      - rw
-     - 7
+     - QUEUE_DEPTH
      - lane credit limit. The whole field is compared: a write of 0 stores 1,
-       and a write of 8 to 15 stores QUEUE_DEPTH = 7.
+       and a write above QUEUE_DEPTH stores QUEUE_DEPTH.
    * - 0x02
      - EGRESS_CREDITS
      - 5:0
@@ -831,6 +833,14 @@ read as snapshots (see `Ring and core bridge`_).
      - 0
      - cycles, with the core out of reset, in which some ``ingressN_valid`` is
        high and its ready low
+
+Each top counter and ERRORS bits 0 to 3 take an event at the end of the
+cycle after the event's cycle. For an element, an open and their drops that
+is the cycle of the pin register, for a flit the cycle of ``egress_valid``,
+for a timeout the cycle after the release decision, and for STALL_CYCLES the
+stall cycle itself. An element handshaken in cycle *c* is therefore counted at
+the end of *c*\ +2, one cycle after a surplus credit at the pin in *c* sets
+ERRORS[4].
 
 A write to a read-only address changes nothing. A write of MODE also sets
 enable from bit 0, so give bit 0 the enable you want when you clear the
@@ -899,13 +909,23 @@ capture edge is taken at that edge, and one a cycle later waits for the next
 round (run ``ring``, phases enable write before a bridge capture and enable
 write in the cycle of a bridge capture).
 
+A counter clear sets the top counters and ERRORS to 0 at the fifth rising
+``clk`` edge after the capture edge, and counts that would land at that edge
+are lost. A lowered TIMEOUT can release a line from the cycle that starts at
+the fourth edge. The core takes its snapshot at the third rising ``clk`` edge
+after the acknowledge falls, from the counts that landed at earlier edges. The
+acknowledge falls three ``ring_clk`` cycles before the capture edge that
+publishes that snapshot. Each of these ``clk`` edges comes one later when the
+synchronizer resolves late.
+
 The core answers each change of the acknowledge within three ``clk`` cycles,
 less than one ``ring_clk`` cycle, so at the stated clocks a round takes exactly
 six ``ring_clk`` cycles (30 ns) and the capture edges are six cycles apart
 (every run that probes the bridge). From this follow the bounds you can rely
 on:
 
-* A counter read returns a snapshot at most one round old.
+* A counter read returns the snapshot of the latest round, which can be up to
+  nine ``ring_clk`` cycles old.
 * A configuration write reaches the core within two rounds.
 * Each write of a clear clears the counters in the core after the write.
   Clears written before the bridge takes either are applied as one (run
@@ -1003,7 +1023,14 @@ Minimum lengths
 
 Hold ``rst_n`` low for at least 11 ``clk`` cycles and ``ring_rst_n`` low for at
 least 5 ``ring_clk`` cycles, with the clock running, because every flop resets
-synchronously. Each figure is what the top needs, plus one cycle, because the
+synchronously.
+
+At power-up, start both clocks before either reset pin rises. Keep ``rst_n``
+low until ``ring_clk`` has had three rising edges with ``ring_rst_n`` low,
+because before its third edge in reset the ring side of the bridge can answer
+the core's configuration fetch from its power-up state.
+
+Each figure is what the top needs, plus one cycle, because the
 synchronizer can shorten the pulse by one cycle when it resolves late at both
 ends. The banks enter and leave reset three cycles after the top, so whatever a
 bank sends in its last cycle before its reset reaches the top's registers
@@ -1025,9 +1052,11 @@ then.
   and take the core's holding register. The core loads that register and
   raises a new request at the third ``clk`` edge after its reset ends, so it
   must be in reset for 10 cycles (12 cycles of 888.8 ps exceed 10 ns), 11 at
-  the pin. A shorter reset can leave two requests in the handshake at once,
-  after which the rounds are no longer six ``ring_clk`` cycles long and each
-  side can change a holding register while the other reads it.
+  the pin. Even at these lengths the ring side can answer the request made
+  before the reset just after the reset ends. The core then takes that answer
+  as its first fetch, and the snapshot published with it is the one that the
+  core held before the reset. A shorter reset can let the core load its
+  holding register while the ring side reads it.
 
 The runs apply each reset at its minimum and one cycle shorter, as a
 synchronizer that resolves late makes it, in mid-traffic (run ``core_reset``,
@@ -1037,9 +1066,11 @@ with frames streaming and ring reset one cycle short of its minimum). They also 
 every edge of one bridge round (run ``core_reset``, phase core reset across a
 bridge round, every ``clk`` edge, and run ``ring_reset``, phase ring reset
 across a bridge round, every ``ring_clk`` edge). Power-up from random flop
-values is run with both resets at their minimum (run ``both_resets``), with
-``rst_n`` at its minimum and ``ring_rst_n`` longer (run ``random``, seed 1),
-and the other way round (run ``random``, seed 2).
+values is run with both clocks running from the start and both resets at
+their minimum, so that at the stated clocks ``rst_n`` rises after the second
+``ring_clk`` edge (run
+``both_resets``), with ``rst_n`` at its minimum and ``ring_rst_n`` longer (run
+``random``, seed 1), and the other way round (run ``random``, seed 2).
 
 Load points and idle
 --------------------
