@@ -8,10 +8,10 @@ FOUR_STATE_BANK_NETLIST ?= build/bank/results/asap7/bank/base/1_2_yosys.v
 SLVT_DATABASES ?= $(CHECK_BANK_RESULTS)/6_final.odb $(CHECK_PACKER_RESULTS)/6_final.odb
 
 .PHONY: checks scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion hold-buffers bridge-bench \
-  budget-check view-flat clock-stages power-groups spare-report
+  budget-check view-flat clock-stages power-groups spare-report clock-slew
 
-checks: bridge-bench scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion budget-check view-flat \
-  spare-report
+checks: bridge-bench scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion clock-slew budget-check \
+  view-flat spare-report
 
 # Shift every chain of a placed or routed level
 scan-shift-bank:
@@ -66,9 +66,24 @@ clock-insertion-%:
 	$(call flat_setting,$*) sta -no_splash -exit scripts/clock_insertion.tcl > build/flat/clock-$*.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|clock: )|passed, ' build/flat/clock-$*.log; exit $$status
 
-# Hold every bank placement to the bank's port budgets, at the slow corner
-# Like the two above, it reads the sign-off runs' netlists and parasitics.
-BUDGET_RUNS = func-SS shift-SS
+# Read the slew at every pin of the top's clock networks, against the
+# -clock_path limit of its constraints, with the bank's view of each corner
+CLOCK_SLEW_RUNS = $(FLAT_TIMING_RUNS)
+bank_view_lib = build/bank/views/bank_$(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typ)).lib
+
+clock-slew: $(addprefix clock-slew-,$(CLOCK_SLEW_RUNS))
+
+clock-slew-%:
+	mkdir -p build/flat
+	$(call flat_setting,$*) SLEW_MODE=$(word 1,$(subst -, ,$*)) SLEW_CORNER=$(word 2,$(subst -, ,$*)) \
+	  SLEW_WORK=build/flat/slew-$* SLEW_BANK_LIB=$(call bank_view_lib,$(word 2,$(subst -, ,$*))) \
+	  sta -no_splash -threads 1 -exit scripts/clock_slew.tcl > build/flat/slew-$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|passed, ' build/flat/slew-$*.log; exit $$status
+
+# Hold every bank placement to both halves of the bank's port budgets, at the
+# slow and fast corners. Like the checks above, it reads the sign-off runs'
+# netlists and parasitics.
+BUDGET_RUNS = func-SS shift-SS func-FF shift-FF
 
 budget-check: $(addprefix budget-check-,$(BUDGET_RUNS))
 
@@ -114,7 +129,6 @@ bridge-bench:
 # at SS and hold at FF; the table stage needs all four sessions and fails
 # where a view reads more than 15 ps of setup or 5 ps of hold above flat
 VIEW_FLAT_RUNS = top-SS flat-SS top-FF flat-FF
-view_lib = build/bank/views/bank_$(if $(filter SS,$(1)),slow,fast).lib
 
 view-flat: $(addprefix view-flat-,$(VIEW_FLAT_RUNS))
 	VIEW_STAGE=table VIEW_WORK=build/flat/view sta -no_splash -threads 1 -exit scripts/view_flat.tcl
@@ -123,5 +137,5 @@ view-flat-%:
 	mkdir -p build/flat/view
 	$(call flat_setting,func-$(word 2,$(subst -, ,$*))) VIEW_STAGE=$(word 1,$(subst -, ,$*)) \
 	  VIEW_CORNER=$(word 2,$(subst -, ,$*)) VIEW_WORK=build/flat/view \
-	  VIEW_BANK_LIB=$(call view_lib,$(word 2,$(subst -, ,$*))) \
+	  VIEW_BANK_LIB=$(call bank_view_lib,$(word 2,$(subst -, ,$*))) \
 	  sta -no_splash -threads 1 -exit scripts/view_flat.tcl > build/flat/view-$*.log 2>&1

@@ -25,33 +25,7 @@ if {$mode ni {func shift}} {
 }
 puts "flat: $mode mode at $corner"
 
-# Copy the sequential libraries without the clock gates' when condition
-# OpenSTA passes no clock edge through an ICG whose enable or test enable is
-# held at 1, which would leave the gated registers untimed in shift mode.
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {LVT RVT SLVT} {
-  foreach family {AO INVBUF OA SIMPLE} {
-    lappend libraries {*}[glob $library_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib.gz]
-  }
-  set source [glob $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
-  set copy $work/[file tail $source]
-  set text [read [set channel [open $source]]]
-  close $channel
-  set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
-  if {$count == 0} {
-    report inputs 0 "no clock gate condition found in $source"
-    finish
-  }
-  set channel [open $copy w]
-  puts -nonewline $channel $text
-  close $channel
-  lappend libraries $copy
-}
-lappend libraries $library_dir/fakeregfile_128x64.lib
-foreach library $libraries {
-  read_liberty $library
-}
+read_cell_libraries $corner $work
 
 # Link the top with the bank's own netlist
 read_verilog [required_file FLAT_BANK_NETLIST]

@@ -115,31 +115,8 @@ if {$stage eq "flat"} {
 # The standard cell list and the clock gate copy match the flat loader, so
 # only the bank's model differs between the two sessions.
 if {$stage eq "top"} {
-  set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-  set libraries {}
-  foreach vt {LVT RVT SLVT} {
-    foreach family {AO INVBUF OA SIMPLE} {
-      lappend libraries {*}[glob $library_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib.gz]
-    }
-    set source [glob $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
-    file mkdir $work/top_$corner
-    set copy $work/top_$corner/[file tail $source]
-    set text [read [set channel [open $source]]]
-    close $channel
-    if {[regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text] == 0} {
-      puts "FAIL inputs: no clock gate condition found in $source"
-      exit 1
-    }
-    set channel [open $copy w]
-    puts -nonewline $channel $text
-    close $channel
-    lappend libraries $copy
-  }
-  lappend libraries $library_dir/fakeregfile_128x64.lib
-  lappend libraries [required_file VIEW_BANK_LIB]
-  foreach library $libraries {
-    read_liberty $library
-  }
+  read_cell_libraries $corner $work/top_$corner
+  read_liberty [required_file VIEW_BANK_LIB]
   read_verilog [required_file FLAT_PACKER_NETLIST]
   link_design packer
   read_spef [required_file FLAT_PACKER_SPEF]
