@@ -354,17 +354,23 @@ and every output loaded with 4 fF.
 ``scan_en`` has a delay of 0, because it changes only between shift cycles
 and both modes hold it constant.
 
-``make budget-check`` holds every bank placement to these budgets in the flat
-design at the slow corner, in each mode. It reads both levels' sign-off
-netlists and parasitics as the flat timing check does, and takes the worst
-path through each bank pin. For an input the top's share is the latest
-arrival at the bank's first cell, less the late clock arrival at the bank's
-port register. For an output it is the path from the bank's driver to the
-capture register on the top's side, with that register's setup time and the
-difference of the two clock arrivals. A group fails where its worst pin is
-over budget, where it matches no bank pin, or where a pin that is neither
-constant nor unused has no timed path. The early budgets are left to the
-bank boundary hold check of the flat timing.
+``make budget-check`` holds every bank placement to both halves of these
+budgets in the flat design at the slow and fast corners, in each mode. It
+reads both levels' sign-off netlists and parasitics as the flat timing check
+does, and takes the worst path through each bank pin, the longest for the
+late half and the shortest for the early half. For an input the top's share
+is the arrival at the bank's first cell, less the clock arrival at the bank's
+port register, both late for the late half and both early for the early
+half. For an output it is the path from the bank's driver to the capture
+register on the top's side, plus that register's setup time for the late
+half or less its hold time for the early half, and the difference of the
+two late clock arrivals. A group fails where its worst pin's share is over
+the late figure or under the early figure, where it matches no bank pin, or
+where a pin that is neither constant nor unused has no timed path. Each
+share counts from the bank's own port register, where the bank's sign-off
+counts from the register nearest its mean clock arrival. Where the two are
+clocked apart, one half of the check can read up to the bank's port register
+skew better than the bank's sign-off assumes.
 
 On the layouts of run 23, release 1.1, every group of every placement is
 within its budget in functional mode at SS. The least slack of each group is
