@@ -227,7 +227,7 @@ tree builder runs, and the builder makes only the leaves. For each clock the
 script takes the sinks by query and sorts them into registers, clock gates and
 bank clock pins. Two trunks of placed BUFx16f repeaters run from the clock
 pin, north along the west strip and then east along the strips and the
-spine. The express trunk, with a repeater every 150 um, reaches the bank
+spine. The express trunk, with a repeater every 100 um, reaches the bank
 clock pins and the registers of any clock gate whose registers spread over
 more than 150 um. The register trunk, with a repeater every 70 um, ends in a
 tap for each group of registers and each local clock gate. The banks are
@@ -241,7 +241,19 @@ stages of 125 to 150 um on M4, which has 1.7 times M6's resistance, and the
 leaf nets on M2 to M7. The express stage into banks 3 and 7 took 79 ps
 there, banks 2 and 6 came 16 ps after the script's estimate, and banks 2, 3,
 6 and 7 set the insertion delay (565.5 ps against the 560 ps aimed at).
-Release 1.1 is built so.
+Releases 1.1 and 1.2's base are built so, with express stages of 150 um.
+
+The top's constraints limit every clock path to 50 ps of slew, and ``make
+clock-slew`` reads it at every pin of both networks. On release 1.2's base
+the express stages reached 119 to 123 ps at every corner (run 31). Two
+changes, judged at global route in run 31c, take them to about 46 ps. The
+express step is 100 um, since a 150 um stage gives 60 to 75 ps even on M6.
+The global route is resistance-aware (``ENABLE_RESISTANCE_AWARE``), which
+put every trunk net on M6 and M7 where the clock layer range alone had not.
+The shorter stages cost delay, but the trunks no longer lose it on M4, so
+the latest top register came 15.7 ps earlier at global route. A step of 75
+um without the second change brought the express inputs under 50 ps too,
+but took the latest sink 44.6 ps later (run 31a).
 
 With ``PACKER_TRUNK_RULE=1`` the script puts a non-default rule of double
 width and double spacing on M2 to M7 on every net of both express and

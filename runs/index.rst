@@ -57,6 +57,10 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 29a    packer, ERRORS[4] on 28e          GDS, sign-off    \-           \-          \-           \-          0      12 new nets unrouted, stopped
 29b    packer, ERRORS[4], fixes          GDS, sign-off    0 (+23.1)    0           +7.2         \-          0      183 nets rerouted, SIGNOFF FAIL
 30     release 1.2 make signoff          sign-off, views  0 (+23.1)    0           +7.2         0           0      repeats 27 and 28e, stopped
+31     base 1.2 again, new checks        sign-off         0 (+23.1)    0           +7.2         0           0      clock slew 122.7 ps; early met
+31a    packer, express step 75 um        global route     0 (+10.0)    0           +7.7         0           \-     latest sink +44.6 ps at GRT
+31r    packer, resistance-aware route    global route     0 (+11.7)    0           +9.4         0           \-     trunks on M6, M7; slew 79.2 ps
+31c    packer, 100 um step, both         global route     0 (+15.9)    0           +9.3         0           \-     slew 57.3 ps; sink -15.7 ps
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -91,3 +95,4 @@ Records:
 - `28_base_1_2_top.rst`: the top from synthesis with the flow's budget registers picked as sign-off picks them, the port split by cell depth, five ECO tries, the sign-off of the fifth and `make checks` on it
 - `29_errors4_eco.rst`: the ERRORS[4] change on run 28e's top, its first map and route, what its partial sign-off found, the fixes, and the sign-off of the second try with its figures before and after
 - `30_release_1_2_make_signoff.rst`: `make signoff` from an empty folder at 2f72d73, which repeats runs 27 and 28e
+- `31_clock_slew_and_early_budgets.rst`: release 1.2's base rebuilt on a new machine, the top's clock network slew and the early half of the bank budgets checked on it, and three ways to bring the trunks under 50 ps judged at global route

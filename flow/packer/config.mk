@@ -86,6 +86,10 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
+# The clock layer range alone left express trunk stages on M4 and M5 at
+# 100 to 124 ps of slew (run 31). Resistance-aware layer assignment put every
+# trunk net on M6 and M7.
+export ENABLE_RESISTANCE_AWARE = 1
 # Global route: timing repair in packer_post_grt.tcl instead of the flow's
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PACKER_SCRIPTS)/packer_post_grt.tcl

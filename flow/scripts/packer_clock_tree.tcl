@@ -15,7 +15,9 @@ namespace eval packer_clock {
 
   # Repeater spacing on express trunks and on register trunks, whose nodes
   # also set the size of the register groups, and wide gate size, um
-  variable express_step 150.0
+  # Express stages of 150 um on M6 reached 60 to 75 ps of slew at SS, over
+  # the 50 ps clock path limit; at 100 um they take about 46 ps (run 31c).
+  variable express_step 100.0
   variable register_step 70.0
   variable wide_gate 150.0
 

@@ -16,7 +16,8 @@ ERRORS[4], as a metal-only ECO on spare cells (`doc/plan.rst`, Spare cells
 and Late changes). It is not signed off yet, so the released figures are
 still release 1.1's. The table's column for release 1.2's base gives the
 work in progress: its bank (run 27) and top (run 28e) are each signed off,
-but its bank budgets fail and its ECO is not signed off (Status).
+but its bank budgets fail, its clock trunks are over the 50 ps clock path
+slew limit, and its ECO is not signed off (Status).
 
 Every figure in the table's column for release 1.1 comes from run 23: one
 uninterrupted `make signoff`, typed as it stands, at commit 690371d in a
@@ -61,11 +62,13 @@ and from `make checks`, `make power-groups` and `make hold-buffers` on them
 | skew, `clk` | at most 100 ps | 73.9 ps (SS), 71.3 ps (TT), 71.1 ps (FF) | 63.2 ps (SS), 57.3 ps (TT), 62.5 ps (FF) | 52.4, 56.3, 63.0 ps | `make clock-insertion` |
 | insertion delay and skew, `ring_clk` | 595 ps (560 ps for 1.1), 100 ps | 439.6 and 47.6 ps (SS), 342.5 and 56.8 ps (TT), 290.3 and 64.5 ps (FF) | 440.5 and 47.8 ps (SS), 338.9 and 54.5 ps (TT), 281.5 and 57.3 ps (FF) | 481.2 and 38.6, 389.8 and 58.7, 337.4 and 68.6 ps | `make clock-insertion` |
 | port register skew, `clk`, top | 44.4 ps; 35 ps (1.1) | 40.8 ps (SS), 30.4 ps (TT), 25.2 ps (FF) | 24.9 ps (SS), 17.7 ps (TT), 27.5 ps (FF) | 24.2, 37.6, 43.9 ps | sign-off `clocks` |
-| clock pin slew, TT | 60 ps | top 29.3 ps, bank 23.1 ps | top 23.4 ps, bank 21.0 ps | top 29.0 ps, bank 21.0 ps | sign-off `clocks` |
+| register clock pin slew, TT | 60 ps | top 29.3 ps, bank 23.1 ps | top 23.4 ps, bank 21.0 ps | top 29.0 ps, bank 21.0 ps | sign-off `clocks` |
 | hold buffers, top | at most 3,500 (1.1), flow's buffer limit | 2,428 | 1,567 | 7,312, with the limit at 50% | `make hold-buffers` |
 | power of the top alone, TT, workload | at most 18.5 mW (1.1) | 18.95 mW | 17.76 mW | 20.55 mW | `make power-groups` |
 | bank views against flat timing | within 15 ps of setup and 5 ps of hold (1.1) | 72 of 72 groups; views at most 14.8 ps optimistic in setup, 1.1 ps in hold | 72 of 72 groups; views at most 12.8 ps optimistic in setup, 1.2 ps in hold | views up to 57.6 ps optimistic in setup, 11.8 ps in hold | `make view-flat` |
-| bank port budgets, func and shift | every group of every placement within its budget | **4 groups over on banks 3 and 7 in func** (bank 3 `scan_in[0]` -57.6 ps, `read_line[4]` -20.7 and -17.0 ps, bank 3 `scan_out[0]` -11.0 ps); shift met | every group met, least +29.9 ps | every group met, least +8.1 ps | `make budget-check` |
+| bank port budgets, late half, func and shift | every group of every placement within its budget | **4 groups over on banks 3 and 7 in func at SS** (bank 3 `scan_in[0]` -57.6 ps, `read_line[4]` -20.7 and -17.0 ps, bank 3 `scan_out[0]` -11.0 ps); shift met; the same in run 31 | every group met, least +29.9 ps | every group met, least +8.1 ps | `make budget-check` |
+| bank port budgets, early half (minimum delay 0), func and shift, SS and FF | every group of every placement at or above its early figure | every group met, least +4.6 ps at SS and +6.0 ps at FF, bank 4 `ring_out_data[41]` (run 31) | not checked | not checked | `make budget-check` |
+| clock network slew of the top, every pin of `clk` and `ring_clk` (buffers, gates, register and bank clock pins), SS, TT and FF, func and shift | at most 50 ps, the `-clock_path` limit of the top's constraints | **over at every corner** (run 31): `clk` 122.7 ps at SS, 119.7 ps at TT, 119.0 ps at FF, `ring_clk` 101.1, 98.1 and 97.9 ps, at express trunk repeater inputs; register clock pins at most 33.5 ps, bank clock pins 26.4 ps, clock gates 44.0 ps (SS); the same in both modes | not measured | not measured | `make clock-slew` |
 | spread throughput | at least 4,000 elements per kcycle | 4,000 | 4,000 | 4,000 | bench `test=workload` |
 | random throughput | at least 3,000 elements per kcycle | 4,000 | 4,000 | 4,000 | bench `test=workload` |
 | drain | at least 1,000 flits per kcycle | 1,000 | 1,000 | 1,000 | bench `test=workload` |
@@ -135,7 +138,26 @@ listed in `signoff/pending`.
 ## Status
 
 Release 1.2 is in progress on main. Its base is signed off at both levels,
-but it fails one project check, and the ERRORS[4] ECO is not signed off:
+but it fails two project checks, and the ERRORS[4] ECO is not signed off:
+
+- Run 31 rebuilt the base from an empty folder on a new machine with the
+  same sign-off figures and clock insertion, and ran two new checks on it
+  (`runs/31_clock_slew_and_early_budgets.rst`). **`make clock-slew` fails
+  at every corner and mode**: the express trunk's repeater inputs reach
+  122.7 ps at SS (119.0 ps at FF) against the 50 ps `-clock_path` limit of
+  the top's constraints, because its stages run 115 to 210 um and the
+  global router put several on M4 and M5 although the clock layers are M6
+  and M7. Register clock pins stay within 33.5 ps and bank clock pins within
+  26.4 ps. The early half of the bank budgets, now timed by `make
+  budget-check` at SS and FF in both modes, is met by every group of every
+  placement (least +4.6 ps).
+- Main now builds the top's trunks with a repeater every 100 um and routes
+  globally with resistance-aware layer assignment, which put every trunk net
+  on M6 and M7 (run 31c). At global route this took the worst clock slew
+  from 124.0 to 57.3 ps at SS and the latest sink 15.7 ps earlier; the
+  root hops, two spine branches and some leaf nets of the tree builder are
+  still over 50 ps. No full build has made this tree yet, so the table's
+  figures are still those of the tree of runs 28e and 31.
 
 - Spare cells at both levels (`doc/plan.rst`, Spare cells): 17 groups of 29
   cells in the bank (493, 1.95% of its cells; 68 flops, 2 of them on
@@ -205,7 +227,8 @@ but it fails one project check, and the ERRORS[4] ECO is not signed off:
   cyan), each with its spare groups and the flow's worst setup path at SS,
   from `make bank-picture`, `packer-picture` and `errors4-picture`. The pin
   order (`doc/pins.rst`) is regenerated from run 28e's base.
-- Not done yet for release 1.2: the budget fix in the ECO, a route of the
+- Not done yet for release 1.2: the clock tree within 50 ps of slew on a
+  routed layout, the budget fix in the ECO, a route of the
   ERRORS[4] change within its bound, a `--record` run of its sign-off, one
   clean `make signoff` that passes, and the integration notes of release
   1.2.
@@ -317,10 +340,11 @@ Known weaknesses, found by the mutant check, a review or reasoning:
 | `make model` | both Murphi models and the throughput table (needs the Debian package `rumur`) |
 | `make bank-place`, `make packer-place` | each level through placement |
 | `make bank-final`, `make packer-final` | each level to GDS, the bank with its threshold ECO and the top with its slew and hold ECO and threshold swaps after it; every stage reruns when the content of its inputs changes |
-| `make checks` | scan shift simulation of both levels, four-state reset simulation, SLVT share, flat timing, clock insertion, the bank port budgets and the bank views against flat timing in the flat design, and the ring bridge bench (after both sign-off runs) |
+| `make checks` | scan shift simulation of both levels, four-state reset simulation, SLVT share, flat timing, clock insertion, the top's clock network slew, the bank port budgets and the bank views against flat timing in the flat design, and the ring bridge bench (after both sign-off runs) |
 | `make views` | the hand-off views of both levels in `build/views` (after both sign-off runs) |
 | `make bridge-bench` | the ring bridge's own bench (also in `make ci` and `make checks`) |
-| `make budget-check` | the top side of every bank port group in all eight placements against the bank's budgets, on the flat design |
+| `make budget-check` | the top side of every bank port group in all eight placements against both halves of the bank's budgets, on the flat design at SS and FF in both modes |
+| `make clock-slew` | the slew at every pin of the top's `clk` and `ring_clk` networks against the top constraints' `-clock_path` limit, at SS, TT and FF in both modes (after both sign-off runs; `CLOCK_SLEW_LIMIT` overrides the limit) |
 | `make view-flat` | each bank pin group's slack in the top's view against flat timing, setup at SS and hold at FF (after both sign-off runs) |
 | `make hold-buffers HOLD_ODB=...` | the top's hold buffers counted by path class; with `HOLD_SPEF=...` (the top's FF parasitics) also the hold that each class meets at FF and the input ports' need split by cause |
 | `make clock-stages` | the clock latency of the flat design by stage (root, trunks, taps, padding, gates, leaves, bank tree) to the earliest and latest sink of each strip and bank, at SS, TT and FF (after both sign-off runs) |
