@@ -150,9 +150,11 @@ register at global route comes 15.7 ps earlier than the base's. Global
 routing ended with no overflow, and the repair after it left setup at
 +15.9 ps and hold at +9.3 ps (base +11.3 and +9.9 ps). Still over 50 ps:
 
-- the ``ring_clk`` root and register root nets, 105 and 106 um long, which
-  the script runs from the clock pin to the trunk's first column in one
-  hop whatever the step (55.7 and 57.3 ps);
+- the ``ring_clk`` root and register root nets, 105 and 106 um long (55.7
+  and 57.3 ps). Run 31d gave the script's hop from the clock pin to the
+  trunk's first column the trunk's step instead of one piece, and every
+  figure at global route came out equal to 31c's, so these nets are long
+  for another reason, not found yet;
 - two spine nodes where a bank tap branches off, 143 and 147 um of wire
   (53.4 and 56.5 ps);
 - the tree builder's first leaf level under the flit clock gate and two
