@@ -153,10 +153,15 @@ routing ended with no overflow, and the repair after it left setup at
 - the ``ring_clk`` root and register root nets, 105 and 106 um long (55.7
   and 57.3 ps). Run 31d gave the script's hop from the clock pin to the
   trunk's first column the trunk's step instead of one piece, and every
-  figure at global route came out equal to 31c's, so these nets are long
-  for another reason, not found yet;
-- two spine nodes where a bank tap branches off, 143 and 147 um of wire
-  (53.4 and 56.5 ps);
+  figure at global route came out equal to 31c's. The loads show why: the
+  ``ring_clk`` pin sits at x = 31 um, over bank 0's column, so the trunk's
+  column there crosses the north bank row in one hop on M7 (210.5 to 106.0
+  um), which no step can split. A column in the west strip would take
+  repeaters;
+- two spine nodes that drive the first padding stage of a bank tap, which
+  stands at the two bank pins' midpoint up to 95 um away, beside the next
+  node (143 and 147 um of wire, 53.4 and 56.5 ps). The first stage would
+  belong beside the node;
 - the tree builder's first leaf level under the flit clock gate and two
   register taps, where one BUFx16f drives 16 others (51 to 55 ps).
 
