@@ -165,16 +165,44 @@ routing ended with no overflow, and the repair after it left setup at
 - the tree builder's first leaf level under the flit clock gate and two
   register taps, where one BUFx16f drives 16 others (51 to 55 ps).
 
+Routed
+------
+
+Run 31c was then routed in detail and finished on 8 threads in the scratch
+folder: detailed routing ended with no violation, and the flow's final
+report reads setup +0.18 ps before the ECO (the base +0.22 ps). On the
+flow's own extraction (not sign-off's), with the bank's sign-off netlist
+and parasitics, ``scripts/clock_slew.tcl`` and ``clock_insertion.tcl`` read
+at SS, func mode:
+
+=======================  ======================  ======================
+figure                   base (run 31's flow)    run 31c
+=======================  ======================  ======================
+``clk`` worst slew       122.7 ps, 13 pins over  71.0 ps, 20 pins over
+``ring_clk`` worst slew  101.1 ps, 12 pins over  87.1 ps, 9 pins over
+``clk`` insertion        569.7 ps                575.7 ps
+``clk`` skew             73.7 ps                 62.2 ps
+``ring_clk`` insertion   439.8 ps                463.4 ps
+=======================  ======================  ======================
+
+The worst ``clk`` pins are now ``clk_express_7/A`` (71.0 ps),
+``clk_express_6/A`` (65.1 ps) and the first leaf level under register tap
+22 (59.6 to 64.7 ps), and the worst ``ring_clk`` pins the column over bank 0
+(87.1 ps) and its register trunk (80.7 and 84.9 ps). The far banks come 14
+ps earlier, but the latest sink, a skid register of lane 2, 6 ps later.
+
 The flow takes run 31c's two changes (``express_step`` 100 in
 ``packer_clock_tree.tcl`` and ``ENABLE_RESISTANCE_AWARE`` in the top's
-``config.mk``). The three items above are the next work, and none of it is
-routed yet.
+``config.mk``), which more than halve the slew over the limit. The items
+above are the next work: a column in the west strip for ``ring_clk``, the
+bank taps' first padding stage beside its node, and a lighter first leaf
+level.
 
 Not run
 -------
 
-None of the attempts was routed in detail or signed off, so none of their
-figures is a sign-off figure. The flow now builds run 31c's tree, which no
+Only run 31c was routed in detail, and none was signed off, so none of
+their figures is a sign-off figure. The flow now builds run 31c's tree, which no
 full build has made yet: the table's release 1.2 figures come from the
 tree of runs 28e and 31. The ERRORS[4] stage, ``make views`` and the rest of ``make checks``
 were not run on this build.

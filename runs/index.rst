@@ -60,7 +60,7 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 31     base 1.2 again, new checks        sign-off         0 (+23.1)    0           +7.2         0           0      clock slew 122.7 ps; early met
 31a    packer, express step 75 um        global route     0 (+10.0)    0           +7.7         0           \-     latest sink +44.6 ps at GRT
 31r    packer, resistance-aware route    global route     0 (+11.7)    0           +9.4         0           \-     trunks on M6, M7; slew 79.2 ps
-31c    packer, 100 um step, both         global route     0 (+15.9)    0           +9.3         0           \-     slew 57.3 ps; sink -15.7 ps
+31c    packer, 100 um step, both         GDS              0 (+0.2)     0           \-           0           0      routed slew 71.0 ps, 575.7 ps
 31d    31c, root hop at the step         global route     0 (+15.9)    0           +9.3         0           \-     every figure as 31c
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 

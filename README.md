@@ -153,11 +153,14 @@ but it fails two project checks, and the ERRORS[4] ECO is not signed off:
   placement (least +4.6 ps).
 - Main now builds the top's trunks with a repeater every 100 um and routes
   globally with resistance-aware layer assignment, which put every trunk net
-  on M6 and M7 (run 31c). At global route this took the worst clock slew
-  from 124.0 to 57.3 ps at SS and the latest sink 15.7 ps earlier; the
-  root hops, two spine branches and some leaf nets of the tree builder are
-  still over 50 ps. No full build has made this tree yet, so the table's
-  figures are still those of the tree of runs 28e and 31.
+  on M6 and M7 (run 31c). Routed in a scratch folder, before the ECO and on
+  the flow's own extraction, this took the worst clock slew at SS from
+  122.7 to 71.0 ps for `clk` and from 101.1 to 87.1 ps for `ring_clk`,
+  with `clk` insertion 575.7 ps against 569.7 ps. Still over 50 ps: the
+  `ring_clk` column that crosses bank 0 in one hop, two express stages and
+  the tree builder's first leaf level under one register tap. No sign-off
+  run has seen this tree, so the table's figures are still those of the
+  tree of runs 28e and 31.
 
 - Spare cells at both levels (`doc/plan.rst`, Spare cells): 17 groups of 29
   cells in the bank (493, 1.95% of its cells; 68 flops, 2 of them on
