@@ -39,6 +39,13 @@ namespace eval packer_clock {
   variable trunk_rule CLOCK_TRUNK
   variable trunk_resistance_factor 0.5
 
+  # Spacing rule on the trunks, used where the trunk rule is off
+  # Routed express stages of 91 to 96 um on M6 read 36 to 71 ps of slew at
+  # SS (run 31c). The slow ones ran between signal wires, with 16.5 fF of
+  # coupling capacitance against 2.6 fF for the fast ones. Three times the
+  # spacing keeps the neighbours off on the layers that the trunks use.
+  variable spacing_rule CLOCK_TRUNK_SPACING
+
   # Clock gate delay at the slow corner, ps
   variable gate_delay 55.0
 
@@ -54,6 +61,7 @@ namespace eval packer_clock {
   variable rows {}
   variable tap_nets {}
   variable count 0
+  variable columns {}
 }
 
 # Locate the strips
@@ -226,6 +234,7 @@ proc packer_clock::split {trunk net x y} {
 # then runs both ways from the column, and the side strips hang off the spine.
 proc packer_clock::trunk {trunk net x y targets step {weak_root 0}} {
   variable line
+  variable columns
   if {$weak_root} { set net [split $trunk $net $x $y] }
   set side ""
   set column_x $x
@@ -236,6 +245,16 @@ proc packer_clock::trunk {trunk net x y targets step {weak_root 0}} {
       while {![over_banks $column_x]} { set column_x [expr {$column_x + 1.0}] }
     }
   }
+
+  # Move a column over the west bank column into the west strip
+  # Over a bank row the column is one hop on M7, 95 um or more, with no place
+  # for a repeater. The ring_clk pin lies over bank 0, and its hop to the
+  # spine read 87 ps of slew at SS (run 31c).
+  if {$side eq "" && [region $x $y] in {north south} && $x - [dict get $line west] < $step / 2} {
+    set side west
+    set column_x [dict get $line west]
+  }
+  dict set columns $trunk $column_x
 
   # Sort the targets by line
   set extent {}
@@ -323,15 +342,27 @@ proc packer_clock::trunk {trunk net x y targets step {weak_root 0}} {
 }
 
 # Find the trunk node nearest to a sink, in the sink's own strip where one is there
-proc packer_clock::nearest {trunk x y} {
+# With upstream set, a sink on a line takes the nearest node between it and
+# the trunk's column, so that the node's wire runs past the sink to the next
+# node. A node beyond the sink drove a wire back to it as well: 147 um in
+# all from a spine node in run 31c, against 98 um to the next node alone.
+proc packer_clock::nearest {trunk x y {upstream 0}} {
   variable nodes
+  variable columns
+  variable line
   set name [region $x $y]
   set best ""
   set best_distance 1e12
-  foreach pass {own any} {
+  foreach pass {upstream own any} {
+    if {$pass eq "upstream" && (!$upstream || $name ni {north spine south})} continue
     foreach node $nodes {
       if {[dict get $node trunk] ne $trunk} continue
       if {$pass eq "own" && [dict get $node region] ne $name} continue
+      if {$pass eq "upstream"} {
+        set column_x [dict get $columns $trunk]
+        if {abs([dict get $node y] - [dict get $line $name]) > 1.0} continue
+        if {abs([dict get $node x] - $column_x) > abs($x - $column_x) + 1.0} continue
+      }
       set distance [expr {abs([dict get $node x] - $x) + abs([dict get $node y] - $y)}]
       if {$distance < $best_distance} { set best $node; set best_distance $distance }
     }
@@ -676,7 +707,9 @@ namespace eval packer_clock {
       lassign $entry kind iterm
       lassign [where $iterm] x y
       set name [[$iterm getInst] getName]
-      if {$kind eq "macro" || [dict exists $copies $name]} {
+      if {$kind eq "macro"} {
+        set node [nearest ${clock}_express $x $y 1]
+      } elseif {[dict exists $copies $name]} {
         set node [nearest ${clock}_express $x $y]
       } else {
         set node [nearest ${clock}_register $x $y]
@@ -711,24 +744,29 @@ namespace eval packer_clock {
   }
 }
 
-# Put the trunk rule on every trunk net, the roots and the bank taps' nets
+# Put the trunk rule, or the spacing rule, on every trunk net, the roots and
+# the bank taps' nets
 # The register taps' nets are left to the tree builder, which makes their
 # leaves.
 namespace eval packer_clock {
   if {$trunk_rule_on} {
     create_ndr -name $trunk_rule -width {M2:M7 *2} -spacing {M2:M7 *2}
-    set trunk_nets {}
-    foreach node $nodes { lappend trunk_nets [[dict get $node net] getName] }
-    foreach clock {clk ring_clk} { lappend trunk_nets ${clock}_root_net ${clock}_register_root_net }
-    dict for {name tap} $taps {
-      if {[dict get $tap kind] eq "macro"} { lappend trunk_nets [[dict get $tap net] getName] }
-    }
-    foreach name [lsort -unique $trunk_nets] {
-      if {[$block findNet $name] eq "NULL"} { error "no trunk net $name" }
-      assign_ndr -ndr $trunk_rule -net $name
-    }
-    puts "Clock trunk rule $trunk_rule on [llength [lsort -unique $trunk_nets]] nets"
+    set rule $trunk_rule
+  } else {
+    create_ndr -name $spacing_rule -spacing {M4:M7 *3}
+    set rule $spacing_rule
   }
+  set trunk_nets {}
+  foreach node $nodes { lappend trunk_nets [[dict get $node net] getName] }
+  foreach clock {clk ring_clk} { lappend trunk_nets ${clock}_root_net ${clock}_register_root_net }
+  dict for {name tap} $taps {
+    if {[dict get $tap kind] eq "macro"} { lappend trunk_nets [[dict get $tap net] getName] }
+  }
+  foreach name [lsort -unique $trunk_nets] {
+    if {[$block findNet $name] eq "NULL"} { error "no trunk net $name" }
+    assign_ndr -ndr $rule -net $name
+  }
+  puts "Clock trunk rule $rule on [llength [lsort -unique $trunk_nets]] nets"
 }
 
 # Estimate clock wires as the trunks' rule makes them

@@ -1,5 +1,53 @@
 # Packer timing repair after the clock tree
 
+# Lighten the tree builder's crowded branch points
+# Where the builder stacks its levels in one spot, one BUFx16f drives up to
+# 16 others, 36 fF of input pins, and their inputs read 55 to 65 ps of slew
+# at SS once routed (run 31c). The builder takes every level's buffer from
+# its root buffer, so a weaker choice there slows every tree. Each of those
+# loads drives a small group of registers, which BUFx8 serves with a third of
+# the input capacitance.
+namespace eval packer_leaves {
+  set block [ord::get_db_block]
+  set light [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match clkbuf_* [$inst getName]]} { lappend loads $inst }
+    }
+    if {[llength $loads] <= 8} continue
+
+    # Take the loads that drive registers alone, in a box of 25 um or less
+    # (half perimeter), which BUFx8 drives within the register pins' slew
+    set count 0
+    foreach inst $loads {
+      if {[$inst getMaster] eq $light} continue
+      set leaf 1
+      set xs {}
+      set ys {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+        foreach other [[$iterm getInst] getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set leaf 0 }
+        }
+      }
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+      if {!$leaf || $span > 25.0} continue
+      $inst swapMaster $light
+      incr count
+    }
+    if {$count} { puts "Clock net [$net getName]: $count of [llength $loads] buffers resized" }
+    incr resized $count
+  }
+  puts "Clock leaves: $resized buffers resized to [$light getName]"
+}
+
 # Read the constraints again with the tree built, so that port budgets count
 # from the mean arrival at the top's registers. The registers' arrivals are
 # measured on the placement's wire estimate: read before it, as up to run 27,
