@@ -48,6 +48,75 @@ namespace eval packer_leaves {
   puts "Clock leaves: $resized buffers resized to [$light getName]"
 }
 
+# Pad the register and gate taps again on the built leaf trees
+# The tree script pads each tap by a model of the leaf tree and the clock
+# gate. Against the trees built in run 32 it counted 29 ps too much for the
+# flit gate and 19 ps too much for its leaves, and up to 30 ps too little for
+# the lane skid registers' clustered trees, so the egress registers came 48
+# ps before the port registers' mean at sign-off. Each such tap now moves to
+# the target by its registers' mean arrival on the placement's estimate.
+# Bank taps keep the count of the bank's view.
+namespace eval packer_clock {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # Read the arrival at every register and gate clock pin, by its name in STA
+  proc clock_pin_arrivals {} {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+      dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+  }
+
+  # Mean arrival of the registers behind a tap, or "" where none is timed
+  proc tap_mean {name arrivals} {
+    variable taps
+    set tap [dict get $taps $name]
+    set sinks [expr {[dict exists $tap loads] ? [dict get $tap loads] : [dict get $tap pins]}]
+    set times {}
+    foreach iterm $sinks {
+      set pin_name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+      if {[dict exists $arrivals $pin_name] && [string is double -strict [dict get $arrivals $pin_name]]} {
+        lappend times [dict get $arrivals $pin_name]
+      }
+    }
+    if {[llength $times] == 0} { return "" }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set arrivals [clock_pin_arrivals]
+    foreach clock {clk ring_clk} {
+      set changed 0
+      set untimed 0
+      set early 1e9
+      set late -1e9
+      dict for {name tap} $taps {
+        if {[dict get $tap clock] ne $clock || [dict get $tap kind] eq "macro"} continue
+        set mean [tap_mean $name $arrivals]
+        if {$mean eq ""} { incr untimed; continue }
+        set aim [expr {[dict get $target $clock] - [dict get $tap lead]}]
+        set early [expr {min($early, $mean - $aim)}]
+        set late [expr {max($late, $mean - $aim)}]
+        set stages [llength [dict get $tap stages]]
+        set count [expr {max(0, $stages + round(($aim - $mean) / $stage_delay))}]
+        if {$count != $stages} { pad $name $count; incr changed }
+      }
+      if {$untimed} { error "clock $clock: $untimed taps with no timed register" }
+      puts [format "Clock %s leaves, pass %d: taps from %+.1f to %+.1f ps of the target, %d taps changed" \
+        $clock $pass $early $late $changed]
+    }
+    estimate_parasitics -placement
+  }
+  set arrivals [clock_pin_arrivals]
+  dict for {name tap} $taps {
+    if {[dict get $tap kind] eq "macro"} continue
+    puts [format "  %-40s %-28s %2d stages, mean %6.1f ps" $name [dict get $tap kind] \
+      [llength [dict get $tap stages]] [tap_mean $name $arrivals]]
+  }
+}
+
 # Read the constraints again with the tree built, so that port budgets count
 # from the mean arrival at the top's registers. The registers' arrivals are
 # measured on the placement's wire estimate: read before it, as up to run 27,
