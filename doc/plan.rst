@@ -244,16 +244,38 @@ there, banks 2 and 6 came 16 ps after the script's estimate, and banks 2, 3,
 Releases 1.1 and 1.2's base are built so, with express stages of 150 um.
 
 The top's constraints limit every clock path to 50 ps of slew, and ``make
-clock-slew`` reads it at every pin of both networks. On release 1.2's base
-the express stages reached 119 to 123 ps at every corner (run 31). Two
-changes, judged at global route in run 31c, take them to about 46 ps. The
-express step is 100 um, since a 150 um stage gives 60 to 75 ps even on M6.
-The global route is resistance-aware (``ENABLE_RESISTANCE_AWARE``), which
-put every trunk net on M6 and M7 where the clock layer range alone had not.
-The shorter stages cost delay, but the trunks no longer lose it on M4, so
-the latest top register came 15.7 ps earlier at global route. A step of 75
-um without the second change brought the express inputs under 50 ps too,
-but took the latest sink 44.6 ps later (run 31a).
+clock-slew`` reads it at every pin of both networks. Five measures in the
+tree script and the flow keep the trunks under it:
+
+- The express step is 100 um. A routed stage of 95 um on M6 reads 36 to 47
+  ps at SS when its neighbours keep their distance.
+- The global route is resistance-aware (``ENABLE_RESISTANCE_AWARE``), which
+  puts the trunk nets on M6 and M7 where the clock layer range alone left
+  some on M4 and M5.
+- Every trunk net, root net and bank tap net carries the rule
+  ``CLOCK_TRUNK_SPACING``, three times the minimum spacing on M4 to M7. In
+  run 31c, without it, stages of equal length read 36 to 71 ps, because the
+  slow ones ran between signal wires with six times the coupling
+  capacitance. The global router may drop the rule on a net to relieve
+  congestion (warning GRT-0273), which it did on the four ``ring_clk`` bank
+  taps of the north and south strips in run 32.
+- A trunk whose pin lies over the west bank column, as the ``ring_clk`` pin
+  does, takes its column in the west strip with repeaters, since a column
+  over a bank row is one hop of 95 um or more on M7.
+- A bank tap hangs on the nearest node between it and the trunk's column,
+  so that the node's wire runs past the tap to the next node instead of
+  back from beyond it.
+
+The tree builder stacks its levels in one spot where a tap's registers are
+close together, so that one BUFx16f drives up to 16 others. After the
+builder, ``packer_post_cts.tcl`` makes each such load a BUFx8 where it
+drives only registers within a box of 25 um (half perimeter), which cuts the
+driver's load to a third. In run 32 this applied to 110 buffers.
+
+On run 32's sign-off netlist and parasitics the worst pin at SS is 44.8 ps
+for both clocks (a leaf root behind a lane clock gate, and the west column),
+with register clock pins at most 43.4 ps, and 39.9 ps at TT and 38.4 ps at
+FF.
 
 With ``PACKER_TRUNK_RULE=1`` the script puts a non-default rule of double
 width and double spacing on M2 to M7 on every net of both express and
@@ -286,6 +308,14 @@ the tap's input, so it is an LVT BUFx3, which gives about the delay of a
 BUFx12f for a quarter of its internal power; in run 20b the BUFx12f
 padding drew 2.2 mW of the top's 19.4 mW. The delay that all register taps
 need is placed once, at the root of the register trunk.
+
+The padding rests on a model of the leaf trees and the clock gates, and
+the model is off by up to 60 ps once the builder has made the leaves (run
+32: the flit registers came 60 ps early, the lane skid registers up to 30
+ps late). After the builder, ``packer_post_cts.tcl`` therefore times the
+registers behind every register and gate tap on the placement's estimate
+and moves the tap's padding by their mean arrival towards the target, in
+two passes. Bank taps keep the count of the bank's view.
 
 A bank counts as its pin arrival plus the midpoint of the clock tree paths
 of its Liberty view, taken as the bank's flops see it from the top: late by
@@ -389,7 +419,8 @@ the constraints again on the routed parasitics, so that its repairs see the
 registers that sign-off will pick. On run 27's routed top the two registers
 were within 1.4 and 2.4 ps of both means.
 
-``ring_clk`` has its own pin on the north edge and its own trunks along the
+``ring_clk`` has its own pin on the north edge, over bank 0, and its own
+trunks, which run from the pin into the west strip and from there along the
 outer strips. Its bank pins hang on the express trunk and are balanced like
 the taps, so that each bank's ring registers land with the top's.
 

@@ -62,6 +62,7 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 31r    packer, resistance-aware route    global route     0 (+11.7)    0           +9.4         0           \-     trunks on M6, M7; slew 79.2 ps
 31c    packer, 100 um step, both         GDS              0 (+0.2)     0           \-           0           0      routed slew 71.0 ps, 575.7 ps
 31d    31c, root hop at the step         global route     0 (+15.9)    0           +9.3         0           \-     every figure as 31c
+32     packer, trunk spacing, leaves     sign-off         0 (+7.3)     0           +10.8        0           0      clock slew 44.8 ps; skew fail
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -97,3 +98,4 @@ Records:
 - `29_errors4_eco.rst`: the ERRORS[4] change on run 28e's top, its first map and route, what its partial sign-off found, the fixes, and the sign-off of the second try with its figures before and after
 - `30_release_1_2_make_signoff.rst`: `make signoff` from an empty folder at 2f72d73, which repeats runs 27 and 28e
 - `31_clock_slew_and_early_budgets.rst`: release 1.2's base rebuilt on a new machine, the top's clock network slew and the early half of the bank budgets checked on it, and three ways to bring the trunks under 50 ps judged at global route
+- `32_clock_slew_tree.rst`: the top's clock tree mended at the causes of its slew (a spacing rule on the trunks, the ring_clk column, bank taps, the builder's branch points) and its taps padded again on the built leaves
