@@ -272,10 +272,10 @@ builder, ``packer_post_cts.tcl`` makes each such load a BUFx8 where it
 drives only registers within a box of 25 um (half perimeter), which cuts the
 driver's load to a third. In run 32 this applied to 110 buffers.
 
-On run 32's sign-off netlist and parasitics the worst pin at SS is 44.8 ps
-for both clocks (a leaf root behind a lane clock gate, and the west column),
-with register clock pins at most 43.4 ps, and 39.9 ps at TT and 38.4 ps at
-FF.
+On run 32a's sign-off netlist and parasitics the worst pin at SS is 45.4 ps
+for ``clk`` (a leaf root behind a lane clock gate) and 48.2 ps for
+``ring_clk`` (the west column), with register clock pins at most 43.0 ps,
+and the worst of both clocks is 43.6 ps at TT and 42.4 ps at FF.
 
 With ``PACKER_TRUNK_RULE=1`` the script puts a non-default rule of double
 width and double spacing on M2 to M7 on every net of both express and

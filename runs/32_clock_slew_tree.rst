@@ -98,8 +98,62 @@ not kept in ``runs/signoff.csv``.
 Run 32a
 -------
 
-After the builder, ``packer_post_cts.tcl`` now times each register and gate
-tap's registers on the placement's estimate and moves the tap's padding
-towards the target by their mean arrival, in two passes. On run 32's
-placement the taps went from -30.5 to +18.2 ps of the target to a spread
-of 516.9 to 558.9 ps in their means, with the flit gate at 535.8 ps.
+``make packer-build`` at 756f4a7, from the tree stage on run 32's
+placement, 23:27 to 00:52 on 12 threads. After the builder,
+``packer_post_cts.tcl`` times each register and gate tap's registers on the
+placement's estimate and moves the tap's padding towards the target by
+their mean arrival, in two passes::
+
+    Clock clk leaves, pass 1: taps from -30.5 to +18.2 ps of the target, 16 taps changed
+    Clock ring_clk leaves, pass 1: taps from -7.9 to +19.1 ps of the target, 3 taps changed
+    Clock clk leaves, pass 2: taps from -12.5 to +26.2 ps of the target, 6 taps changed
+    Clock ring_clk leaves, pass 2: taps from -7.9 to +4.7 ps of the target, 0 taps changed
+
+Global routing again ended with no overflow (setup +10.2 ps, hold +9.6 ps
+after its repair), and detailed routing with no violation. The ECO found
+setup at -10.2 ps and hold at -2.7 ps on the routed top, and the flow's last
+figures were setup -1.7 ps (``scan_in[43]`` into bank 6, a path that the
+flow's constraints time with ``scan_en`` free) and hold +10.7 ps.
+
+==========================  ==================  ==================
+figure                      run 32              run 32a
+==========================  ==================  ==================
+``clk`` slew, SS / TT / FF  44.8 / 39.1 / 38.2  45.4 / 38.2 / 37.1
+``ring_clk`` slew           44.8 / 39.9 / 38.4  48.2 / 43.6 / 42.4
+``clk`` insertion, SS       570.5 ps            574.7 ps
+``clk`` skew, SS            89.6 ps             79.4 ps
+flit registers, SS          480.9 ps            496.0 ps (flow)
+sign-off ``clocks``         port skew fails     passes
+sign-off ``electrical``     5 pins over         9 pins over
+setup, hold at sign-off     +7.3, +10.8 ps      +2.7, +8.5 ps
+==========================  ==================  ==================
+
+Slews are the worst pins of ``make clock-slew`` on the sign-off netlist and
+parasitics, the same in func and shift mode; the clock figures are from
+``make clock-insertion``. The re-padding took the top's port registers
+within sign-off's 44.4 ps of their mean, but the flit registers still came
+about 40 ps before the placement's estimate had them: with the spacing
+rule the routed express trunk is faster than the estimate, which prices
+every clock wire as plain M6.
+
+Sign-off failed on slew: nine ECO buffers at up to 587 ps against 320 ps,
+at every corner and mode::
+
+    fail slew/func/SS: 9 pins over; worst eco_cross_34_b15466/A 0.5868 ns (at most 0.32), eco_cross_24_b15446/A 0.5812 ns (at most 0.32)
+
+These are the buffers that the ECO places where a long net crosses a bank
+row. Its log shows split points only 9.5 um apart across the east edge of
+bank 3 (``split at x 395.6, y 192.1 and 182.6 um``), so the far buffer of a
+pair may stand at the bank's edge rather than across the row. That was
+read from the log and not traced further. The setup goal failed too, at
++2.7 ps against +10 ps (hold +8.5 ps)::
+
+    SIGNOFF FAIL packer (not signed off): 27 passed; failed: electrical, goals
+
+Not run
+-------
+
+``make flat-timing``, ``budget-check``, ``view-flat``, ``hold-buffers``,
+``power-groups``, the scan shift and the ERRORS[4] stage were not run on
+runs 32 or 32a, and neither ``--record`` run was kept in
+``runs/signoff.csv``, which still holds the base.

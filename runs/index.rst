@@ -63,6 +63,7 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 31c    packer, 100 um step, both         GDS              0 (+0.2)     0           \-           0           0      routed slew 71.0 ps, 575.7 ps
 31d    31c, root hop at the step         global route     0 (+15.9)    0           +9.3         0           \-     every figure as 31c
 32     packer, trunk spacing, leaves     sign-off         0 (+7.3)     0           +10.8        0           0      clock slew 44.8 ps; skew fail
+32a    32, taps padded on leaves         sign-off         0 (+2.7)     0           +8.5         0           0      skew met; 9 ECO slews fail
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:

@@ -17,7 +17,8 @@ and Late changes). It is not signed off yet, so the released figures are
 still release 1.1's. The table's column for release 1.2's base gives the
 work in progress: its bank (run 27) and top (run 28e) are each signed off,
 but its bank budgets fail, its clock trunks are over the 50 ps clock path
-slew limit, and its ECO is not signed off (Status).
+slew limit, and its ECO is not signed off. Main's new clock tree meets that
+limit, but no top built with it has passed sign-off yet (Status).
 
 Every figure in the table's column for release 1.1 comes from run 23: one
 uninterrupted `make signoff`, typed as it stands, at commit 690371d in a
@@ -68,7 +69,7 @@ and from `make checks`, `make power-groups` and `make hold-buffers` on them
 | bank views against flat timing | within 15 ps of setup and 5 ps of hold (1.1) | 72 of 72 groups; views at most 14.8 ps optimistic in setup, 1.1 ps in hold | 72 of 72 groups; views at most 12.8 ps optimistic in setup, 1.2 ps in hold | views up to 57.6 ps optimistic in setup, 11.8 ps in hold | `make view-flat` |
 | bank port budgets, late half, func and shift | every group of every placement within its budget | **4 groups over on banks 3 and 7 in func at SS** (bank 3 `scan_in[0]` -57.6 ps, `read_line[4]` -20.7 and -17.0 ps, bank 3 `scan_out[0]` -11.0 ps); shift met; the same in run 31 | every group met, least +29.9 ps | every group met, least +8.1 ps | `make budget-check` |
 | bank port budgets, early half (minimum delay 0), func and shift, SS and FF | every group of every placement at or above its early figure | every group met, least +4.6 ps at SS and +6.0 ps at FF, bank 4 `ring_out_data[41]` (run 31) | not checked | not checked | `make budget-check` |
-| clock network slew of the top, every pin of `clk` and `ring_clk` (buffers, gates, register and bank clock pins), SS, TT and FF, func and shift | at most 50 ps, the `-clock_path` limit of the top's constraints | **over at every corner** (run 31): `clk` 122.7 ps at SS, 119.7 ps at TT, 119.0 ps at FF, `ring_clk` 101.1, 98.1 and 97.9 ps, at express trunk repeater inputs; register clock pins at most 33.5 ps, bank clock pins 26.4 ps, clock gates 44.0 ps (SS); the same in both modes | not measured | not measured | `make clock-slew` |
+| clock network slew of the top, every pin of `clk` and `ring_clk` (buffers, gates, register and bank clock pins), SS, TT and FF, func and shift | at most 50 ps, the `-clock_path` limit of the top's constraints | **over at every corner on the base** (run 31): `clk` 122.7 ps at SS, 119.7 ps at TT, 119.0 ps at FF, `ring_clk` 101.1, 98.1 and 97.9 ps, at express trunk repeater inputs; the same in both modes. **Met at every corner and mode by main's top** (run 32a, not signed off, Status): 48.2 ps at SS, 43.6 ps at TT, 42.4 ps at FF, the worst of both clocks; register clock pins at most 43.0 ps, bank clock pins 27.0 ps (SS) | not measured | not measured | `make clock-slew` |
 | spread throughput | at least 4,000 elements per kcycle | 4,000 | 4,000 | 4,000 | bench `test=workload` |
 | random throughput | at least 3,000 elements per kcycle | 4,000 | 4,000 | 4,000 | bench `test=workload` |
 | drain | at least 1,000 flits per kcycle | 1,000 | 1,000 | 1,000 | bench `test=workload` |
@@ -143,24 +144,27 @@ but it fails two project checks, and the ERRORS[4] ECO is not signed off:
 - Run 31 rebuilt the base from an empty folder on a new machine with the
   same sign-off figures and clock insertion, and ran two new checks on it
   (`runs/31_clock_slew_and_early_budgets.rst`). **`make clock-slew` fails
-  at every corner and mode**: the express trunk's repeater inputs reach
-  122.7 ps at SS (119.0 ps at FF) against the 50 ps `-clock_path` limit of
-  the top's constraints, because its stages run 115 to 210 um and the
-  global router put several on M4 and M5 although the clock layers are M6
-  and M7. Register clock pins stay within 33.5 ps and bank clock pins within
-  26.4 ps. The early half of the bank budgets, now timed by `make
+  on the base at every corner and mode**: its express trunk's repeater
+  inputs reach 122.7 ps at SS against the 50 ps `-clock_path` limit of the
+  top's constraints. The early half of the bank budgets, now timed by `make
   budget-check` at SS and FF in both modes, is met by every group of every
   placement (least +4.6 ps).
-- Main now builds the top's trunks with a repeater every 100 um and routes
-  globally with resistance-aware layer assignment, which put every trunk net
-  on M6 and M7 (run 31c). Routed in a scratch folder, before the ECO and on
-  the flow's own extraction, this took the worst clock slew at SS from
-  122.7 to 71.0 ps for `clk` and from 101.1 to 87.1 ps for `ring_clk`,
-  with `clk` insertion 575.7 ps against 569.7 ps. Still over 50 ps: the
-  `ring_clk` column that crosses bank 0 in one hop, two express stages and
-  the tree builder's first leaf level under one register tap. No sign-off
-  run has seen this tree, so the table's figures are still those of the
-  tree of runs 28e and 31.
+- Main's clock tree mends that at its causes (`doc/plan.rst`, Clocks;
+  `runs/32_clock_slew_tree.rst`): 100 um express steps, resistance-aware
+  global routing, three times the spacing on the trunk nets, the `ring_clk`
+  column in the west strip, bank taps on the node before them and BUFx8 at
+  the tree builder's crowded branch points. On run 32's top `make
+  clock-slew` passes at every corner and mode (44.8 ps at SS), with `clk`
+  insertion 570.5 ps. **Run 32 fails sign-off**: port skew at SS (48.4 ps
+  against 44.4 ps, the flit registers 60 ps early), five signal pins after
+  the ECO at up to 343 ps against 320 ps, and the setup goal (+7.3 ps
+  against +10 ps). Main therefore also pads the register and gate taps
+  again on the built leaf trees. Its top (run 32a) passes sign-off's
+  `clocks` and `make clock-slew` (48.2 ps at SS), with `clk` insertion
+  574.7 ps and skew 79.4 ps, but **fails sign-off** on nine buffers that the
+  ECO placed where long nets cross a bank row (up to 587 ps against 320 ps)
+  and on the setup goal (+2.7 ps against +10 ps). Flat timing, the bank
+  budgets and the other checks were not run on runs 32 and 32a.
 
 - Spare cells at both levels (`doc/plan.rst`, Spare cells): 17 groups of 29
   cells in the bank (493, 1.95% of its cells; 68 flops, 2 of them on
@@ -230,8 +234,8 @@ but it fails two project checks, and the ERRORS[4] ECO is not signed off:
   cyan), each with its spare groups and the flow's worst setup path at SS,
   from `make bank-picture`, `packer-picture` and `errors4-picture`. The pin
   order (`doc/pins.rst`) is regenerated from run 28e's base.
-- Not done yet for release 1.2: the clock tree within 50 ps of slew on a
-  routed layout, the budget fix in the ECO, a route of the
+- Not done yet for release 1.2: a signed-off top with the new clock tree,
+  the budget fix in the ECO, a route of the
   ERRORS[4] change within its bound, a `--record` run of its sign-off, one
   clean `make signoff` that passes, and the integration notes of release
   1.2.
