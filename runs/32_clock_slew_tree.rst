@@ -157,3 +157,12 @@ Not run
 ``power-groups``, the scan shift and the ERRORS[4] stage were not run on
 runs 32 or 32a, and neither ``--record`` run was kept in
 ``runs/signoff.csv``, which still holds the base.
+
+Picture
+-------
+
+Run 32a's clock networks, from the flow's final report of the ECO variant
+(``final_clocks.webp.png``), scaled to 800 pixels with ImageMagick
+(``convert -resize 800x -colors 256``):
+
+.. image:: ../doc/images/run32a_packer_clocks.png
