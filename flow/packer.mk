@@ -74,7 +74,7 @@ $(PACKER_RESULTS)/6_final.gds: $(PACKER_RESULTS)/5_route.odb $(PACKER_FINAL_STAM
 # (packer_eco.tcl, packer_eco_route.tcl), and the threshold swaps that follow
 # mend what that route moved without a new wire (packer_eco_vt.tcl).
 PACKER_ECO_STAMP := $(call content_stamp,$(PACKER_STAMPS)/eco,$(addprefix flow/scripts/,packer_eco.tcl packer_eco_route.tcl packer_eco_extract.tcl packer_eco_vt.tcl \
-  packer_budget_reference.tcl) flow/constraints/packer.sdc)
+  packer_budget_reference.tcl packer_route_view.tcl) flow/constraints/packer.sdc)
 
 $(PACKER_ECO_RESULTS)/6_final.gds: $(PACKER_RESULTS)/6_final.gds $(PACKER_ECO_STAMP)
 	mkdir -p $(PACKER_ECO_RESULTS)

@@ -62,6 +62,8 @@ foreach inst [$block getInsts] {
 # drivers are sized here directly. Drivers that are bank pins or ports stay.
 remove_fillers
 source $::env(FASTROUTE_TCL)
+source $::env(PACKER_SCRIPTS)/packer_route_view.tcl
+packer_route_view::enter
 global_route -start_incremental
 sta::redirect_string_begin
 report_check_types -max_slew -violators
@@ -94,13 +96,11 @@ dict for {name master} $sized {
 }
 
 # Split the nets that stay over the limit with their driver at BUFx12f
-# Each bank's abstract leaves a strip about 1 um wide open below M6 along its
-# east and west edges, and the global router takes most nets that cross a
-# bank row through such strips on M3 or M5. Some run 40 um sideways to reach
-# one, 200 um in all on M2 and M3, where no driver size helps (run 20b: 8 pins
-# at 325 to 407 ps in sign-off). Such a net gets a BUFx12f at each end of its
-# crossing, just outside the bank row, so that no piece of it is longer than
-# the crossing itself. Nets on a bank pin or an output port stay as they are.
+# A net that crosses a bank row gets a BUFx12f at each end of its crossing,
+# just outside the bank row, so that no piece of it is longer than the
+# crossing itself. The global router takes the piece between them on M7 over
+# the bank (packer_route_view.tcl). Nets on a bank pin or an output port stay
+# as they are.
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
@@ -367,6 +367,10 @@ dict for {name pins} $after {
     }
     set inst [string range $pin 0 [expr {[string last / $pin] - 1}]]
     set now [$block findInst $inst]
+    # Skip the banks, which never move and hold their routing view here
+    if {[[$now getMaster] isBlock]} {
+      continue
+    }
     if {![dict exists $places $inst] || [dict get $places $inst] ne [list [$now getMaster] {*}[$now getLocation]]} {
       set touched 1
     }
@@ -383,6 +387,7 @@ foreach name $changed {
 }
 puts "packer eco: [llength $changed] nets changed and ripped up"
 global_route -end_incremental
+packer_route_view::leave
 
 # Every other wire is kept, and packer_eco_route.tcl routes in detail
 write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
