@@ -41,7 +41,8 @@ PACKER_PLACE_STAMP := $(call content_stamp,$(PACKER_STAMPS)/place,flow/scripts/s
 PACKER_CTS_STAMP := $(call content_stamp,$(PACKER_STAMPS)/cts,flow/scripts/packer_pre_cts.tcl \
   flow/scripts/packer_clock_tree.tcl flow/scripts/packer_post_cts.tcl flow/scripts/packer_port_split.tcl \
   flow/scripts/packer_budget_reference.tcl)
-PACKER_ROUTE_STAMP := $(call content_stamp,$(PACKER_STAMPS)/route,flow/scripts/packer_post_grt.tcl)
+PACKER_ROUTE_STAMP := $(call content_stamp,$(PACKER_STAMPS)/route,flow/scripts/packer_pre_grt.tcl \
+  flow/scripts/packer_route_view.tcl flow/scripts/packer_post_grt.tcl)
 PACKER_FINAL_STAMP := $(call content_stamp,$(PACKER_STAMPS)/final,flow/scripts/packer_final_rc.tcl $(BANK_ECO_RESULTS)/6_final.gds)
 
 $(PACKER_RESULTS)/1_synth.odb: $(PACKER_SYNTH_STAMP)

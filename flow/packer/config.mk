@@ -90,8 +90,10 @@ export MAX_ROUTING_LAYER = M7
 # 100 to 124 ps of slew (run 31). Resistance-aware layer assignment put every
 # trunk net on M6 and M7.
 export ENABLE_RESISTANCE_AWARE = 1
-# Global route: timing repair in packer_post_grt.tcl instead of the flow's
+# Global route: M7 over the banks opened to the router (packer_route_view.tcl),
+# and timing repair in packer_post_grt.tcl instead of the flow's
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(PACKER_SCRIPTS)/packer_pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PACKER_SCRIPTS)/packer_post_grt.tcl
 
 # Clock tree

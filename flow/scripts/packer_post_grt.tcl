@@ -139,3 +139,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
+
+# Give the banks their own abstract back before the database is written
+packer_route_view::leave
