@@ -110,6 +110,16 @@ and the top's M7 is vertical. All east-west top wiring therefore runs in the
 spine and the strips, and the gaps between the banks in a row are plain
 channels that hold only power and the macro halo.
 
+Top nets that run north and south between the outer strips and the spine
+cross a bank row on M7, over the bank. The global router takes no route over
+a hardened block on the layer just above the block's highest obstruction, and
+the bank's abstract obstructs M1 to M6. While the global router works, each
+bank therefore takes a copy of its abstract without the M6 obstruction, and
+the top gets that M6 box as an obstruction of its own
+(``flow/scripts/packer_route_view.tcl``). The detailed router reads the bank's
+own abstract, on which M7 is free. Without the copy such nets ran through the
+0.5 um strips along the bank edges, up to 190 um on M2 and M3 (run 32a).
+
 Outline
 -------
 

@@ -21,6 +21,15 @@ if {![info exists ::image_view]} {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
 
+  # Show the wires of the layers in IMAGE_LAYERS alone, where it is given
+  if {[info exists ::env(IMAGE_LAYERS)] && $::env(IMAGE_LAYERS) ne ""} {
+    gui::set_display_controls "Layers/*" visible false
+    foreach layer $::env(IMAGE_LAYERS) {
+      gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+  }
+
   # Write about 2,000 pixels across the die
   set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
   save_image -resolution [expr {$width / 2000.0}] $::env(IMAGE_PNG)
