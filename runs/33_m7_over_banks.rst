@@ -142,6 +142,22 @@ to 16.1 ps at SS (``word_data[4]`` of banks 1, 2, 5 and 6, bank 5's
 ``lane1_credit``, bank 4's ``ring_out_data[37]``) and 8.1 ps at FF (the
 word group of banks 1, 2, 3 and 6, bank 4's credits and ``ring_out``), in
 both modes. Flat hold stays at +10.0 ps, because the bank's own paths are
-longer than its share. Why the word paths lost their early margin between
-the base and run 33 was not traced. Nothing in the flow holds the top's
-share of a bank path to its budget.
+longer than its share. Nothing in the flow holds the top's share of a bank
+path to its budget.
+
+Two paths of the flat design at SS (sign-off's netlists and parasitics,
+read after the run) show where the shares go:
+
+- Bank 3's ``read_line[4]`` leaves ``u_release_control`` through an INVx4
+  and six placement buffers, three of them BUFx2 that each drive 18 to 21
+  fF at 118 to 141 ps of slew; the bank pin is reached 561 ps after the
+  launch register's clock pin. The flat path still has +40.0 ps of setup.
+- Bank 6's ``word_data[4]`` reaches ``flit_data[388]`` through the bank's
+  own output buffer and 0.5 ps of top wire, and that flit register's clock
+  (``u_flit_gate`` copy 4) comes 80 ps after the bank's word register's on
+  the minimum path. The early figure of 0 assumes the top's capture clock
+  is no later than the bank's launch clock, so this group needs delay on
+  the top's side. The flat hold slack of the path is +87.0 ps.
+
+Why the word groups lost their early margin between the base and run 33
+was not traced further.
