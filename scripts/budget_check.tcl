@@ -15,6 +15,18 @@ if {![file readable $budget_file]} {
 }
 source $budget_file
 fconfigure stdout -buffering line
+
+# With BUDGET_MISSES set, every pin that misses its budget is also written
+# there, one Tcl list a line, for the top's budget ECO (packer_eco_budget.tcl):
+# side, bank, group, pin, slack (ps), the path's top-level endpoint pin, and
+# the top cells on the top's share of the path, nearest the bank pin first.
+# The file is written whole, even when nothing misses, so that a missing file
+# tells of a run that stopped.
+set misses_file ""
+if {[info exists ::env(BUDGET_MISSES)] && $::env(BUDGET_MISSES) ne ""} {
+  set misses_file $::env(BUDGET_MISSES)
+}
+set miss_lines {}
 puts "budget: [dict size $bank_budgets] port groups from $budget_file"
 
 # Take the late and early rising clock arrivals at every register and clock
@@ -47,6 +59,36 @@ proc slack_of {side share limit} {
     return [expr {$limit - $share}]
   }
   return [expr {$share - $limit}]
+}
+
+# The top cells on the top's share of a path: those whose output pins come
+# before the bank pin (an input) or after it (an output), nearest the bank pin
+# first, without the bank's own cells. An input's list ends with its launch
+# register, which the ECO leaves as it is.
+proc top_cells {points point_index direction banks} {
+  if {$direction eq "input"} {
+    set side [lreverse [lrange $points 1 [expr {$point_index - 1}]]]
+  } else {
+    set side [lrange $points [expr {$point_index + 1}] end]
+  }
+  set cells {}
+  foreach point $side {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    set in_bank 0
+    foreach bank $banks {
+      if {[string first $bank/ $cell] == 0} {
+        set in_bank 1
+      }
+    }
+    if {!$in_bank && [lsearch -exact $cells $cell] < 0} {
+      lappend cells $cell
+    }
+  }
+  return $cells
 }
 
 proc clock_pin_of {pin} {
@@ -160,6 +202,7 @@ foreach side {late early} {
       set paths [find_timing_paths -path_delay $path_delay -through $pins -group_path_count [expr {4 * [llength $pins]}] \
         -endpoint_path_count 4 -unique_paths_to_endpoint]
       set worst {}
+      set worst_path {}
       set unmeasured {}
       foreach path $paths {
         set index 0
@@ -183,6 +226,11 @@ foreach side {late early} {
         }
         if {![dict exists $worst $name] || [slack_of $side $share 0] < [slack_of $side [dict get $worst $name] 0]} {
           dict set worst $name $share
+          if {$misses_file ne ""} {
+            set points [get_property $path points]
+            dict set worst_path $name [list [get_full_name [get_property $path endpoint]] \
+              [top_cells $points $found $direction $banks]]
+          }
         }
       }
 
@@ -220,6 +268,16 @@ foreach side {late early} {
           }
         }
         set short_pin [string range $top_pin [string length $bank/] end]
+        if {$misses_file ne ""} {
+          dict for {name share} $worst {
+            set pin_slack [slack_of $side $share $limit]
+            if {$pin_slack < 0} {
+              lassign [dict get $worst_path $name] endpoint cells
+              lappend miss_lines [list $side $bank $group [string range $name [string length $bank/] end] \
+                [format %.2f $pin_slack] $endpoint $cells]
+            }
+          }
+        }
         puts [format "  %-14s %-9s %-4s %5d %6d %6d %6d %10.1f %10.1f %10.1f  %s" $group $clock $short [llength $pins] \
           $timed $tied $idle $largest $limit $slack $short_pin]
         lappend results [list $bank $group $slack $largest $limit $short_pin $side]
@@ -250,6 +308,16 @@ foreach side {late early} {
       }
     }
   }
+}
+
+if {$misses_file ne ""} {
+  set channel [open $misses_file w]
+  puts $channel "# budget misses, $mode mode at $corner: [llength $miss_lines] pins"
+  foreach line $miss_lines {
+    puts $channel $line
+  }
+  close $channel
+  puts "budget: [llength $miss_lines] pins under their budgets written to $misses_file"
 }
 
 # List the groups nearest their budgets
