@@ -74,12 +74,22 @@ $(PACKER_RESULTS)/6_final.gds: $(PACKER_RESULTS)/5_route.odb $(PACKER_FINAL_STAM
 # hold. The ECO routes the nets that it changed and keeps every other wire
 # (packer_eco.tcl, packer_eco_route.tcl), and the threshold swaps that follow
 # mend what that route moved without a new wire (packer_eco_vt.tcl).
+# Before it, the bank budget check on the flat routed base lists each pin
+# that misses its budget, which the ECO mends at the top's share
+# (packer_eco_budget.tcl).
 PACKER_ECO_STAMP := $(call content_stamp,$(PACKER_STAMPS)/eco,$(addprefix flow/scripts/,packer_eco.tcl packer_eco_route.tcl packer_eco_extract.tcl packer_eco_vt.tcl \
-  packer_budget_reference.tcl packer_route_view.tcl) flow/constraints/packer.sdc)
+  packer_budget_reference.tcl packer_route_view.tcl packer_eco_budget.tcl packer_budget_misses.sh) flow/constraints/packer.sdc \
+  flow/constraints/packer_func.sdc flow/constraints/packer_shift.sdc flow/constraints/bank_budgets.tcl \
+  scripts/budget_check.tcl scripts/flat_design.tcl scripts/check_common.tcl)
+PACKER_BUDGET_WORK = $(PACKER_ECO_RESULTS)/budget
+PACKER_BUDGET_RUNS = func-SS shift-SS func-FF shift-FF
 
 $(PACKER_ECO_RESULTS)/6_final.gds: $(PACKER_RESULTS)/6_final.gds $(PACKER_ECO_STAMP)
 	mkdir -p $(PACKER_ECO_RESULTS)
+	flow/scripts/packer_budget_misses.sh $(PACKER_BUDGET_WORK) $(PACKER_RESULTS)/6_final.v $(PACKER_RESULTS)/6_final.spef \
+	  $(BANK_ECO_RESULTS)/6_final.v $(BANK_ECO_RESULTS)/6_final.spef
 	$(PACKER_MAKE) FLOW_VARIANT=eco PACKER_ECO_SOURCE=$(PACKER_RESULTS) \
+	  PACKER_BUDGET_MISSES="$(foreach run,$(PACKER_BUDGET_RUNS),$(PACKER_BUDGET_WORK)/$(run).misses)" \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/packer_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(PACKER_MAKE) FLOW_VARIANT=eco \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/packer_eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run

@@ -46,6 +46,7 @@ step eco_sources make eco-sources
 step eco_function verdict PARTIAL signoff run signoff/packer_eco.toml -j 6 --only lock,design,bench --out build/signoff/ci_eco_function
 step model python3 tests/test_packer_model.py
 step bridge make bridge-bench
+step eco_budget_misses tclsh tests/test_eco_budget_misses.tcl
 
 # Top synthesis for its early constraint check
 step packer_synth make packer-netlist

@@ -281,6 +281,15 @@ dict for {name pin} $long_nets {
 }
 puts "packer eco: $split_count nets split at their bank crossings"
 
+# Mend the bank port budgets that the flat check on the routed base missed
+# Its figures are the base's, so the budget ECO goes first, before the
+# repair below adds its own delay cells, and that repair then sees what it
+# added.
+source $::env(PACKER_SCRIPTS)/packer_eco_budget.tcl
+packer_eco_budget::mend $::env(PACKER_BUDGET_MISSES)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # Repair the hold and setup paths that detailed routing moved
 # Routed clock and data wires differ from the global routes' estimate by up
 # to 15 ps on the bank and ingress paths (run 20), so the last misses are
@@ -336,6 +345,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "packer eco: $hold_cells delay cells at data pins"
 report_worst_slack -min -digits 1
+
 
 # Legalise only the new and resized cells
 # Every other cell is LOCKED for the legaliser, so that no routed neighbour
