@@ -95,3 +95,14 @@ signoff-packer-errors4: packer-errors4
 views-errors4:
 	$(MAKE) views-packer VIEWS_DIR=build/views/errors4 VIEWS_PACKER_FINAL=$(ERRORS4_RESULTS) \
 	  VIEWS_SIGNOFF=$(ERRORS4_SIGNOFF)
+
+# The clock network slew and both halves of the bank budgets, on the changed
+# top's own sign-off netlist and parasitics, beside the base top's in make
+# checks, since the changed top is the one handed over. ERRORS4_CLOCK_SLEW_LIMIT
+# gives this run alone another clock path slew limit than the top's
+# constraints.
+ERRORS4_CLOCK_SLEW_LIMIT ?=
+.PHONY: checks-errors4
+checks-errors4:
+	$(MAKE) -k clock-slew budget-check FLAT_PACKER=$(ERRORS4_SIGNOFF)/packer FLAT_LOGS=build/flat/errors4 \
+	  CLOCK_SLEW_LIMIT=$(ERRORS4_CLOCK_SLEW_LIMIT)

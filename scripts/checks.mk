@@ -44,10 +44,12 @@ slvt-share:
 # two levels wrote, so they run after make signoff-bank and signoff-packer.
 FLAT_BANK ?= build/signoff/bank
 FLAT_PACKER ?= build/signoff/packer
+# The folder of the flat checks' logs and work, one for each top that they read
+FLAT_LOGS ?= build/flat
 FLAT_TIMING_RUNS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)-$(corner)))
 FLAT_CLOCK_RUNS = func-SS func-TT func-FF
 flat_setting = FLAT_MODE=$(word 1,$(subst -, ,$(1))) FLAT_CORNER=$(word 2,$(subst -, ,$(1))) \
-  FLAT_WORK=build/flat/$(1) FLAT_PACKER_NETLIST=$(FLAT_PACKER)/layout/final.v \
+  FLAT_WORK=$(FLAT_LOGS)/$(1) FLAT_PACKER_NETLIST=$(FLAT_PACKER)/layout/final.v \
   FLAT_BANK_NETLIST=$(FLAT_BANK)/layout/final.v \
   FLAT_PACKER_SPEF=$(FLAT_PACKER)/parasitics/$(word 2,$(subst -, ,$(1))).spef \
   FLAT_BANK_SPEF=$(FLAT_BANK)/parasitics/$(word 2,$(subst -, ,$(1))).spef
@@ -57,14 +59,14 @@ flat-timing: $(addprefix flat-timing-,$(FLAT_TIMING_RUNS))
 clock-insertion: $(addprefix clock-insertion-,$(FLAT_CLOCK_RUNS))
 
 flat-timing-%:
-	mkdir -p build/flat
-	$(call flat_setting,$*) sta -no_splash -exit scripts/flat_timing.tcl > build/flat/timing-$*.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL)|passed, ' build/flat/timing-$*.log; exit $$status
+	mkdir -p $(FLAT_LOGS)
+	$(call flat_setting,$*) sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_LOGS)/timing-$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|passed, ' $(FLAT_LOGS)/timing-$*.log; exit $$status
 
 clock-insertion-%:
-	mkdir -p build/flat
-	$(call flat_setting,$*) sta -no_splash -exit scripts/clock_insertion.tcl > build/flat/clock-$*.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|clock: )|passed, ' build/flat/clock-$*.log; exit $$status
+	mkdir -p $(FLAT_LOGS)
+	$(call flat_setting,$*) sta -no_splash -exit scripts/clock_insertion.tcl > $(FLAT_LOGS)/clock-$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|clock: )|passed, ' $(FLAT_LOGS)/clock-$*.log; exit $$status
 
 # Read the slew at every pin of the top's clock networks, against the
 # -clock_path limit of its constraints, with the bank's view of each corner
@@ -74,11 +76,11 @@ bank_view_lib = build/bank/views/bank_$(if $(filter SS,$(1)),slow,$(if $(filter 
 clock-slew: $(addprefix clock-slew-,$(CLOCK_SLEW_RUNS))
 
 clock-slew-%:
-	mkdir -p build/flat
+	mkdir -p $(FLAT_LOGS)
 	$(call flat_setting,$*) SLEW_MODE=$(word 1,$(subst -, ,$*)) SLEW_CORNER=$(word 2,$(subst -, ,$*)) \
-	  SLEW_WORK=build/flat/slew-$* SLEW_BANK_LIB=$(call bank_view_lib,$(word 2,$(subst -, ,$*))) \
-	  sta -no_splash -threads 1 -exit scripts/clock_slew.tcl > build/flat/slew-$*.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL)|passed, ' build/flat/slew-$*.log; exit $$status
+	  SLEW_WORK=$(FLAT_LOGS)/slew-$* SLEW_BANK_LIB=$(call bank_view_lib,$(word 2,$(subst -, ,$*))) \
+	  sta -no_splash -threads 1 -exit scripts/clock_slew.tcl > $(FLAT_LOGS)/slew-$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|passed, ' $(FLAT_LOGS)/slew-$*.log; exit $$status
 
 # Hold every bank placement to both halves of the bank's port budgets, at the
 # slow and fast corners. Like the checks above, it reads the sign-off runs'
@@ -88,19 +90,19 @@ BUDGET_RUNS = func-SS shift-SS func-FF shift-FF
 budget-check: $(addprefix budget-check-,$(BUDGET_RUNS))
 
 budget-check-%:
-	mkdir -p build/flat
-	$(call flat_setting,$*) sta -no_splash -threads 2 -exit scripts/budget_check.tcl > build/flat/budget-$*.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|budget: )|^  |passed, ' build/flat/budget-$*.log; exit $$status
+	mkdir -p $(FLAT_LOGS)
+	$(call flat_setting,$*) sta -no_splash -threads 2 -exit scripts/budget_check.tcl > $(FLAT_LOGS)/budget-$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|budget: )|^  |passed, ' $(FLAT_LOGS)/budget-$*.log; exit $$status
 
 # Split the clock insertion by stage, placing the top's sinks from the sign-off DEF
 clock-stages: $(addprefix clock-stages-,$(FLAT_CLOCK_RUNS))
 
 clock-stages-%:
-	mkdir -p build/flat
+	mkdir -p $(FLAT_LOGS)
 	$(call flat_setting,$*) FLAT_PACKER_DEF=$(FLAT_PACKER)/layout/final.def \
 	  FLAT_BANK_DEF=$(FLAT_BANK)/layout/final.def \
-	  sta -no_splash -threads 2 -exit scripts/clock_stages.tcl > build/flat/stages-$*.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|table: )|passed, ' build/flat/stages-$*.log; exit $$status
+	  sta -no_splash -threads 2 -exit scripts/clock_stages.tcl > $(FLAT_LOGS)/stages-$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|table: )|passed, ' $(FLAT_LOGS)/stages-$*.log; exit $$status
 
 # Split the top's own power by group, from its sign-off run
 POWER_SIGNOFF ?= build/signoff/packer
@@ -131,11 +133,11 @@ bridge-bench:
 VIEW_FLAT_RUNS = top-SS flat-SS top-FF flat-FF
 
 view-flat: $(addprefix view-flat-,$(VIEW_FLAT_RUNS))
-	VIEW_STAGE=table VIEW_WORK=build/flat/view sta -no_splash -threads 1 -exit scripts/view_flat.tcl
+	VIEW_STAGE=table VIEW_WORK=$(FLAT_LOGS)/view sta -no_splash -threads 1 -exit scripts/view_flat.tcl
 
 view-flat-%:
-	mkdir -p build/flat/view
+	mkdir -p $(FLAT_LOGS)/view
 	$(call flat_setting,func-$(word 2,$(subst -, ,$*))) VIEW_STAGE=$(word 1,$(subst -, ,$*)) \
-	  VIEW_CORNER=$(word 2,$(subst -, ,$*)) VIEW_WORK=build/flat/view \
+	  VIEW_CORNER=$(word 2,$(subst -, ,$*)) VIEW_WORK=$(FLAT_LOGS)/view \
 	  VIEW_BANK_LIB=$(call bank_view_lib,$(word 2,$(subst -, ,$*))) \
-	  sta -no_splash -threads 1 -exit scripts/view_flat.tcl > build/flat/view-$*.log 2>&1
+	  sta -no_splash -threads 1 -exit scripts/view_flat.tcl > $(FLAT_LOGS)/view-$*.log 2>&1
