@@ -596,6 +596,36 @@ Sign-off reads the same slews as the flow, so the ECO acts only on pins over
 off a split port's net and crossing, where a delay cell would drive the
 split buffer's large input.
 
+Sign-off times the top against the bank's views, which hold the bank's real
+port delays, so it passes a top whose share of a bank path is over the late
+figure or under the early one, as long as the bank's own part is short
+enough. ``make budget-check`` reads each share in flat timing instead. An
+early figure of 0 means that the top must meet hold on its own from the
+clock edge at the bank's port register, so a top register clocked later
+than that register needs as much delay on its side: on the flit registers,
+which the express trunk clocks up to 80 ps after the banks' word
+registers, the top's share fell to -16 ps at SS (run 33). The late misses
+were on the far banks' ``read_line`` and ``lane`` inputs behind chains of
+small placement buffers.
+
+The ECO stage therefore mends the budgets first. ``make`` runs the budget
+check on the flat routed base, with the flow's own parasitics, in func and
+shift mode at SS and FF, and the check writes each pin that misses with the
+top endpoint and the top cells of its worst path
+(``flow/scripts/packer_budget_misses.sh``). The ECO
+(``flow/scripts/packer_eco_budget.tcl``) puts a delay cell at the data pin
+of each top register behind an early miss: the smallest of HB1xp67 to
+HB4xp67 whose gain, measured on the path itself at each corner that missed,
+covers the miss and 5 ps, as long as the register keeps 15 ps of setup. On
+a late miss it sizes up or speeds up the top cells of the share, nearest the
+bank pin first, keeping each change that shortens the path and leaves hold
+through the cell and setup through its driver above their margins, until
+the path has gained the miss and 5 ps. The step runs before the ECO's
+timing repair, which then sees what it added. It mends only pins that miss
+on the flow's parasitics: a pin that passes there by less than the two
+extractions differ is left, and in run 34 two such pins read +0.1 and +0.5
+ps in sign-off's.
+
 Latency
 =======
 

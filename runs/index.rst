@@ -66,6 +66,7 @@ run    design and change                 stage reached    WNS (ps)     TNS (ps) 
 32a    32, taps padded on leaves         sign-off         0 (+2.7)     0           +8.5         0           0      skew met; 9 ECO slews fail
 33b    32a's ECO, M7 over the banks      sign-off         0 (+5.5)     0           +8.6         0           0      electrical met; setup goal fails
 33     packer, M7 over the banks         sign-off         0 (+21.4)    0           +10.0        0           0      SIGNOFF PASS; budgets fail
+34     both levels, budget ECO           sign-off         0 (+12.3)    0           +10.7        0           0      SIGNOFF PASS; budgets met
 =====  ================================  ===============  ===========  ==========  ===========  ==========  =====  ============================
 
 Records:
@@ -103,3 +104,4 @@ Records:
 - `31_clock_slew_and_early_budgets.rst`: release 1.2's base rebuilt on a new machine, the top's clock network slew and the early half of the bank budgets checked on it, and three ways to bring the trunks under 50 ps judged at global route
 - `32_clock_slew_tree.rst`: the top's clock tree mended at the causes of its slew (a spacing rule on the trunks, the ring_clk column, bank taps, the builder's branch points) and its taps padded again on the built leaves
 - `33_m7_over_banks.rst`: the global router opened to M7 over the banks, in the ECO on run 32a (33b) and in a top built again from global routing (33), which gets SIGNOFF PASS and fails the bank budgets
+- `34_budget_eco.rst`: both levels from an empty folder on a new machine, with an ECO step that mends the bank budget misses of the flat routed base; SIGNOFF PASS and every check of `make checks`, the bank budgets included

@@ -20,16 +20,16 @@ packer,bench_drain_flits_per_kcycle,1000
 packer,bench_random_elements_per_kcycle,4000
 packer,bench_spread_elements_per_kcycle,4000
 packer,bench_write_to_flit_cycles,9
-packer,cell_area_um2,3482.56
+packer,cell_area_um2,3488.89
 packer,core_area_um2,88249.8
 packer,die_area_um2,89616.8
 packer,excepted_endpoints,1036
 packer,exceptions,8
-packer,hold_slack_ns,0.010018
+packer,hold_slack_ns,0.010651
 packer,max_delays_ns,0.8888
 packer,period_ns,0.8888
-packer,power_mw,233.069
-packer,setup_slack_ns,0.021357
+packer,power_mw,233.074
+packer,setup_slack_ns,0.012281
 packer,synth_cells,15786
 packer,timed_endpoints,22916
-packer,wire_length_um,443678
+packer,wire_length_um,443684

@@ -17,10 +17,10 @@ and Late changes). It is not signed off yet, so the released figures are
 still release 1.1's. The table's column for release 1.2's base gives the
 work in progress: its bank (run 27) and top (run 28e) are each signed off,
 but its bank budgets fail, its clock trunks are over the 50 ps clock path
-slew limit, and its ECO is not signed off. Main's top (run 33), with a new
-clock tree and the global router opened to M7 over the banks, gets SIGNOFF
-PASS and meets that limit, but fails the bank budgets on both halves
-(Status).
+slew limit, and its ECO is not signed off. Main (run 34), with a new clock
+tree, the global router opened to M7 over the banks and an ECO step that
+mends the bank budgets at the top's share, gets SIGNOFF PASS at both levels
+and meets that limit and both halves of the bank budgets (Status).
 
 Every figure in the table's column for release 1.1 comes from run 23: one
 uninterrupted `make signoff`, typed as it stands, at commit 690371d in a
@@ -54,27 +54,27 @@ for hold, with 5% derates and the uncertainty. Figures that rest on the
 abstract register-file model are estimates. Run records are in `runs/`.
 Release 1.2's base figures come from the sign-off runs of runs 27 and 28e
 and from `make checks`, `make power-groups` and `make hold-buffers` on them
-(`runs/28_base_1_2_top.rst`). Main's column gives run 33's top, signed off with
+(`runs/28_base_1_2_top.rst`). Main's column gives run 34, both levels built
+from an empty folder by `make -j2 signoff-packer` and signed off with
 `--record`, and `make checks`, `make hold-buffers` and `make power-groups`
-on it with run 31's bank, a rebuild of the base's bank with the same
-figures (`runs/33_m7_over_banks.rst`).
+on it (`runs/34_budget_eco.rst`); its bank repeats run 31's figures.
 
-| target | limit | main, top of run 33 | release 1.2 base (runs 27, 28e) | release 1.1 (run 23) | release 1.0 (run 16) | source |
+| target | limit | main, run 34 | release 1.2 base (runs 27, 28e) | release 1.1 (run 23) | release 1.0 (run 16) | source |
 |---|---|---|---|---|---|---|
-| core clock, bank | 888.8 ps | the same (run 31) | setup +20.5 ps, hold +10.3 ps | setup +21.0 ps, hold +9.2 ps | setup +21.0 ps, hold +9.2 ps | sign-off |
-| core clock, top | 888.8 ps | setup +21.4 ps, hold +10.0 ps | setup +23.1 ps, hold +7.2 ps | setup +6.6 ps, hold +5.1 ps | setup +22.4 ps, hold +2.0 ps | sign-off |
-| flat setup and hold | clean; hold at least +5 ps at FF (1.1) | setup +21.4 ps (SS), +215.8 ps (TT), +298.7 ps (FF); hold +24.3 ps (SS), +17.5 ps (TT), +10.0 ps (FF); every bank boundary met; the same hold in shift mode | setup +23.1 ps (SS), +215.8 ps (TT), +298.7 ps (FF); hold +30.1 ps (SS), +16.1 ps (TT), +7.2 ps (FF); every bank boundary met; the same hold in shift mode | setup +10.3 ps (SS), +230.7 ps (TT), +346.5 ps (FF); hold +16.3 ps (SS), +13.0 ps (TT), +6.6 ps (FF); every bank boundary met; the same hold in shift mode | setup +21.0, +230.7, +321.2 ps; hold +15.9, +12.9, +2.0 ps | `make flat-timing` |
-| insertion delay, `clk` | at most 595 ps; 560 ps (1.1) | 569.6 ps (SS), 421.1 ps (TT), 336.8 ps (FF) | 569.7 ps (SS), 439.1 ps (TT), 366.1 ps (FF) | 565.5 ps (SS), 434.3 ps (TT), 361.8 ps (FF) | 594.9, 466.1, 398.0 ps | `make clock-insertion` |
-| skew, `clk` | at most 100 ps | 73.5 ps (SS), 47.8 ps (TT), 37.4 ps (FF) | 73.9 ps (SS), 71.3 ps (TT), 71.1 ps (FF) | 63.2 ps (SS), 57.3 ps (TT), 62.5 ps (FF) | 52.4, 56.3, 63.0 ps | `make clock-insertion` |
-| insertion delay and skew, `ring_clk` | 595 ps (560 ps for 1.1), 100 ps | 465.6 and 46.8 ps (SS), 341.1 and 23.7 ps (TT), 282.7 and 28.5 ps (FF) | 439.6 and 47.6 ps (SS), 342.5 and 56.8 ps (TT), 290.3 and 64.5 ps (FF) | 440.5 and 47.8 ps (SS), 338.9 and 54.5 ps (TT), 281.5 and 57.3 ps (FF) | 481.2 and 38.6, 389.8 and 58.7, 337.4 and 68.6 ps | `make clock-insertion` |
-| port register skew, `clk`, top | 44.4 ps; 35 ps (1.1) | 37.9 ps (SS), 19.8 ps (TT), 16.9 ps (FF) | 40.8 ps (SS), 30.4 ps (TT), 25.2 ps (FF) | 24.9 ps (SS), 17.7 ps (TT), 27.5 ps (FF) | 24.2, 37.6, 43.9 ps | sign-off `clocks` |
+| core clock, bank | 888.8 ps | the same (run 34, which repeats run 31) | setup +20.5 ps, hold +10.3 ps | setup +21.0 ps, hold +9.2 ps | setup +21.0 ps, hold +9.2 ps | sign-off |
+| core clock, top | 888.8 ps | setup +12.3 ps, hold +10.7 ps | setup +23.1 ps, hold +7.2 ps | setup +6.6 ps, hold +5.1 ps | setup +22.4 ps, hold +2.0 ps | sign-off |
+| flat setup and hold | clean; hold at least +5 ps at FF (1.1) | setup +12.3 ps (SS), +215.8 ps (TT), +298.7 ps (FF); hold +24.3 ps (SS), +17.5 ps (TT), +10.5 ps (FF); every bank boundary met; the same hold in shift mode | setup +23.1 ps (SS), +215.8 ps (TT), +298.7 ps (FF); hold +30.1 ps (SS), +16.1 ps (TT), +7.2 ps (FF); every bank boundary met; the same hold in shift mode | setup +10.3 ps (SS), +230.7 ps (TT), +346.5 ps (FF); hold +16.3 ps (SS), +13.0 ps (TT), +6.6 ps (FF); every bank boundary met; the same hold in shift mode | setup +21.0, +230.7, +321.2 ps; hold +15.9, +12.9, +2.0 ps | `make flat-timing` |
+| insertion delay, `clk` | at most 595 ps; 560 ps (1.1) | 569.7 ps (SS), 421.2 ps (TT), 336.9 ps (FF) | 569.7 ps (SS), 439.1 ps (TT), 366.1 ps (FF) | 565.5 ps (SS), 434.3 ps (TT), 361.8 ps (FF) | 594.9, 466.1, 398.0 ps | `make clock-insertion` |
+| skew, `clk` | at most 100 ps | 73.6 ps (SS), 47.9 ps (TT), 37.4 ps (FF) | 73.9 ps (SS), 71.3 ps (TT), 71.1 ps (FF) | 63.2 ps (SS), 57.3 ps (TT), 62.5 ps (FF) | 52.4, 56.3, 63.0 ps | `make clock-insertion` |
+| insertion delay and skew, `ring_clk` | 595 ps (560 ps for 1.1), 100 ps | 465.6 and 46.6 ps (SS), 341.3 and 23.9 ps (TT), 282.8 and 28.7 ps (FF) | 439.6 and 47.6 ps (SS), 342.5 and 56.8 ps (TT), 290.3 and 64.5 ps (FF) | 440.5 and 47.8 ps (SS), 338.9 and 54.5 ps (TT), 281.5 and 57.3 ps (FF) | 481.2 and 38.6, 389.8 and 58.7, 337.4 and 68.6 ps | `make clock-insertion` |
+| port register skew, `clk`, top | 44.4 ps; 35 ps (1.1) | 38.0 ps (SS), 19.8 ps (TT), 17.0 ps (FF) | 40.8 ps (SS), 30.4 ps (TT), 25.2 ps (FF) | 24.9 ps (SS), 17.7 ps (TT), 27.5 ps (FF) | 24.2, 37.6, 43.9 ps | sign-off `clocks` |
 | register clock pin slew, TT | 60 ps | top 31.4 ps, bank the same | top 29.3 ps, bank 23.1 ps | top 23.4 ps, bank 21.0 ps | top 29.0 ps, bank 21.0 ps | sign-off `clocks` |
-| hold buffers, top | at most 3,500 (1.1), flow's buffer limit | 2,608 | 2,428 | 1,567 | 7,312, with the limit at 50% | `make hold-buffers` |
+| hold buffers, top | at most 3,500 (1.1), flow's buffer limit | 2,637 | 2,428 | 1,567 | 7,312, with the limit at 50% | `make hold-buffers` |
 | power of the top alone, TT, workload | at most 18.5 mW (1.1) | 18.47 mW | 18.95 mW | 17.76 mW | 20.55 mW | `make power-groups` |
 | bank views against flat timing | within 15 ps of setup and 5 ps of hold (1.1) | 72 of 72 groups; views at most 2.6 ps optimistic in setup, 1.1 ps in hold | 72 of 72 groups; views at most 14.8 ps optimistic in setup, 1.1 ps in hold | 72 of 72 groups; views at most 12.8 ps optimistic in setup, 1.2 ps in hold | views up to 57.6 ps optimistic in setup, 11.8 ps in hold | `make view-flat` |
-| bank port budgets, late half, func and shift | every group of every placement within its budget | **4 groups over on banks 3 and 7 in func at SS** (`read_line[4]` -25.0 and -21.3 ps, `lane1_data[21]` -1.0 and -0.6 ps); shift met | **4 groups over on banks 3 and 7 in func at SS** (bank 3 `scan_in[0]` -57.6 ps, `read_line[4]` -20.7 and -17.0 ps, bank 3 `scan_out[0]` -11.0 ps); shift met; the same in run 31 | every group met, least +29.9 ps | every group met, least +8.1 ps | `make budget-check` |
-| bank port budgets, early half (minimum delay 0), func and shift, SS and FF | every group of every placement at or above its early figure | **under in func and shift**: 6 groups at SS (bank 6 `word_data[4]` -16.1 ps the worst), 6 at FF (-8.1 ps) | every group met, least +4.6 ps at SS and +6.0 ps at FF, bank 4 `ring_out_data[41]` (run 31) | not checked | not checked | `make budget-check` |
-| clock network slew of the top, every pin of `clk` and `ring_clk` (buffers, gates, register and bank clock pins), SS, TT and FF, func and shift | at most 50 ps, the `-clock_path` limit of the top's constraints | `clk` 45.5 ps (SS), 39.2 ps (TT), 38.2 ps (FF); `ring_clk` 48.4, 44.0 and 42.8 ps; the same in shift mode | **over at every corner on the base** (run 31): `clk` 122.7 ps at SS, 119.7 ps at TT, 119.0 ps at FF, `ring_clk` 101.1, 98.1 and 97.9 ps, at express trunk repeater inputs; the same in both modes. **Met at every corner and mode by main's top** (run 32a, not signed off, Status): 48.2 ps at SS, 43.6 ps at TT, 42.4 ps at FF, the worst of both clocks; register clock pins at most 43.0 ps, bank clock pins 27.0 ps (SS) | not measured | not measured | `make clock-slew` |
+| bank port budgets, late half, func and shift | every group of every placement within its budget | every group met in func and shift at SS, least +3.4 ps (bank 3 `lanes`), after the ECO sized six cells on `read_line[4]` and `lane1_data[21]` | **4 groups over on banks 3 and 7 in func at SS** (bank 3 `scan_in[0]` -57.6 ps, `read_line[4]` -20.7 and -17.0 ps, bank 3 `scan_out[0]` -11.0 ps); shift met; the same in run 31 | every group met, least +29.9 ps | every group met, least +8.1 ps | `make budget-check` |
+| bank port budgets, early half (minimum delay 0), func and shift, SS and FF | every group of every placement at or above its early figure | every group met in func and shift, least +0.1 ps at SS (bank 5 `word`) and +0.5 ps at FF (bank 4 `ring_out`), after the ECO put delay cells at 52 top registers | every group met, least +4.6 ps at SS and +6.0 ps at FF, bank 4 `ring_out_data[41]` (run 31) | not checked | not checked | `make budget-check` |
+| clock network slew of the top, every pin of `clk` and `ring_clk` (buffers, gates, register and bank clock pins), SS, TT and FF, func and shift | at most 50 ps, the `-clock_path` limit of the top's constraints | `clk` 45.5 ps (SS), 39.1 ps (TT), 38.2 ps (FF); `ring_clk` 48.4, 44.0 and 42.8 ps; the same in shift mode | **over at every corner on the base** (run 31): `clk` 122.7 ps at SS, 119.7 ps at TT, 119.0 ps at FF, `ring_clk` 101.1, 98.1 and 97.9 ps, at express trunk repeater inputs; the same in both modes. **Met at every corner and mode by main's top** (run 32a, not signed off, Status): 48.2 ps at SS, 43.6 ps at TT, 42.4 ps at FF, the worst of both clocks; register clock pins at most 43.0 ps, bank clock pins 27.0 ps (SS) | not measured | not measured | `make clock-slew` |
 | spread throughput | at least 4,000 elements per kcycle | 4,000 | 4,000 | 4,000 | 4,000 | bench `test=workload` |
 | random throughput | at least 3,000 elements per kcycle | 4,000 | 4,000 | 4,000 | 4,000 | bench `test=workload` |
 | drain | at least 1,000 flits per kcycle | 1,000 | 1,000 | 1,000 | 1,000 | bench `test=workload` |
@@ -90,7 +90,7 @@ figures (`runs/33_m7_over_banks.rst`).
 | scan chains | at most 1,200 flops, one clock each | every chain of both routed levels shifts (19 and 112 checks) | every chain of both routed levels shifts (19 and 112 checks) | every chain of both routed levels shifts (19 and 112 checks) | the same | `make scan-shift-bank scan-shift-packer` |
 | coverage | 90% lines and branches | the same | the same | top run 99.7% lines, 99.6% branches; bank run 100% and 100% | the same | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 control | the same | the same | top run 29 of 30, 19 of 20 control; bank run 29 of 30, 20 of 20 | the same | sign-off `mutants` |
-| spare cells | about 2% of each level's cells, every logic cell near a group | bank the same; top 450 (1.83%), within 62.1 um | bank 493 (1.95%), logic within 21.6 um of a group; top 450 (1.84%), within 62.1 um | none | none | `make spare-report` |
+| spare cells | about 2% of each level's cells, every logic cell near a group | bank the same; top 450 (1.82%), within 62.1 um | bank 493 (1.95%), logic within 21.6 um of a group; top 450 (1.84%), within 62.1 um | none | none | `make spare-report` |
 | ERRORS[4], metal-only ECO | sign-off of `signoff/packer_eco.toml`, at most 80 nets routed again | not run | run 29b: 16 spare cells, 32 nets, 336 um of wire, no cell changed; 29 checks pass, setup +23.1 ps, hold +7.2 ps; **fails with 183 nets routed again** | \- | \- | `make signoff-packer-errors4` |
 
 Worse in release 1.2's base than in release 1.1:
@@ -165,17 +165,37 @@ but it fails two project checks, and the ERRORS[4] ECO is not signed off:
   so nets across a bank row went round through 0.5 um strips at the bank
   edges, which left run 32a's top with nine ECO buffers at up to 587 ps of
   slew and +2.7 ps of setup (`runs/33_m7_over_banks.rst`).
-- Main's top, run 33, gets **SIGNOFF PASS** (29 passed), with setup +21.4
-  ps at SS and hold +10.0 ps at FF. `make clock-slew` passes at every
-  corner and mode (48.4 ps at SS, `ring_clk`'s west column), and flat
-  timing, clock insertion (569.6 ps, skew 73.5 ps), views against flat
-  timing, scan shift, four-state reset, SLVT share and the spare report
-  pass. **`make budget-check` fails on both halves**: the late half on
-  banks 3 and 7 (`read_line[4]` by 25.0 and 21.3 ps), and the early half,
-  met on the base, on the word groups and a few others by up to 16.1 ps
-  at SS and 8.1 ps at FF. Sign-off passes them, since it times the top
-  against the bank's views, and flat hold is +10.0 ps. The flow has no
-  step that holds the top's share of a bank path to its budget.
+- Run 33's top got SIGNOFF PASS and met the clock path slew limit at every
+  corner and mode, but missed the bank budgets on both halves: the late
+  half on banks 3 and 7 (`read_line[4]` by 25.0 and 21.3 ps, behind a
+  chain of BUFx2 placement buffers) and the early half on the word groups
+  and a few others, by up to 16.1 ps at SS, where the top's capture
+  registers are clocked up to 80 ps after the bank's launch registers.
+  Sign-off passes such misses, since it times the top against the bank's
+  views.
+- The top's ECO now mends them at the top's share (`doc/plan.rst`, Port
+  budgets; `flow/scripts/packer_eco_budget.tcl`). Before it, `make`
+  runs the budget check on the flat routed base with the flow's parasitics,
+  in func and shift mode at SS and FF, and the check lists each pin that
+  misses. The ECO puts a delay cell at the data pin of each top register
+  behind an early miss, the smallest that covers the miss and 5 ps at every
+  corner that missed, within the register's setup slack, and sizes up or
+  speeds up the top cells on each late miss's share until the path has
+  gained as much.
+- Main, run 34 (`runs/34_budget_eco.rst`): both levels built again from an
+  empty folder on a new machine. The bank repeats run 31's figures. The
+  ECO put 52 delay cells (51 HB1xp67, one HB2xp67) and sized six cells,
+  and left no miss. Both levels get **SIGNOFF PASS** (bank 28, top 29
+  passed), the top with setup +12.3 ps at SS and hold +10.7 ps at FF.
+  `make checks`, `make hold-buffers` and `make power-groups` pass
+  everything, **`make budget-check` included**: the late half with +3.4 ps
+  least, the early half with +0.1 ps at SS and +0.5 ps at FF least, both
+  on pins that missed nothing on the flow's parasitics and were left as
+  they were. Clock network slew (48.4 ps at SS), flat timing, clock
+  insertion (569.7 ps, skew 73.6 ps) and views against flat timing (72 of
+  72) pass as in run 33. The top's setup fell from run 33's +21.4 ps to
+  +12.3 ps on an ingress path that the budget step did not touch; its
+  cause was not traced.
 
 - Spare cells at both levels (`doc/plan.rst`, Spare cells): 17 groups of 29
   cells in the bank (493, 1.95% of its cells; 68 flops, 2 of them on
@@ -245,8 +265,7 @@ but it fails two project checks, and the ERRORS[4] ECO is not signed off:
   cyan), each with its spare groups and the flow's worst setup path at SS,
   from `make bank-picture`, `packer-picture` and `errors4-picture`. The pin
   order (`doc/pins.rst`) is regenerated from run 28e's base.
-- Not done yet for release 1.2: the budget fix in the flow (both halves on
-  main's top), a route of the
+- Not done yet for release 1.2: a route of the
   ERRORS[4] change within its bound, a `--record` run of its sign-off, one
   clean `make signoff` that passes, and the integration notes of release
   1.2.
