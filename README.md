@@ -372,11 +372,11 @@ Known weaknesses, found by the mutant check, a review or reasoning:
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, run by `.ci/run`: sign-off's lock, design, bench and mutant checks, the model tests, the bank through global placement, early constraint checks of both levels, and the floorplan and scan check |
+| `make ci` | the landing checks, run by `.ci/run`: sign-off's lock, design, bench and mutant checks, the model tests, the budget ECO's miss list reader on good and bad lists, the bank through global placement, early constraint checks of both levels, and the floorplan and scan check |
 | `make bench` | the testbench on the RTL |
 | `make model` | both Murphi models and the throughput table (needs the Debian package `rumur`) |
 | `make bank-place`, `make packer-place` | each level through placement |
-| `make bank-final`, `make packer-final` | each level to GDS, the bank with its threshold ECO and the top with its slew and hold ECO and threshold swaps after it; every stage reruns when the content of its inputs changes |
+| `make bank-final`, `make packer-final` | each level to GDS, the bank with its threshold ECO and the top with its budget, slew and hold ECO and threshold swaps after it; every stage reruns when the content of its inputs changes |
 | `make checks` | scan shift simulation of both levels, four-state reset simulation, SLVT share, flat timing, clock insertion, the top's clock network slew, the bank port budgets and the bank views against flat timing in the flat design, and the ring bridge bench (after both sign-off runs) |
 | `make views` | the hand-off views of both levels in `build/views` (after both sign-off runs) |
 | `make bridge-bench` | the ring bridge's own bench (also in `make ci` and `make checks`) |
@@ -392,8 +392,9 @@ Known weaknesses, found by the mutant check, a review or reasoning:
 | `make packer-errors4-synth`, `make packer-errors4` | the patched RTL synthesized as the top's errors4 variant, and ERRORS[4] made on spare cells of the base's final top, routed incrementally and finished |
 | `make signoff-packer-errors4` | sign-off of the top with ERRORS[4] (`signoff/packer_eco.toml`, with `--record`, into `build/signoff-errors4/packer`), after `make signoff-bank` |
 | `make views-errors4` | the hand-off views of the top with ERRORS[4] in `build/views/errors4`, after its sign-off run |
+| `make checks-errors4` | `make clock-slew` and `make budget-check` on the sign-off run of the top with ERRORS[4], logs in `build/flat/errors4` (`ERRORS4_CLOCK_SLEW_LIMIT` gives this run alone another clock path slew limit) |
 | `make packer-picture`, `make bank-picture`, `make errors4-picture` | a picture of each final layout with its spare groups marked and named, the worst setup path at SS and, for ERRORS[4], its changed nets (`PICTURE_NETS` names a list of nets for the others) |
-| `make signoff` | every level to GDS, the sign-off runs, the ERRORS[4] ECO on the signed-off top and its sign-off run, `make views` of the base and of the changed top (`build/views/errors4`), then `make checks` |
+| `make signoff` | every level to GDS, the sign-off runs, the ERRORS[4] ECO on the signed-off top and its sign-off run, `make views` of the base and of the changed top (`build/views/errors4`), then `make checks` on the base and `make checks-errors4` on the changed top |
 
 `make signoff`, typed as it stands in a clean clone with an empty `build/`,
 repeats the release build. Its defaults are the release's thread counts:
