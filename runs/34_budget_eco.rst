@@ -130,6 +130,43 @@ spare report                     bank 493, top 450, none in use
 hold buffers, power of the top   2,637; 18.47 mW at TT
 ===============================  ==============================================
 
+The top with ERRORS[4]
+----------------------
+
+``make -j2 signoff-packer-errors4 views`` then made the ERRORS[4] change on
+run 34's top (17:37 to 18:43, beside the checks above): 16 spare cells, 32
+nets with changed pins, no cell added, removed, moved or resized; its route
+kept 26,214 wires and routed 124 kept nets again, with no violation. Its
+sign-off, recorded in ``runs/signoff.csv``, fails one goal, as run 29b's
+did::
+
+    fail nets_rerouted: 172 (at most 80)
+    SIGNOFF FAIL packer_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, faults, record
+
+with setup +12.2 ps at SS and hold +10.7 ps at FF. The make stopped there,
+so ``make views`` and ``make -j2 -k views-errors4 checks-errors4`` were run
+by hand after it (18:47 to 18:57); both passed, the base's 22 views and the
+changed top's written.
+
+``make checks-errors4`` runs ``make clock-slew`` and ``make budget-check``
+on the changed top's sign-off run, into ``build/flat/errors4``, and ``make
+signoff`` now runs it after ``make checks``. First with
+``ERRORS4_CLOCK_SLEW_LIMIT=48``, a limit for this run alone, it failed as it
+should (exit 2)::
+
+    FAIL ring_clk slew: 1 pins over 48.0 ps, worst 48.4 ps at ring_clk_express_56/A (buffer)
+    make: *** [flow/eco.mk:107: checks-errors4] Error 2
+
+on ``clock-slew-func-SS`` and ``clock-slew-shift-SS``, while the base's runs
+of the same check had passed against the constraints' 50 ps. With the
+constraints' limit it passed: the clock network slew of the changed top is
+the base's at every corner and mode (``clk`` 45.5, 39.1 and 38.2 ps,
+``ring_clk`` 48.4, 44.0 and 42.8 ps), and both halves of the bank budgets
+are met in both modes, the least +0.1 ps at SS (bank 5 ``word_data[27]``)
+and +0.3 ps at FF (bank 4 ``ring_out_data[27]``); bank 1's ``lane3_credit``
+fell from +2.3 to +0.4 ps at SS. This failing and passing run was of ``make
+checks-errors4`` alone, not of a whole ``make signoff``.
+
 Weaknesses
 ----------
 

@@ -91,7 +91,7 @@ on it (`runs/34_budget_eco.rst`); its bank repeats run 31's figures.
 | coverage | 90% lines and branches | the same | the same | top run 99.7% lines, 99.6% branches; bank run 100% and 100% | the same | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 control | the same | the same | top run 29 of 30, 19 of 20 control; bank run 29 of 30, 20 of 20 | the same | sign-off `mutants` |
 | spare cells | about 2% of each level's cells, every logic cell near a group | bank the same; top 450 (1.82%), within 62.1 um | bank 493 (1.95%), logic within 21.6 um of a group; top 450 (1.84%), within 62.1 um | none | none | `make spare-report` |
-| ERRORS[4], metal-only ECO | sign-off of `signoff/packer_eco.toml`, at most 80 nets routed again | not run | run 29b: 16 spare cells, 32 nets, 336 um of wire, no cell changed; 29 checks pass, setup +23.1 ps, hold +7.2 ps; **fails with 183 nets routed again** | \- | \- | `make signoff-packer-errors4` |
+| ERRORS[4], metal-only ECO | sign-off of `signoff/packer_eco.toml`, at most 80 nets routed again | run 34: 16 spare cells, 32 nets, no cell changed; 29 checks pass, setup +12.2 ps, hold +10.7 ps; **fails with 172 nets routed again**; `make checks-errors4`: clock network slew and both halves of the bank budgets met (least +0.1 ps at SS, +0.3 ps at FF) | run 29b: 16 spare cells, 32 nets, 336 um of wire, no cell changed; 29 checks pass, setup +23.1 ps, hold +7.2 ps; **fails with 183 nets routed again** | \- | \- | `make signoff-packer-errors4` |
 
 Worse in release 1.2's base than in release 1.1:
 - The bank budgets in functional mode (four groups over, Status). The ECO's
@@ -265,6 +265,14 @@ but it fails two project checks, and the ERRORS[4] ECO is not signed off:
   cyan), each with its spare groups and the flow's worst setup path at SS,
   from `make bank-picture`, `packer-picture` and `errors4-picture`. The pin
   order (`doc/pins.rst`) is regenerated from run 28e's base.
+- `make signoff` now also runs `make clock-slew` and `make budget-check`
+  on the sign-off run of the top with ERRORS[4] (`make checks-errors4`),
+  the top that is handed over. On run 34's changed top both pass, with
+  the base's clock slew and the bank budgets met by at least +0.1 ps at SS
+  and +0.3 ps at FF; given a lower clock path limit of 48 ps for that run
+  alone, it failed on `ring_clk`'s 48.4 ps while the base's run passed
+  (`runs/34_budget_eco.rst`). The changed top's own sign-off still fails
+  its goal on nets routed again (172 against 80).
 - Not done yet for release 1.2: a route of the
   ERRORS[4] change within its bound, a `--record` run of its sign-off, one
   clean `make signoff` that passes, and the integration notes of release
