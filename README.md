@@ -270,8 +270,8 @@ but it fails two project checks, and the ERRORS[4] ECO is not signed off:
   the top that is handed over. On run 34's changed top both pass, with
   the base's clock slew and the bank budgets met by at least +0.1 ps at SS
   and +0.3 ps at FF; given a lower clock path limit of 48 ps for that run
-  alone, it failed on `ring_clk`'s 48.4 ps while the base's run passed
-  (`runs/34_budget_eco.rst`). The changed top's own sign-off still fails
+  alone, it failed on `ring_clk`'s 48.4 ps, and so did `make signoff`'s
+  last step, while every base check passed (`runs/34_budget_eco.rst`). The changed top's own sign-off still fails
   its goal on nets routed again (172 against 80).
 - Not done yet for release 1.2: a route of the
   ERRORS[4] change within its bound, a `--record` run of its sign-off, one
