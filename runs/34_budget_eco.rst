@@ -166,7 +166,7 @@ are met in both modes, the least +0.1 ps at SS (bank 5 ``word_data[27]``)
 and +0.3 ps at FF (bank 4 ``ring_out_data[27]``); bank 1's ``lane3_credit``
 fell from +2.3 to +0.4 ps at SS. Then the last step of ``make signoff``,
 ``make -j2 -k checks views-errors4 checks-errors4``, was run as such with
-``ERRORS4_CLOCK_SLEW_LIMIT=48`` (19:04 to 19:35): every base check and the
+``ERRORS4_CLOCK_SLEW_LIMIT=48`` (19:01 to 19:47): every base check and the
 changed top's views passed (464 PASS lines), and it failed with exit 2 on
 the same two runs of the changed top alone. ``make checks-errors4`` was
 then run again with the constraints' limit, and passed. A whole ``make
