@@ -54,14 +54,15 @@ $(ECO_SRC)/design.json: $(ECO_STAMP)
 # variant, for sign-off's equivalence check, and the change is then made on
 # spare cells of the base's final database (packer_eco_errors4.tcl), routed
 # incrementally with the timing ECO's routing step and finished as that
-# variant.
+# variant. The route gives back their saved wires to the kept nets that the
+# router took up away from the change (packer_eco_keep.tcl).
 ERRORS4_RESULTS = $(PACKER_WORK)/results/asap7/packer/errors4
 ERRORS4_RTL = $(addprefix $(CURDIR)/$(ECO_SRC)/,rtl/packer_pkg.sv \
   $(filter-out rtl/packer_pkg.sv,$(sort $(wildcard rtl/lib/*.sv rtl/*.sv))) sim/fakeregfile_128x64.sv)
 ERRORS4_SYNTH_STAMP := $(call content_stamp,$(PACKER_STAMPS)/errors4_synth,$(ECO_PATCHES) $(ECO_BASE) \
   flow/constraints/packer.sdc flow/packer/config.mk flow/scripts/packer_synth_canonicalize.tcl)
 ERRORS4_STAMP := $(call content_stamp,$(PACKER_STAMPS)/errors4,$(addprefix flow/scripts/,packer_eco_errors4.tcl \
-  packer_eco_errors4_run.tcl packer_eco_route.tcl packer_final_rc.tcl))
+  packer_eco_errors4_run.tcl packer_eco_route.tcl packer_eco_keep.tcl packer_final_rc.tcl))
 
 .PHONY: packer-errors4-synth packer-errors4 signoff-packer-errors4
 
@@ -74,7 +75,7 @@ $(ERRORS4_RESULTS)/1_2_yosys.v: $(ECO_SRC)/design.json $(ERRORS4_SYNTH_STAMP)
 $(ERRORS4_RESULTS)/6_final.gds: $(PACKER_ECO_RESULTS)/6_final.gds $(ERRORS4_RESULTS)/1_2_yosys.v $(ERRORS4_STAMP)
 	$(PACKER_MAKE) FLOW_VARIANT=errors4 PACKER_ERRORS4_SOURCE=$(PACKER_ECO_RESULTS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/packer_eco_errors4_run.tcl RUN_LOG_NAME_STEM=5_4_errors4 run
-	$(PACKER_MAKE) FLOW_VARIANT=errors4 \
+	$(PACKER_MAKE) FLOW_VARIANT=errors4 PACKER_ECO_KEEP_WIRES=1 \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/packer_eco_route.tcl RUN_LOG_NAME_STEM=5_4_errors4_route run
 	cp $(ERRORS4_RESULTS)/5_4_eco.odb $(ERRORS4_RESULTS)/5_route.odb
 	cp $(ERRORS4_RESULTS)/5_4_eco.sdc $(ERRORS4_RESULTS)/5_route.sdc

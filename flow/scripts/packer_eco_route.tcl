@@ -63,6 +63,15 @@ proc wire_state {block} {
 }
 lassign [wire_state $block] texts_before lengths_before
 
+# With PACKER_ECO_KEEP_WIRES set to 1, as in the ERRORS[4] change, save
+# every wire, to give back after the route those of kept nets that the
+# router took up away from the change (packer_eco_keep.tcl)
+set keep_wires [expr {[info exists ::env(PACKER_ECO_KEEP_WIRES)] && $::env(PACKER_ECO_KEEP_WIRES) eq "1"}]
+if {$keep_wires} {
+  source $::env(PACKER_SCRIPTS)/packer_eco_keep.tcl
+  set keep_saved [packer_eco_keep::save $block]
+}
+
 # Rip up the kept wires that end on a pin exactly at a gcell line
 # The detailed router cuts its work into boxes on gcell lines. When a kept
 # wire has a vertex on such a line over a pin of its own net, and the pin's
@@ -142,6 +151,10 @@ set stream [open $drc_report]
 set violations [regexp -all -line {^violation type:} [read $stream]]
 close $stream
 puts "packer eco route: $violations violations left"
+
+if {$keep_wires} {
+  packer_eco_keep::restore $block $keep_saved
+}
 
 # Report the nets routed again and the wire kept
 lassign [wire_state $block] texts_after lengths_after
