@@ -97,13 +97,23 @@ views-errors4:
 	$(MAKE) views-packer VIEWS_DIR=build/views/errors4 VIEWS_PACKER_FINAL=$(ERRORS4_RESULTS) \
 	  VIEWS_SIGNOFF=$(ERRORS4_SIGNOFF)
 
-# The clock network slew and both halves of the bank budgets, on the changed
-# top's own sign-off netlist and parasitics, beside the base top's in make
-# checks, since the changed top is the one handed over. ERRORS4_CLOCK_SLEW_LIMIT
-# gives this run alone another clock path slew limit than the top's
-# constraints.
+# Every project check of the final layout or RTL, on the changed top beside
+# the base top's in make checks, since the changed top is the one handed
+# over: the clock network slew, both halves of the bank budgets, flat timing,
+# clock insertion and skew and the views against flat timing on its own
+# sign-off netlist and parasitics; the scan shift through every chain of its
+# final layout; the four-state reset simulation of release 1.2's RTL (the
+# sources of make eco-sources) and of the bank's netlist; the SLVT share and
+# the spare report of its final layout. ERRORS4_CLOCK_SLEW_LIMIT and
+# ERRORS4_CLOCK_INSERTION_LIMIT give this run alone another clock path slew
+# limit than the top's constraints and another insertion limit than the
+# requirements'.
 ERRORS4_CLOCK_SLEW_LIMIT ?=
+ERRORS4_CLOCK_INSERTION_LIMIT ?=
 .PHONY: checks-errors4
-checks-errors4:
-	$(MAKE) -k clock-slew budget-check FLAT_PACKER=$(ERRORS4_SIGNOFF)/packer FLAT_LOGS=build/flat/errors4 \
-	  CLOCK_SLEW_LIMIT=$(ERRORS4_CLOCK_SLEW_LIMIT)
+checks-errors4: $(ECO_SRC)/design.json
+	$(MAKE) -k clock-slew budget-check flat-timing clock-insertion view-flat scan-shift-packer four-state \
+	  slvt-share spare-report FLAT_PACKER=$(ERRORS4_SIGNOFF)/packer FLAT_LOGS=build/flat/errors4 \
+	  SCAN_PACKER_DB=$(ERRORS4_RESULTS)/6_final.odb SLVT_DATABASES=$(ERRORS4_RESULTS)/6_final.odb \
+	  CHECK_SCRATCH=build/scratch/checks/errors4 FOUR_STATE_SOURCES=$(ECO_SRC) \
+	  CLOCK_SLEW_LIMIT=$(ERRORS4_CLOCK_SLEW_LIMIT) CLOCK_INSERTION_LIMIT=$(ERRORS4_CLOCK_INSERTION_LIMIT)

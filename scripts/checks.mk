@@ -6,6 +6,10 @@ SCAN_BANK_DB ?= $(CHECK_BANK_RESULTS)/6_final.odb
 SCAN_PACKER_DB ?= $(CHECK_PACKER_RESULTS)/6_final.odb
 FOUR_STATE_BANK_NETLIST ?= build/bank/results/asap7/bank/base/1_2_yosys.v
 SLVT_DATABASES ?= $(CHECK_BANK_RESULTS)/6_final.odb $(CHECK_PACKER_RESULTS)/6_final.odb
+# The folder of the scan and four-state simulations' work, one for each top
+CHECK_SCRATCH ?= build/scratch/checks
+# The folder that holds the RTL of the four-state runs (rtl/ and sim/)
+FOUR_STATE_SOURCES ?= .
 
 .PHONY: checks scan-shift-bank scan-shift-packer four-state slvt-share flat-timing clock-insertion hold-buffers bridge-bench \
   budget-check view-flat clock-stages power-groups spare-report clock-slew
@@ -18,7 +22,7 @@ scan-shift-bank:
 	scripts/scan_shift.sh bank $(SCAN_BANK_DB)
 
 scan-shift-packer:
-	scripts/scan_shift.sh packer $(SCAN_PACKER_DB)
+	SCAN_SHIFT_WORK=$(CHECK_SCRATCH)/scan_packer scripts/scan_shift.sh packer $(SCAN_PACKER_DB)
 
 # Count the spare cells of both final layouts and their reach
 spare-report:
@@ -29,11 +33,14 @@ spare-report:
 	exit $$status
 
 # Run all three configurations before giving the verdict
+four_state = FOUR_STATE_SOURCES=$(FOUR_STATE_SOURCES) FOUR_STATE_WORK=$(CHECK_SCRATCH)/four_state_$(1) \
+  scripts/four_state.sh
+
 four-state:
 	status=0; \
-	scripts/four_state.sh packer || status=1; \
-	scripts/four_state.sh bank || status=1; \
-	scripts/four_state.sh bank $(FOUR_STATE_BANK_NETLIST) || status=1; \
+	$(call four_state,packer_rtl) packer || status=1; \
+	$(call four_state,bank_rtl) bank || status=1; \
+	$(call four_state,bank_netlist) bank $(FOUR_STATE_BANK_NETLIST) || status=1; \
 	exit $$status
 
 slvt-share:

@@ -6,6 +6,16 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set insertion_limit 595.0
 set skew_limit 100.0
 
+# CLOCK_INSERTION_LIMIT gives one run another insertion limit, in ps
+if {[info exists ::env(CLOCK_INSERTION_LIMIT)] && $::env(CLOCK_INSERTION_LIMIT) ne ""} {
+  set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
+  if {![string is double -strict $insertion_limit]} {
+    report "insertion limit" 0 "CLOCK_INSERTION_LIMIT '$insertion_limit' is not a number"
+    finish
+  }
+  puts "clock: insertion limit $insertion_limit ps, taken from CLOCK_INSERTION_LIMIT"
+}
+
 # Collect the sinks: every flop and every register-file clock pin
 # Clock gates are tree cells, not sinks. Arrivals are late (derated) rising
 # edges, the active edge of every sink, so skew compares like with like.

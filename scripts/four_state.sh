@@ -7,6 +7,9 @@ cd "$(dirname "$0")/.."
 level=${1:-}
 netlist=${2:-}
 source_name=${netlist:+netlist}
+# The folder that holds rtl/ and sim/: the checkout, or a copy of the sources
+# with the ECO patches applied (make eco-sources)
+sources_root=${FOUR_STATE_SOURCES:-.}
 work=${FOUR_STATE_WORK:-build/scratch/checks/four_state_${level}_${source_name:-rtl}}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 check_name="four state"
@@ -34,16 +37,17 @@ if [ -n "$netlist" ]; then
   run cell_models 600 python3 scripts/cell_models.py --out "$work/cells.sv" --netlist "$netlist" \
     --skip fakeregfile_128x64
   tail -n 1 "$work/cell_models.log"
-  sources=("$work/cells.sv" sim/fakeregfile_128x64.sv "$netlist")
+  sources=("$work/cells.sv" "$sources_root/sim/fakeregfile_128x64.sv" "$netlist")
   echo "four state: $level netlist $netlist"
 else
   run cell_models 600 python3 scripts/cell_models.py --out "$work/cells.sv" ICGx1_ASAP7_75t_L
-  sources=(rtl/packer_pkg.sv rtl/lib/*.sv)
-  for file in rtl/*.sv; do
-    [ "$file" = rtl/packer_pkg.sv ] || sources+=("$file")
+  [ -d "$sources_root/rtl" ] || stop "no folder $sources_root/rtl"
+  sources=("$sources_root/rtl/packer_pkg.sv" "$sources_root"/rtl/lib/*.sv)
+  for file in "$sources_root"/rtl/*.sv; do
+    [ "$file" = "$sources_root/rtl/packer_pkg.sv" ] || sources+=("$file")
   done
-  sources+=(sim/fakeregfile_128x64.sv "$work/cells.sv")
-  echo "four state: $level RTL, ${#sources[@]} files, clock gate cell modelled from the Liberty"
+  sources+=("$sources_root/sim/fakeregfile_128x64.sv" "$work/cells.sv")
+  echo "four state: $level RTL in $sources_root/rtl, ${#sources[@]} files, clock gate cell modelled from the Liberty"
 fi
 for file in "${sources[@]}" tests/four_state_tb.sv; do
   [ -f "$file" ] || stop "no source file $file"
