@@ -693,11 +693,12 @@ covers it.
        over their own pin, the access point across it) and the ECO rips up those
        few nets before it routes; on release 1.1's base it routed 353 nets clean
        and kept 95.6% of the wire.
-     - Run 26; the ECO's ``nets_rerouted`` goal. On run 28e's top the
-       ERRORS[4] route (run 29a) took up 143 kept nets, 69 of them clock
-       nets far from the change whose pin access moved, over the goal's
-       80.
-     - fixed by run 26; the bound is open
+     - Run 26; the ECO's ``nets_rerouted`` goal. The router takes up kept
+       nets whose pin access moved, most of them clock nets far from the
+       change, and the ERRORS[4] route gives them their saved wires back
+       where no new wiring lies within 1 um. Run 35's sign-off counts 46
+       nets routed again against the goal's 80.
+     - fixed by runs 26 and 35
    * - E6
      - ERRORS[4] rebuilt as whole fan-in cones needs a 6-bit compare (about 22
        gates) and a 9-way read mux, more AO21, OA21 and AO22 spares than the

@@ -868,9 +868,14 @@ The ECO then routes only the nets whose pins changed, with the other wires
 kept, by the timing ECO's routing step (``flow/scripts/packer_eco_route.tcl``,
 run 26). That step also routes again the few kept nets whose wire ends on
 their own pin exactly at a gcell line, which stopped release 1.1's
-incremental routes with DRT-1231, and the router takes up some nets beside
-the changed ones (138 beside 215 in run 26). The result is timed at the
-sign-off corners, and any miss is mended with metal and spare cells alone:
+incremental routes with DRT-1231. The detailed router computes every pin's
+access again and routes again each kept net whose access point moved, most
+of them clock nets far from the change. So the ERRORS[4] route saves every
+wire before it routes, and afterwards gives each such net its saved wire
+back, unless that wire lies within 1 um of new wiring, which is tested again
+until no net is added (``flow/scripts/packer_eco_keep.tcl``). In run 35 the
+router took up 147 kept nets, and 133 got their wires back. The result is timed at
+the sign-off corners, and any miss is mended with metal and spare cells alone:
 a spare buffer on a long wire, or another spare gate nearer its loads. Its
 sign-off configuration freezes the base's final database (``base_layers``,
 ``placement``, ``clock_tree``, ``pins`` and ``outline``). No cell changes

@@ -42,11 +42,11 @@ packer_eco,core_area_um2,88249.8
 packer_eco,die_area_um2,89616.8
 packer_eco,excepted_endpoints,1040
 packer_eco,exceptions,8
-packer_eco,hold_slack_ns,0.010653
+packer_eco,hold_slack_ns,0.010651
 packer_eco,max_delays_ns,0.8888
 packer_eco,period_ns,0.8888
 packer_eco,power_mw,233.08
-packer_eco,setup_slack_ns,0.012182
+packer_eco,setup_slack_ns,0.012281
 packer_eco,synth_cells,15775
 packer_eco,timed_endpoints,22922
 packer_eco,wire_length_um,444031

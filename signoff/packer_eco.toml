@@ -24,11 +24,12 @@ scheme = "qualified"
 from = ["spare_bridge_sdfhx1_1"]
 reason = "ERRORS[4]'s holding bit, loaded under the keep term of up_hold and sampled on ring_clk by its snapshot bit only with the synchronized request's strobe, as up_data_ring samples up_hold"
 
-# The patch changes the pins of 30 nets, tie nets included. The routing step
-# also routes again the kept nets whose wire ends on their own pin at a
-# gcell line (11 in release 1.1's base) and those that the router takes up
-# beside changed ones (138 beside 215 changed nets in run 26), so 80 leaves
-# room for about 40 of those, and an ECO that routes everything again fails.
+# The patch changes the pins of 32 nets, tie nets included. The routing step
+# also routes again the kept nets whose wire ends on their own pin at a gcell
+# line, and the router takes up kept nets wherever a pin's access point
+# moves. The route gives their saved wires back to those that lie more than
+# 1 um from new wiring, so 80 leaves room for the rest, and an ECO that routes
+# everything again fails.
 [[goal]]
 figure = "nets_rerouted"
 max = 80
