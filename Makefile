@@ -36,9 +36,8 @@ bench:
 # threads on the 15 cores. Placement and routing depend on the thread count,
 # so these defaults are the release's and a plain make signoff repeats it.
 # The ERRORS[4] ECO then takes the signed-off top in metal only, and its
-# sign-off run, the views and the checks follow. The clock network slew and
-# the bank budgets are checked on both tops, the changed one being the one
-# handed over.
+# sign-off run, the views and the checks follow. Every check of the final
+# layout or RTL runs on both tops, the changed one being the one handed over.
 signoff:
 	$(MAKE) -j2 signoff-packer
 	$(MAKE) -j2 signoff-packer-errors4 views

@@ -105,3 +105,4 @@ Records:
 - `32_clock_slew_tree.rst`: the top's clock tree mended at the causes of its slew (a spacing rule on the trunks, the ring_clk column, bank taps, the builder's branch points) and its taps padded again on the built leaves
 - `33_m7_over_banks.rst`: the global router opened to M7 over the banks, in the ECO on run 32a (33b) and in a top built again from global routing (33), which gets SIGNOFF PASS and fails the bank budgets
 - `34_budget_eco.rst`: both levels from an empty folder on a new machine, with an ECO step that mends the bank budget misses of the flat routed base; SIGNOFF PASS and every check of `make checks`, the bank budgets included
+- `35_errors4_keep_and_checks.rst`: both levels from an empty folder, the ERRORS[4] route giving saved wires back (46 nets routed again, SIGNOFF PASS), and every project check of the final layout or RTL run on the changed top, seen to fail there alone on a lower insertion limit

@@ -13,14 +13,12 @@ register ring on its own 200 MHz clock.
 Release 1.2, in progress, adds spare cells to both levels, fixes the top's
 worst setup path at its cause and makes the first functional change,
 ERRORS[4], as a metal-only ECO on spare cells (`doc/plan.rst`, Spare cells
-and Late changes). It is not signed off yet, so the released figures are
-still release 1.1's. The table's column for release 1.2's base gives the
-work in progress: its bank (run 27) and top (run 28e) are each signed off,
-but its bank budgets fail, its clock trunks are over the 50 ps clock path
-slew limit, and its ECO is not signed off. Main (run 34), with a new clock
-tree, the global router opened to M7 over the banks and an ECO step that
-mends the bank budgets at the top's share, gets SIGNOFF PASS at both levels
-and meets that limit and both halves of the bank budgets (Status).
+and Late changes). The top that it hands over is the one with ERRORS[4].
+On main (run 35) the bank, the base top and the top with ERRORS[4] each get
+SIGNOFF PASS, and every project check passes on both tops (Status). No
+single uninterrupted `make signoff` has run release 1.2 yet, and its
+integration notes are release 1.1's, so the released figures are still
+release 1.1's.
 
 Every figure in the table's column for release 1.1 comes from run 23: one
 uninterrupted `make signoff`, typed as it stands, at commit 690371d in a
@@ -54,47 +52,50 @@ for hold, with 5% derates and the uncertainty. Figures that rest on the
 abstract register-file model are estimates. Run records are in `runs/`.
 Release 1.2's base figures come from the sign-off runs of runs 27 and 28e
 and from `make checks`, `make power-groups` and `make hold-buffers` on them
-(`runs/28_base_1_2_top.rst`). Main's column gives run 34, both levels built
-from an empty folder by `make -j2 signoff-packer` and signed off with
-`--record`, and `make checks`, `make hold-buffers` and `make power-groups`
-on it (`runs/34_budget_eco.rst`); its bank repeats run 31's figures.
+(`runs/28_base_1_2_top.rst`). Main's column gives run 35, both levels built
+from an empty folder by `make -j2 signoff-packer`, the ERRORS[4] change made
+on that top and signed off with `--record`, and `make checks-errors4`, `make
+hold-buffers` and `make power-groups` on the changed top
+(`runs/35_errors4_keep_and_checks.rst`). Its top figures are those of the
+top with ERRORS[4], and a figure of the base is named so.
 
-| target | limit | main, run 34 | release 1.2 base (runs 27, 28e) | release 1.1 (run 23) | release 1.0 (run 16) | source |
+| target | limit | main, run 35, the top with ERRORS[4] | release 1.2 base (runs 27, 28e) | release 1.1 (run 23) | release 1.0 (run 16) | source |
 |---|---|---|---|---|---|---|
-| core clock, bank | 888.8 ps | the same (run 34, which repeats run 31) | setup +20.5 ps, hold +10.3 ps | setup +21.0 ps, hold +9.2 ps | setup +21.0 ps, hold +9.2 ps | sign-off |
-| core clock, top | 888.8 ps | setup +12.3 ps, hold +10.7 ps | setup +23.1 ps, hold +7.2 ps | setup +6.6 ps, hold +5.1 ps | setup +22.4 ps, hold +2.0 ps | sign-off |
+| core clock, bank | 888.8 ps | the same (run 35, which repeats runs 31 and 34) | setup +20.5 ps, hold +10.3 ps | setup +21.0 ps, hold +9.2 ps | setup +21.0 ps, hold +9.2 ps | sign-off |
+| core clock, top | 888.8 ps | setup +12.3 ps, hold +10.7 ps (the base top the same) | setup +23.1 ps, hold +7.2 ps | setup +6.6 ps, hold +5.1 ps | setup +22.4 ps, hold +2.0 ps | sign-off |
 | flat setup and hold | clean; hold at least +5 ps at FF (1.1) | setup +12.3 ps (SS), +215.8 ps (TT), +298.7 ps (FF); hold +24.3 ps (SS), +17.5 ps (TT), +10.5 ps (FF); every bank boundary met; the same hold in shift mode | setup +23.1 ps (SS), +215.8 ps (TT), +298.7 ps (FF); hold +30.1 ps (SS), +16.1 ps (TT), +7.2 ps (FF); every bank boundary met; the same hold in shift mode | setup +10.3 ps (SS), +230.7 ps (TT), +346.5 ps (FF); hold +16.3 ps (SS), +13.0 ps (TT), +6.6 ps (FF); every bank boundary met; the same hold in shift mode | setup +21.0, +230.7, +321.2 ps; hold +15.9, +12.9, +2.0 ps | `make flat-timing` |
 | insertion delay, `clk` | at most 595 ps; 560 ps (1.1) | 569.7 ps (SS), 421.2 ps (TT), 336.9 ps (FF) | 569.7 ps (SS), 439.1 ps (TT), 366.1 ps (FF) | 565.5 ps (SS), 434.3 ps (TT), 361.8 ps (FF) | 594.9, 466.1, 398.0 ps | `make clock-insertion` |
 | skew, `clk` | at most 100 ps | 73.6 ps (SS), 47.9 ps (TT), 37.4 ps (FF) | 73.9 ps (SS), 71.3 ps (TT), 71.1 ps (FF) | 63.2 ps (SS), 57.3 ps (TT), 62.5 ps (FF) | 52.4, 56.3, 63.0 ps | `make clock-insertion` |
-| insertion delay and skew, `ring_clk` | 595 ps (560 ps for 1.1), 100 ps | 465.6 and 46.6 ps (SS), 341.3 and 23.9 ps (TT), 282.8 and 28.7 ps (FF) | 439.6 and 47.6 ps (SS), 342.5 and 56.8 ps (TT), 290.3 and 64.5 ps (FF) | 440.5 and 47.8 ps (SS), 338.9 and 54.5 ps (TT), 281.5 and 57.3 ps (FF) | 481.2 and 38.6, 389.8 and 58.7, 337.4 and 68.6 ps | `make clock-insertion` |
+| insertion delay and skew, `ring_clk` | 595 ps (560 ps for 1.1), 100 ps | 465.6 and 46.6 ps (SS), 341.3 and 23.9 ps (TT), 282.8 and 28.8 ps (FF) | 439.6 and 47.6 ps (SS), 342.5 and 56.8 ps (TT), 290.3 and 64.5 ps (FF) | 440.5 and 47.8 ps (SS), 338.9 and 54.5 ps (TT), 281.5 and 57.3 ps (FF) | 481.2 and 38.6, 389.8 and 58.7, 337.4 and 68.6 ps | `make clock-insertion` |
 | port register skew, `clk`, top | 44.4 ps; 35 ps (1.1) | 38.0 ps (SS), 19.8 ps (TT), 17.0 ps (FF) | 40.8 ps (SS), 30.4 ps (TT), 25.2 ps (FF) | 24.9 ps (SS), 17.7 ps (TT), 27.5 ps (FF) | 24.2, 37.6, 43.9 ps | sign-off `clocks` |
 | register clock pin slew, TT | 60 ps | top 31.4 ps, bank the same | top 29.3 ps, bank 23.1 ps | top 23.4 ps, bank 21.0 ps | top 29.0 ps, bank 21.0 ps | sign-off `clocks` |
 | hold buffers, top | at most 3,500 (1.1), flow's buffer limit | 2,637 | 2,428 | 1,567 | 7,312, with the limit at 50% | `make hold-buffers` |
-| power of the top alone, TT, workload | at most 18.5 mW (1.1) | 18.47 mW | 18.95 mW | 17.76 mW | 20.55 mW | `make power-groups` |
+| power of the top alone, TT, workload | at most 18.5 mW (1.1) | 18.48 mW | 18.95 mW | 17.76 mW | 20.55 mW | `make power-groups` |
 | bank views against flat timing | within 15 ps of setup and 5 ps of hold (1.1) | 72 of 72 groups; views at most 2.6 ps optimistic in setup, 1.1 ps in hold | 72 of 72 groups; views at most 14.8 ps optimistic in setup, 1.1 ps in hold | 72 of 72 groups; views at most 12.8 ps optimistic in setup, 1.2 ps in hold | views up to 57.6 ps optimistic in setup, 11.8 ps in hold | `make view-flat` |
 | bank port budgets, late half, func and shift | every group of every placement within its budget | every group met in func and shift at SS, least +3.4 ps (bank 3 `lanes`), after the ECO sized six cells on `read_line[4]` and `lane1_data[21]` | **4 groups over on banks 3 and 7 in func at SS** (bank 3 `scan_in[0]` -57.6 ps, `read_line[4]` -20.7 and -17.0 ps, bank 3 `scan_out[0]` -11.0 ps); shift met; the same in run 31 | every group met, least +29.9 ps | every group met, least +8.1 ps | `make budget-check` |
 | bank port budgets, early half (minimum delay 0), func and shift, SS and FF | every group of every placement at or above its early figure | every group met in func and shift, least +0.1 ps at SS (bank 5 `word`) and +0.5 ps at FF (bank 4 `ring_out`), after the ECO put delay cells at 52 top registers | every group met, least +4.6 ps at SS and +6.0 ps at FF, bank 4 `ring_out_data[41]` (run 31) | not checked | not checked | `make budget-check` |
-| clock network slew of the top, every pin of `clk` and `ring_clk` (buffers, gates, register and bank clock pins), SS, TT and FF, func and shift | at most 50 ps, the `-clock_path` limit of the top's constraints | `clk` 45.5 ps (SS), 39.1 ps (TT), 38.2 ps (FF); `ring_clk` 48.4, 44.0 and 42.8 ps; the same in shift mode | **over at every corner on the base** (run 31): `clk` 122.7 ps at SS, 119.7 ps at TT, 119.0 ps at FF, `ring_clk` 101.1, 98.1 and 97.9 ps, at express trunk repeater inputs; the same in both modes. **Met at every corner and mode by main's top** (run 32a, not signed off, Status): 48.2 ps at SS, 43.6 ps at TT, 42.4 ps at FF, the worst of both clocks; register clock pins at most 43.0 ps, bank clock pins 27.0 ps (SS) | not measured | not measured | `make clock-slew` |
+| clock network slew of the top, every pin of `clk` and `ring_clk` (buffers, gates, register and bank clock pins), SS, TT and FF, func and shift | at most 50 ps, the `-clock_path` limit of the top's constraints | `clk` 45.5 ps (SS), 39.1 ps (TT), 38.2 ps (FF); `ring_clk` 48.4, 44.0 and 42.8 ps; the same in shift mode | **over at every corner on the base** (run 31): `clk` 122.7 ps at SS, 119.7 ps at TT, 119.0 ps at FF, `ring_clk` 101.1, 98.1 and 97.9 ps, at express trunk repeater inputs; the same in both modes. | not measured | not measured | `make clock-slew` |
 | spread throughput | at least 4,000 elements per kcycle | 4,000 | 4,000 | 4,000 | 4,000 | bench `test=workload` |
 | random throughput | at least 3,000 elements per kcycle | 4,000 | 4,000 | 4,000 | 4,000 | bench `test=workload` |
 | drain | at least 1,000 flits per kcycle | 1,000 | 1,000 | 1,000 | 1,000 | bench `test=workload` |
 | write to flit | at most 10 cycles | 9 | 9 | 9 | 9 | bench `test=workload` |
 | bank size | about 20,000 cells | the same | 19,922 synthesized, 25,267 placed with 493 spare cells | 19,922 synthesized, 24,773 placed (sign-off's count) | the same | sign-off |
-| top size | about 16,000 cells; at most 25,000 placed (1.1) | 15,786 synthesized, 24,593 placed with 450 spare cells | 15,786 synthesized, 24,462 placed with 450 spare cells | 15,786 synthesized, 22,799 placed | 15,786 and 28,452 | sign-off |
-| total placed cells | about 176,000 | 175,162 synthesized, 226,729 placed | 175,162 synthesized, 226,598 placed | 175,162 synthesized (eight banks and the top), 220,983 placed | 175,162 and 226,636 | sign-off |
+| top size | about 16,000 cells; at most 25,000 placed (1.1) | 15,786 synthesized (the base), 24,675 placed with 450 spare cells | 15,786 synthesized, 24,462 placed with 450 spare cells | 15,786 synthesized, 22,799 placed | 15,786 and 28,452 | sign-off |
+| total placed cells | about 176,000 | 175,162 synthesized (the base), 226,811 placed | 175,162 synthesized, 226,598 placed | 175,162 synthesized (eight banks and the top), 220,983 placed | 175,162 and 226,636 | sign-off |
 | bank starting utilization | 53% | the same | the same | 53.5% of the 82.51 x 71.28 um core | the same | `runs/04_bank_place_depth7.rst` |
 | outline | 2:1, die at most 89,620 and 6,220 um2 | the same | the same | die 423.36 x 211.68 um (89,617 um2), bank 84.672 x 73.44 um (6,218 um2) | the same | sign-off |
 | plain channels | at most 12 um | the same | the same | 10.368 um | the same | `runs/05_packer_place_depth7.rst` |
 | SLVT share | at most 28% | bank 7.7%, top 12.7% | bank 7.7%, top 13.1% | bank 7.7%, top 13.9% | bank 7.7%, top 11.1% | `make slvt-share` |
 | static IR drop | 0.8% bank, 2.2% top | bank the same, top 1.71% (VSS) and 1.59% (VDD); estimates | bank 0.61% (VDD), top 1.71% (VSS) and 1.59% (VDD); estimates | bank 0.67% (VDD), top 1.70% (VSS) and 1.58% (VDD); estimates | bank 0.67%, top 1.24% (VSS) and 0.82% (VDD) as recorded in run 15; its layout reads 1.70% and 1.59% under today's `signoff` | sign-off `ir` |
 | scan chains | at most 1,200 flops, one clock each | every chain of both routed levels shifts (19 and 112 checks) | every chain of both routed levels shifts (19 and 112 checks) | every chain of both routed levels shifts (19 and 112 checks) | the same | `make scan-shift-bank scan-shift-packer` |
-| coverage | 90% lines and branches | the same | the same | top run 99.7% lines, 99.6% branches; bank run 100% and 100% | the same | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 control | the same | the same | top run 29 of 30, 19 of 20 control; bank run 29 of 30, 20 of 20 | the same | sign-off `mutants` |
-| spare cells | about 2% of each level's cells, every logic cell near a group | bank the same; top 450 (1.82%), within 62.1 um | bank 493 (1.95%), logic within 21.6 um of a group; top 450 (1.84%), within 62.1 um | none | none | `make spare-report` |
-| ERRORS[4], metal-only ECO | sign-off of `signoff/packer_eco.toml`, at most 80 nets routed again | run 34: 16 spare cells, 32 nets, no cell changed; 29 checks pass, setup +12.2 ps, hold +10.7 ps; **fails with 172 nets routed again**; `make checks-errors4`: clock network slew and both halves of the bank budgets met (least +0.1 ps at SS, +0.3 ps at FF) | run 29b: 16 spare cells, 32 nets, 336 um of wire, no cell changed; 29 checks pass, setup +23.1 ps, hold +7.2 ps; **fails with 183 nets routed again** | \- | \- | `make signoff-packer-errors4` |
+| coverage | 90% lines and branches | top run (release 1.2's bench) 99.7% lines, 99.6% branches; bank the same | the same | top run 99.7% lines, 99.6% branches; bank run 100% and 100% | the same | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 control | top run (release 1.2's bench) 29 of 30, 19 of 20 control; bank the same | the same | top run 29 of 30, 19 of 20 control; bank run 29 of 30, 20 of 20 | the same | sign-off `mutants` |
+| spare cells | about 2% of each level's cells, every logic cell near a group | bank the same; top 450 (1.82%), 16 in use, within 62.1 um | bank 493 (1.95%), logic within 21.6 um of a group; top 450 (1.84%), within 62.1 um | none | none | `make spare-report` |
+| ERRORS[4], metal-only ECO | sign-off of `signoff/packer_eco.toml`, at most 80 nets routed again | 16 spare cells, 32 nets, no cell changed; SIGNOFF PASS (30 passed), 46 nets routed again, setup +12.3 ps, hold +10.7 ps | run 29b: 16 spare cells, 32 nets, 336 um of wire, no cell changed; 29 checks pass, setup +23.1 ps, hold +7.2 ps; **fails with 183 nets routed again** | \- | \- | `make signoff-packer-errors4` |
 
 Worse in release 1.2's base than in release 1.1:
-- The bank budgets in functional mode (four groups over, Status). The ECO's
+- The bank budgets in functional mode (four groups over,
+  `runs/28_base_1_2_top.rst`). The ECO's
   hold cell on `scan_in[23]` and the placement buffers on `read_line[4]`
   spend budget that sign-off does not miss, because the bank's own paths
   are short.
@@ -143,140 +144,97 @@ listed in `signoff/pending`.
 
 ## Status
 
-Release 1.2 is in progress on main. Its base is signed off at both levels,
-but it fails two project checks, and the ERRORS[4] ECO is not signed off:
+Release 1.2 is in progress on main. Run 35
+(`runs/35_errors4_keep_and_checks.rst`) built both levels from an empty
+folder and made the ERRORS[4] change on the signed-off top:
 
-- Run 31 rebuilt the base from an empty folder on a new machine with the
-  same sign-off figures and clock insertion, and ran two new checks on it
-  (`runs/31_clock_slew_and_early_budgets.rst`). **`make clock-slew` fails
-  on the base at every corner and mode**: its express trunk's repeater
-  inputs reach 122.7 ps at SS against the 50 ps `-clock_path` limit of the
-  top's constraints. The early half of the bank budgets, now timed by `make
-  budget-check` at SS and FF in both modes, is met by every group of every
-  placement (least +4.6 ps).
-- Main's clock tree mends that at its causes (`doc/plan.rst`, Clocks;
-  `runs/32_clock_slew_tree.rst`): 100 um express steps, resistance-aware
-  global routing, three times the spacing on the trunk nets, the `ring_clk`
-  column in the west strip, bank taps on the node before them, BUFx8 at the
-  tree builder's crowded branch points, and the register and gate taps
-  padded again on the built leaf trees. Main's global router also sees M7
-  over the banks (`doc/plan.rst`, Floorplan): it takes no route over a
-  hardened block on the layer just above the block's highest obstruction,
-  so nets across a bank row went round through 0.5 um strips at the bank
-  edges, which left run 32a's top with nine ECO buffers at up to 587 ps of
-  slew and +2.7 ps of setup (`runs/33_m7_over_banks.rst`).
-- Run 33's top got SIGNOFF PASS and met the clock path slew limit at every
-  corner and mode, but missed the bank budgets on both halves: the late
-  half on banks 3 and 7 (`read_line[4]` by 25.0 and 21.3 ps, behind a
-  chain of BUFx2 placement buffers) and the early half on the word groups
-  and a few others, by up to 16.1 ps at SS, where the top's capture
-  registers are clocked up to 80 ps after the bank's launch registers.
-  Sign-off passes such misses, since it times the top against the bank's
-  views.
-- The top's ECO now mends them at the top's share (`doc/plan.rst`, Port
-  budgets; `flow/scripts/packer_eco_budget.tcl`). Before it, `make`
-  runs the budget check on the flat routed base with the flow's parasitics,
-  in func and shift mode at SS and FF, and the check lists each pin that
-  misses. The ECO puts a delay cell at the data pin of each top register
-  behind an early miss, the smallest that covers the miss and 5 ps at every
-  corner that missed, within the register's setup slack, and sizes up or
-  speeds up the top cells on each late miss's share until the path has
-  gained as much.
-- Main, run 34 (`runs/34_budget_eco.rst`): both levels built again from an
-  empty folder on a new machine. The bank repeats run 31's figures. The
-  ECO put 52 delay cells (51 HB1xp67, one HB2xp67) and sized six cells,
-  and left no miss. Both levels get **SIGNOFF PASS** (bank 28, top 29
-  passed), the top with setup +12.3 ps at SS and hold +10.7 ps at FF.
-  `make checks`, `make hold-buffers` and `make power-groups` pass
-  everything, **`make budget-check` included**: the late half with +3.4 ps
-  least, the early half with +0.1 ps at SS and +0.5 ps at FF least, both
-  on pins that missed nothing on the flow's parasitics and were left as
-  they were. Clock network slew (48.4 ps at SS), flat timing, clock
-  insertion (569.7 ps, skew 73.6 ps) and views against flat timing (72 of
-  72) pass as in run 33. The top's setup fell from run 33's +21.4 ps to
-  +12.3 ps on an ingress path that the budget step did not touch; its
-  cause was not traced.
+- The bank and the base top get SIGNOFF PASS (28 and 29 passed), the top
+  with setup +12.3 ps at SS and hold +10.7 ps at FF.
+- The top with ERRORS[4], which is handed over, gets SIGNOFF PASS from
+  `signoff/packer_eco.toml` (30 passed): 16 spare cells in four groups and
+  32 nets with changed pins, no cell added, moved or resized, the base's
+  layers, placement, clock tree, pins and outline frozen, 46 nets routed
+  again against the goal's 80, and the base's setup and hold.
+- `make checks` on the base and `make checks-errors4` on the changed top
+  pass: flat timing in both modes at SS, TT and FF, clock insertion and
+  skew, the clock network slew, both halves of the bank budgets, the views
+  against flat timing, the scan shift of every chain, the four-state reset
+  simulation (the base's RTL, release 1.2's RTL and the bank netlist), the
+  SLVT share, the spare report and the ring bridge bench. With a lower
+  insertion limit given to the changed top alone, `make signoff`'s last
+  step failed on it while every base check passed (run 35).
+- Pending (`signoff/pending`): release 1.1's `clk` insertion target of 560
+  ps, 569.7 ps at SS on the changed top, within the requirement's 595 ps.
+- Not done yet for release 1.2: one uninterrupted `make signoff` that
+  passes, and its integration notes (`doc/integration.rst` gives release
+  1.1's figures).
 
-- Spare cells at both levels (`doc/plan.rst`, Spare cells): 17 groups of 29
-  cells in the bank (493, 1.95% of its cells; 68 flops, 2 of them on
-  `ring_clk`) and 30 groups of 15 at the top (450, 1.84%; 60 flops, 2 on
-  `ring_clk`), placed beside the units of the data flow and where the logic
-  is farthest from them, tied, kept from repair and stitched into the scan
-  chains of their clocks. `make spare-report` counts them apart from the
-  logic cells: on run 28e's base the bank's logic lies within 21.6 um of a
-  group and the top's within 62.1 um.
-- The base bank (run 27) and the base top (run 28e) each got SIGNOFF PASS,
-  the bank with setup +20.5 ps and hold +10.3 ps, the top with setup +23.1
-  ps at SS and hold +7.2 ps at FF, over release 1.2's +10 and +5 ps.
-  Release 1.1's worst setup path, an input's hold delay ahead of a clock
+How main's top is built (`doc/plan.rst`):
+
+- The clock tree meets the 50 ps clock path slew limit of the top's
+  constraints at every corner and mode (Clocks): 100 um express steps,
+  resistance-aware global routing, three times the spacing on the trunk
+  nets, the `ring_clk` column in the west strip, bank taps on the node
+  before them, BUFx8 at the tree builder's crowded branch points, and the
+  register and gate taps padded again on the built leaf trees. The global
+  router sees M7 over the banks (Floorplan).
+- Release 1.1's worst setup path, an input's hold delay ahead of a clock
   gate's enable, is fixed at its cause: such loads get a port buffer of
   their own ahead of hold repair (`flow/scripts/packer_port_split.tcl`).
-- The flow picks the port budgets' reference registers the way sign-off
-  does (`flow/scripts/packer_budget_reference.tcl`); run 27's flow timed the
-  inputs 16 ps earlier than sign-off.
-- The top's timing ECO routes only the nets that it changed and keeps every
-  other wire (run 28e, and run 30 again: 1,884 new nets routed and 247
-  kept nets routed again, 23,998 of 24,245 kept, no violations). DRT-1231's cause was kept wires with a vertex exactly on a
-  gcell line over their own pin, with the pin's access point across it, and
-  the routing step rips up those few nets first (run 26).
-- `make checks` on run 28e (`runs/28_base_1_2_top.rst`): flat timing (setup
-  +23.1 ps at SS, hold +7.2 ps at FF), clock insertion, views against flat
-  timing (72 of 72), scan shift, four-state reset, SLVT share, the spare
-  report and the bridge bench pass. **The bank budgets in functional mode
-  fail** on banks 3 and 7: `scan_in[0]` of bank 3 by 57.6 ps, behind a
-  hold cell that the ECO put on `scan_in[23]`, `read_line[4]` by 20.7 and
-  17.0 ps, behind a chain of BUFx2 placement buffers, and bank 3's
-  `scan_out[0]` by 11.0 ps. Sign-off passes them, since it times the top
-  against the bank's views and the bank's own paths are shorter than its
-  share. The ECO needs to hold each bank pin to its budget; that was not
-  tried yet.
+  The flow picks the port budgets' reference registers the way sign-off
+  does (`flow/scripts/packer_budget_reference.tcl`).
+- The top's ECO holds every bank pin to its budget at the top's share
+  (Port budgets; `flow/scripts/packer_eco_budget.tcl`). Before it, `make`
+  runs the budget check on the flat routed base with the flow's
+  parasitics and lists each pin that misses. The ECO puts a delay cell at
+  the data pin of each top register behind an early miss, and sizes up or
+  speeds up the top cells on each late miss's share. Pins that pass on the
+  flow's parasitics are left, and sign-off's parasitics put two of them at
+  +0.1 ps (SS) and +0.5 ps (FF).
+- The timing ECO routes only the nets that it changed and keeps every other
+  wire. It rips up first the few kept nets whose wire has a vertex exactly
+  on a gcell line over their own pin, which stopped the detailed router with
+  DRT-1231 (run 26).
+- Spare cells at both levels (Spare cells): 17 groups of 29 cells in the
+  bank (493, 1.95% of its cells; 68 flops, 2 of them on `ring_clk`) and 30
+  groups of 15 at the top (450, 1.82%; 60 flops, 2 on `ring_clk`), placed
+  beside the units of the data flow and where the logic is farthest from
+  them, tied, kept from repair and stitched into the scan chains of their
+  clocks. The bank's logic lies within 21.6 um of a group and the top's
+  within 62.1 um.
 - ERRORS[4] (Interface specification, Credits) comes as patches in `eco/`
   on the base's `rtl/` and `tb/`; `make eco-sources` writes the patched
-  copy, which is release 1.2's RTL, to `build/eco/src`. Its bench passes
-  with the new run `surplus_credits`, coverage 99.7% and 99.6% and mutants
-  29 of 30 and 19 of 20 (run 25). `make packer-errors4` makes the change on
-  spare cells of the base's final top and routes it incrementally, and
-  `signoff/packer_eco.toml` judges it, with a frozen base and a bound of 80
-  nets routed again. Its first try on run 28e (run 29a) left the 12 new
-  nets unrouted, went over the slew limit on one net and lacked a crossing
-  entry. With those fixed, run 29b made the change on 16 spare cells in
-  four groups, 32 nets, with no cell added, moved, resized or swapped, and
-  its sign-off passed 29 checks: `frozen` (base layers, placement, clock
-  tree, pins, outline), `equiv` against the patched synthesis, `rtl`,
-  `crossings`, `bench` with the new run, `gatesim`, LVS and DRC, with setup
-  +23.1 ps at SS and hold +7.2 ps at FF, as on the base. **It fails the
-  goal on nets routed again, 183 against 80**: the detailed router computes
-  every pin's access again and routes again each kept wire whose access
-  point moved, most of them clock nets far from the change. Two ways to
-  hold those wires failed in the tools (`runs/29_errors4_eco.rst`). Its
-  `record` check also wants a `--record` run of the ECO, which was not
-  made.
-- `make signoff` now applies the ECO to the signed-off top, signs it off,
-  writes the views of both the base and the changed top (`build/views` and
-  `build/views/errors4`) and runs the checks. A clean `make signoff` of
-  commit 2f72d73 from an empty folder (run 30) rebuilt run 27's bank and
-  run 28e's top, each with SIGNOFF PASS again and the same figures, and
-  `make views` wrote the base's 22 views. It was stopped in the ERRORS[4]
-  stage, whose scripts at that commit were run 29a's, so it is not the
-  release.
+  copy, which is release 1.2's RTL, to `build/eco/src`. `make
+  packer-errors4` makes the change on spare cells of the base's final top
+  and routes it incrementally (Late changes). The detailed router takes up
+  kept nets wherever a pin's access point moves, so the route gives each
+  of them its saved wire back unless new wiring lies within 1 um
+  (`flow/scripts/packer_eco_keep.tcl`). In run 35 the router took up 147
+  kept nets and 133 got their wires back.
+- `make signoff` signs off the base levels, makes the change on the
+  signed-off top and signs it off, writes the views of the base and of the
+  changed top (`build/views` and `build/views/errors4`), and runs `make
+  checks` on the base and `make checks-errors4` on the changed top.
 - Pictures: `doc/images/bank_base12_marked.png` (run 27's bank),
   `doc/images/packer_base12_marked.png` (run 28e's top) and
-  `doc/images/packer_errors4_marked.png` (run 29b, the changed nets in
-  cyan), each with its spare groups and the flow's worst setup path at SS,
-  from `make bank-picture`, `packer-picture` and `errors4-picture`. The pin
-  order (`doc/pins.rst`) is regenerated from run 28e's base.
-- `make signoff` now also runs `make clock-slew` and `make budget-check`
-  on the sign-off run of the top with ERRORS[4] (`make checks-errors4`),
-  the top that is handed over. On run 34's changed top both pass, with
-  the base's clock slew and the bank budgets met by at least +0.1 ps at SS
-  and +0.3 ps at FF; given a lower clock path limit of 48 ps for that run
-  alone, it failed on `ring_clk`'s 48.4 ps, and so did `make signoff`'s
-  last step, while every base check passed (`runs/34_budget_eco.rst`). The changed top's own sign-off still fails
-  its goal on nets routed again (172 against 80).
-- Not done yet for release 1.2: a route of the
-  ERRORS[4] change within its bound, a `--record` run of its sign-off, one
-  clean `make signoff` that passes, and the integration notes of release
-  1.2.
+  `doc/images/run35_errors4_marked.png` (run 35's top with ERRORS[4], its
+  changed nets and the nets routed again in cyan), each with its spare
+  groups and the flow's worst setup path at SS, from `make bank-picture`,
+  `packer-picture` and `errors4-picture`. `make pin-order` on run 35's
+  final databases writes `doc/pins.rst` unchanged, and the change adds no
+  port.
+
+Weaknesses of release 1.2 on main, found by a probe or by reasoning:
+- The four-state check judges control outputs only: on a copy of release
+  1.2's RTL with ERRORS[4]'s reset taken out, it passed.
+- The wires that the ERRORS[4] route gives back are checked by sign-off's
+  routing, LVS and DRC, and the DRC deck runs on 190 of the die's 946
+  windows.
+- Two bank pins meet the early half of their budgets by +0.1 ps (bank 5
+  `word_data[27]`, SS) and +0.5 ps (bank 4 `ring_out_data[27]`, FF), since
+  the ECO's budget step mends only pins that miss on the flow's parasitics.
+  On a path shared by two banks' misses, the step sizes cells that the
+  first bank's pass had already made enough.
 
 Release 1.1:
 
@@ -400,7 +358,7 @@ Known weaknesses, found by the mutant check, a review or reasoning:
 | `make packer-errors4-synth`, `make packer-errors4` | the patched RTL synthesized as the top's errors4 variant, and ERRORS[4] made on spare cells of the base's final top, routed incrementally and finished |
 | `make signoff-packer-errors4` | sign-off of the top with ERRORS[4] (`signoff/packer_eco.toml`, with `--record`, into `build/signoff-errors4/packer`), after `make signoff-bank` |
 | `make views-errors4` | the hand-off views of the top with ERRORS[4] in `build/views/errors4`, after its sign-off run |
-| `make checks-errors4` | `make clock-slew` and `make budget-check` on the sign-off run of the top with ERRORS[4], logs in `build/flat/errors4` (`ERRORS4_CLOCK_SLEW_LIMIT` gives this run alone another clock path slew limit) |
+| `make checks-errors4` | every check of `make checks` that reads the final layout or RTL, on the top with ERRORS[4]: flat timing, clock insertion, clock network slew, bank budgets and views against flat timing on its sign-off run, scan shift, SLVT share and spare report on its final layout, and the four-state reset simulation of release 1.2's RTL (`build/eco/src`); logs in `build/flat/errors4` and `build/scratch/checks/errors4`. `ERRORS4_CLOCK_SLEW_LIMIT` and `ERRORS4_CLOCK_INSERTION_LIMIT` give this run alone another clock path slew limit or insertion limit |
 | `make packer-picture`, `make bank-picture`, `make errors4-picture` | a picture of each final layout with its spare groups marked and named, the worst setup path at SS and, for ERRORS[4], its changed nets (`PICTURE_NETS` names a list of nets for the others) |
 | `make signoff` | every level to GDS, the sign-off runs, the ERRORS[4] ECO on the signed-off top and its sign-off run, `make views` of the base and of the changed top (`build/views/errors4`), then `make checks` on the base and `make checks-errors4` on the changed top |
 
