@@ -925,7 +925,8 @@ six ``ring_clk`` cycles (30 ns) and the capture edges are six cycles apart
 on:
 
 * A counter read returns the snapshot of the latest round, which can be up to
-  nine ``ring_clk`` cycles old.
+  nine ``ring_clk`` cycles old, except in the first round after a ring reset
+  (see Resets).
 * A configuration write reaches the core within two rounds.
 * Each write of a clear clears the counters in the core after the write.
   Clears written before the bridge takes either are applied as one (run
@@ -977,7 +978,9 @@ pin rises.
      - Registers return to their reset values and frames in flight are lost.
        ``ring_in_ready`` is low until every node is out of reset. Counter
        reads return 0 until the next round of the bridge (run
-       ``ring_reset``).
+       ``ring_reset``). That round can publish the snapshot that the core
+       took before the reset or as it began. From the round after it, the
+       bound in Ring and core bridge holds.
    * - both
      - As ``rst_n`` alone. The configuration fetch waits until the ring has
        left reset, so the core starts with the register defaults (run
